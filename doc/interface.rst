@@ -514,3 +514,10 @@ Test modes
 In functional mode ``scan_en`` and ``scan_mode`` are 0. With ``scan_mode`` at 1 the reset synchronizers are bypassed and
 the memory enables of all nine macros are held low. ``scan_en`` is the test enable of every clock gate. In shift mode
 both clocks run at 40 ns with ``scan_en`` and ``scan_mode`` at 1.
+
+With ``scan_mode`` at 1 and ``scan_en`` at 0, the bus and the registers work as in functional mode, but no macro is read
+or written. A table write gets its usual response and leaves the table unchanged, and a table read returns undefined
+data. Space points, cluster records and counts formed while ``scan_mode`` is 1 are undefined.
+
+The scan chains are stitched by the layout flow in the order of the cells' placement, so the position of a given
+register in its chain is not fixed by this document.

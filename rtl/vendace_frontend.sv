@@ -75,6 +75,19 @@ module vendace_frontend
     in_tag <= raw_tag;
   end
 
+  // crosstalk fraction, held beside the correction stage
+  // The register bank is across the block, so the fraction is registered here to keep that wire out of the
+  // crosstalk product's path. It can only change while the sensor is disabled.
+  logic [5:0] xtalk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      xtalk <= '0;
+    end else begin
+      xtalk <= cfg_xtalk;
+    end
+  end
+
   // pipeline clock
   logic gclk;
   logic active;
@@ -343,8 +356,8 @@ module vendace_frontend
       multiple[1] = 15'(neighbour_sum[i]);
       multiple[2] = 15'(neighbour_sum[i]) <<< 1;
       multiple[3] = 15'(neighbour_sum[i]) + (15'(neighbour_sum[i]) <<< 1);
-      scaled = (21'(corrected[11][i]) <<< 6) + 21'sd63 - 21'(multiple[cfg_xtalk[1:0]])
-             - (21'(multiple[cfg_xtalk[3:2]]) <<< 2) - (21'(multiple[cfg_xtalk[5:4]]) <<< 4);
+      scaled = (21'(corrected[11][i]) <<< 6) + 21'sd63 - 21'(multiple[xtalk[1:0]])
+             - (21'(multiple[xtalk[3:2]]) <<< 2) - (21'(multiple[xtalk[5:4]]) <<< 4);
       value = 15'(scaled >>> 6);
       if (value > 15'sd2047) begin
         limited[VALUE_BITS*i +: VALUE_BITS] = 12'h7ff;

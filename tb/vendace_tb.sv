@@ -55,8 +55,8 @@ module vendace_tb;
   logic        other_ready = 1'b1;
 
   // Writes made inside class methods do not wake the design's combinational logic under Verilator, so the bus
-  // signals that the bench class drives reach the design through copies made by a module process. Every such write
-  // lands at most 0.5 ns after an hclk edge, and the copies follow 0.1 ns later.
+  // signals and scan_mode that the bench class drives reach the design through copies made by a module process.
+  // Every such write lands at most 0.5 ns after an hclk edge, and the copies follow 0.1 ns later.
   logic        hsel_pin = 1'b0;
   logic [15:0] haddr_pin = '0;
   logic [1:0]  htrans_pin = 2'b00;
@@ -65,6 +65,7 @@ module vendace_tb;
   logic [31:0] hwdata_pin = '0;
   logic        other_active_pin = 1'b0;
   logic        other_ready_pin = 1'b1;
+  logic        scan_mode_pin = 1'b0;
 
   initial begin
     forever begin
@@ -78,6 +79,7 @@ module vendace_tb;
       hwdata_pin = hwdata;
       other_active_pin = other_active;
       other_ready_pin = other_ready;
+      scan_mode_pin = scan_mode;
     end
   end
 
@@ -85,7 +87,7 @@ module vendace_tb;
   always @(other_active_pin or other_ready_pin or hreadyout)
     hready = other_active_pin ? other_ready_pin : hreadyout;
 
-  // scan held in functional mode
+  // scan held in functional mode, except for a scan_mode check in the bus run
   logic        scan_en = 1'b0;
   logic        scan_mode = 1'b0;
   logic [15:0] scan_in = '0;
@@ -118,7 +120,7 @@ module vendace_tb;
     .hreadyout     (hreadyout),
     .hresp         (hresp),
     .scan_en       (scan_en),
-    .scan_mode     (scan_mode),
+    .scan_mode     (scan_mode_pin),
     .scan_in       (scan_in),
     .scan_out      (scan_out)
   );
@@ -1613,6 +1615,8 @@ module vendace_tb;
       logic [15:0] address;
       logic [31:0] value;
       logic [31:0] patterns[$];
+      logic [31:0] expected;
+      int judge;
       planned_event event_plan;
       bit error;
       bit lost;
@@ -1691,6 +1695,20 @@ module vendace_tb;
         write_reg(tables[index], 32'($urandom));
         check_reg(tables[index] + 16'd4);
         check_reg(tables[index]);
+      end
+
+      // scan_mode holds the memory enables low, so a table write in that mode leaves every table as it was
+      scan_mode = 1'b1;
+      repeat (2) @(negedge hclk);
+      foreach (tables[index]) begin
+        model.expected_register(tables[index], expected, judge);
+        bus_transfer(tables[index], 1'b1, 3'd2, 2'b10, ~expected, value, error, lost);
+      end
+      scan_mode = 1'b0;
+      repeat (2) @(negedge hclk);
+      foreach (tables[index]) begin
+        check_reg(tables[index]);
+        check_reg(tables[index] + 16'd4);
       end
 
       // each enable locks its unit's registers and tables, and only those
