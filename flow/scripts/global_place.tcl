@@ -12,6 +12,57 @@ file mkdir $reports_dir
 # port buffers
 buffer_ports
 
+# fences
+# Each front end is held in its own channel and the phi clusterizer in the lower part of the west middle region.
+# Without them the placer spreads a unit over a table macro and across the keep-out, whose routing blockages it does
+# not see, so thousands of the unit's own nets must pass the channel beside u_ped_p0 and overflow into the keep-out
+# (P-3). Each fence is one box clear of the macros and their halos, since the placer takes a fence's box as free.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set west_edge [expr {[$core xMin] + int(round($column_width * $dbu))}]
+lassign [macro_box u_ped_r0/u_macro] - r_table_top_low
+lassign [macro_box u_ped_r1/u_macro] - r_table_low - r_table_high
+lassign [macro_box u_ped_p0/u_macro] - phi_table_low - phi_table_high
+lassign [macro_box u_ped_p1/u_macro] - - - phi_edge_table_high
+set middle_low [expr {$phi_table_high + $macro_halo}]
+set middle_high [expr {$r_table_low - $macro_halo}]
+set fence_boxes [dict create \
+  r_channel [list [expr {$r_table_high + $macro_halo}] [expr {$r_table_top_low - $macro_halo}] {^u_(fe_r|ped_r0|ped_r1)/} {r_raw_*}] \
+  phi_channel [list [expr {$phi_edge_table_high + $macro_halo}] [expr {$phi_table_low - $macro_halo}] {^u_(fe_p|ped_p0|ped_p1)/} {phi_raw_*}] \
+  phi_middle [list $middle_low [expr {$middle_low + $phi_fence_share * ($middle_high - $middle_low)}] {^u_cl_p/} {}]]
+# The placer counts a placement blockage into every fence's fixed area, wherever it lies, so the keep-out's blockage is
+# lifted while the placer runs. The keep-out has no rows, so no cell can be placed there meanwhile.
+set keepout_boxes {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend keepout_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  odb::dbBlockage_destroy $blockage
+}
+set fences {}
+dict for {name box} $fence_boxes {
+  lassign $box low high pattern ports
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [$core xMin] [expr {int(round($low * $dbu))}] $west_edge [expr {int(round($high * $dbu))}]
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [regexp $pattern [$inst getName]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  foreach port [get_ports -quiet $ports] {
+    foreach iterm [[[$block findBTerm [get_name $port]] getNet] getITerms] {
+      $group addInst [$iterm getInst]
+      incr members
+    }
+  }
+  lappend fences $group $region
+  puts [format "fence %s: %d cells, %.2f to %.2f um" $name $members $low $high]
+}
+
 # pins follow a first placement of the cells
 global_placement -skip_io -density $place_density
 source [file dirname [info script]]/pins.tcl
@@ -19,7 +70,21 @@ source [file dirname [info script]]/pins.tcl
 # global placement
 global_placement -timing_driven -routability_driven -density $place_density
 
-# supplies of the port buffers
+# The fences have served global placement. Repair and tree buffers would join no group, so legal placement runs
+# without them.
+foreach {group region} $fences {
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
+foreach box $keepout_boxes {
+  odb::dbBlockage_create $block {*}$box
+}
+
+# scan chains by location, then the pins again so that the scan pins follow them
+source [file dirname [info script]]/scan.tcl
+source [file dirname [info script]]/pins.tcl
+
+# supplies of the port and scan buffers
 global_connect
 
 write_db $global_place_db

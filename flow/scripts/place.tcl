@@ -45,7 +45,7 @@ file copy -force [file rootname $global_place_db].sdc [file rootname $place_db].
 
 # picture, drawn without a display
 set ::env(QT_QPA_PLATFORM) offscreen
-save_image -width 640 runs/3_place.png
+save_image -width 640 [setting PLACE_PICTURE runs/3_place.png]
 
 # congestion from a global route; the clock nets are left out until the tree is built
 set_global_routing_layer_adjustment Metal2 0.65

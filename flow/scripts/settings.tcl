@@ -12,6 +12,11 @@ set sdc_file [setting SDC_FILE flow/constraints/vendace_func.sdc]
 set floorplan_db [setting FLOORPLAN_DB $results_dir/2_floorplan.odb]
 set global_place_db [setting GLOBAL_PLACE_DB $results_dir/3_1_global_place.odb]
 set place_db [setting PLACE_DB $results_dir/3_place.odb]
+set cts_db [setting CTS_DB $results_dir/4_cts.odb]
+set global_route_db [setting GLOBAL_ROUTE_DB $results_dir/5_1_grt.odb]
+set route_db [setting ROUTE_DB $results_dir/5_route.odb]
+set final_db [setting FINAL_DB $results_dir/final/6_final.odb]
+set final_gds [setting FINAL_GDS $results_dir/final/6_final.gds]
 set reports_dir [setting REPORTS_DIR $results_dir/reports]
 
 # kit
@@ -37,12 +42,12 @@ set margin_rows 2
 set margin_sites 20
 set column_width 805.0
 set macro_halo 20.0
-set frontend_channel 260.0
+set frontend_channel 460.0
 set cluster_channel 150.0
 set loader_channel 90.0
 set keepout_height_share 0.88
 set keepout_fraction 0.06
-set keepout_gap 60.0
+set keepout_gap 120.0
 
 # routing
 set signal_layers Metal2-Metal5
@@ -53,4 +58,20 @@ set blocked_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
 
 # placement
 set place_density 0.60
+set phi_fence_share 0.7
 set setup_margin 0.3
+
+# clock tree
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 300
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set hold_margin 0.05
+
+# routing
+set grt_adjustment(Metal2) 0.65
+set grt_adjustment(Metal3) 0.5
+set grt_adjustment(Metal4) 0.15
+set antenna_diode sg13g2_antennanp
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
+

@@ -1,0 +1,71 @@
+source [file dirname [info script]]/settings.tcl
+
+read_db $route_db
+source [file dirname [info script]]/read_liberty.tcl
+set ::clock_tree_built 1
+read_sdc [file rootname $route_db].sdc
+source $platform_dir/setRC.tcl
+file mkdir $reports_dir [file dirname $final_db]
+
+# metal fill around the keep-out
+# The rules are the kit's with TopMetal2 taken out, since that layer belongs to the chip.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+foreach blockage [$block getBlockages] {
+  set keepout [$blockage getBBox]
+}
+set fill_areas [list \
+  [list [$die xMin] [$die yMin] [$keepout xMin] [$die yMax]] \
+  [list [$keepout xMax] [$die yMin] [$die xMax] [$die yMax]] \
+  [list [$keepout xMin] [$keepout yMax] [$keepout xMax] [$die yMax]]]
+foreach area $fill_areas {
+  density_fill -rules [setting FILL_RULES [file dirname $final_db]/fill.json] \
+    -area [lmap value $area {expr {double($value) / [$block getDefUnits]}}]
+}
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+write_db $final_db
+file copy -force [file rootname $route_db].sdc [file rootname $final_db].sdc
+
+# netlist and DEF for the stream and the hand-off views
+set physical_masters {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[string match sg13g2_fill_* [$master getName]] || [string match sg13g2_decap_* [$master getName]]} {
+      lappend physical_masters [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_masters [file rootname $final_db].v
+foreach obstruction [$block getObstructions] {
+  odb::dbObstruction_destroy $obstruction
+}
+write_def [file rootname $final_db].def
+
+# extraction and timing
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef [file rootname $final_db].spef
+read_spef [file rootname $final_db].spef
+foreach corner $corner_names {
+  report_checks -corner $corner -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $reports_dir/6_final_setup_$corner.rpt
+  report_checks -corner $corner -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $reports_dir/6_final_hold_$corner.rpt
+  set scene [sta::find_scene $corner]
+  puts [format "%s: setup wns %.3f ns, tns %.3f ns, hold wns %.3f ns, tns %.3f ns" $corner \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+}
+report_clock_skew > $reports_dir/6_final_skew.rpt
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# picture, drawn without a display
+set ::env(QT_QPA_PLATFORM) offscreen
+save_image -width 640 [setting FINAL_PICTURE runs/6_final.png]

@@ -1,0 +1,124 @@
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/macros.tcl
+
+read_db $cts_db
+source [file dirname [info script]]/read_liberty.tcl
+set ::clock_tree_built 1
+read_sdc [file rootname $cts_db].sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+file mkdir $reports_dir
+
+# diodes at the macros
+# The SRAM abstracts carry no antenna values, so the router cannot see a long net that ends on a macro input or starts
+# at a macro output. A diode beside each macro input and beside each gate that a macro output drives covers both.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+set diodes 0
+proc add_diode {net x y} {
+  set diode [odb::dbInst_create [ord::get_db_block] $::diode_master antenna_$::diodes]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+  incr ::diodes
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      set constant 0
+      foreach other [$net getITerms] {
+        if {[string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+          set constant 1
+        }
+      }
+      if {!$constant} {
+        set box [$iterm getBBox]
+        add_diode $net [$box xMin] [$box yMin]
+      }
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+          set location [[$load getInst] getLocation]
+          add_diode $net [lindex $location 0] [lindex $location 1]
+        }
+      }
+    }
+  }
+}
+puts "macro pin diodes: $diodes"
+global_connect
+detailed_placement
+
+# global route
+# Lower capacity on Metal2 and Metal3 leaves room for pin access and keeps detailed routing short.
+set_global_routing_layer_adjustment Metal2 $grt_adjustment(Metal2)
+set_global_routing_layer_adjustment Metal3 $grt_adjustment(Metal3)
+set_global_routing_layer_adjustment Metal4-Metal5 $grt_adjustment(Metal4)
+
+# The channel between u_ped_p0 and the keep-out carries every vertical wire of the phi side, so it keeps its full
+# Metal2 and Metal3 capacity.
+set core [[ord::get_db_block] getCoreArea]
+set dbu [[ord::get_db_block] getDefUnits]
+lassign [macro_box u_ped_p0/u_macro] - - table_east table_top
+foreach blockage [[ord::get_db_block] getBlockages] {
+  set keepout [$blockage getBBox]
+}
+# The region stays 20 um clear of the macro and 10 um clear of the keep-out, since the router's reduction underflows
+# (GRT-0113) on a tile that has no capacity.
+set slot [list [expr {$table_east + $macro_halo}] [expr {double([$core yMin]) / $dbu + 10}] \
+  [expr {double([$keepout xMin]) / $dbu - 10}] [expr {$table_top + $macro_halo}]]
+foreach layer {Metal2 Metal3} {
+  set_global_routing_region_adjustment $slot -layer $layer -adjustment 0.1
+}
+pin_access
+global_route -congestion_iterations 50 -verbose -allow_congestion \
+  -congestion_report_file $reports_dir/5_1_grt_congestion.rpt
+set ::env(QT_QPA_PLATFORM) offscreen
+save_image -width 800 -display_option {{Heat Maps/Routing Congestion} true} $reports_dir/5_1_grt_congestion.png
+
+# repair with global-route parasitics
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -allow_setup_violations
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports_dir/5_1_grt_congestion_repaired.rpt
+
+# antennas
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement
+
+# reports
+estimate_parasitics -global_routing
+foreach corner $corner_names {
+  report_checks -corner $corner -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $reports_dir/5_1_grt_setup_$corner.rpt
+  report_checks -corner $corner -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $reports_dir/5_1_grt_hold_$corner.rpt
+  set scene [sta::find_scene $corner]
+  puts [format "%s: setup wns %.3f ns, tns %.3f ns, hold wns %.3f ns, tns %.3f ns" $corner \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+}
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+global_connect
+write_guides [file rootname $global_route_db].guide
+write_db $global_route_db
+file copy -force [file rootname $cts_db].sdc [file rootname $global_route_db].sdc
