@@ -156,10 +156,13 @@ project's own synthesis, placement and bench runs.
    * - P-3
      - high
      - The placer puts the phi clusterizer east of the keep-out, beside its cluster buffers, while the phi front end
-       lies west of it. The corrected words then cross the keep-out, and global routing overflows by 17,676.
-     - Open. The floorplan table places both clusterizers in the west middle region; a fence there has not yet passed
-       global placement.
-     - global route of the placement, before detailed routing starts
+       lies west of it. The corrected words then cross the keep-out, and global routing overflows by 17,676. With the
+       clusterizer held west, the front end (six times its estimate) still spread over its table macros, and its own
+       nets overflowed the channel beside ``u_ped_p0`` into the keep-out.
+     - Front-end channels of 460 um, the keep-out 120 um east of the west column (a 140.96 um channel), and fences
+       for each front end in its channel and for the phi clusterizer in the west middle region during global
+       placement. The placement's congestion estimate fell from 17,676 to 5,934.
+     - global route of the placement and of the tree, before detailed routing starts
    * - P-4
      - medium
      - Of the eight entries of a lane's result queue, four are held for tests in flight and one for the cycle in which

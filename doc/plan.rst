@@ -445,8 +445,8 @@ columns take up any difference. The die adds a narrow margin for the pins on eac
 the core's south-west corner.
 
 At six lanes the synthesis holds 1.256 mm2 of cells, so the same rule gives a core of 2,437.44 x 1,874.88 um
-(4.570 mm2, 52.1%). The columns stay 805 um wide and the centre grows to 827.44 um; the front-end, cluster and loader
-channels keep their widths, and the keep-out (335.04 x 831.60 um, 6.00%) leaves a corridor of 431.96 um.
+(4.570 mm2, 52.1%). The columns stay 805 um wide and the centre grows to 827.44 um. The layout of this netlist differs
+from the nominal figures below in three places, all set by its first placements (see Floorplan of the six-lane netlist).
 
 A column holds the widest macro, 784.48 um, with a halo of 20 um on its inner side, so it is 805 um wide. The macros are
 flush with the outer edge of the core, where they need no halo. Macros are R0 (pins facing south) or MX (pins facing
@@ -634,3 +634,65 @@ The first placement must confirm these figures, which rest on the cell estimate:
 - the congestion of the 230 um corridor, which carries the phi writer's bus and the phi and geometry operand buses,
 - the channel widths of 260, 150 and 90 um, from global-route congestion,
 - pin access to the macros' Metal2 pins within the 20 um halos.
+
+Floorplan of the six-lane netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each front end holds 0.183 mm2 of cells (12,000), six times the estimate, and each clusterizer 0.141 mm2. A 260 um
+channel has 220 um of rows between the halos, 0.177 mm2, so the front end spilled over its own table macros into the
+middle region, and thousands of its internal nets had to pass the channel beside ``u_ped_p0``. The first placements
+also spread the phi units across the keep-out, whose routing blockage the placer does not see. Global routing then
+overflowed by 17,676, nearly all of it on tiles inside the keep-out.
+
+The front-end channels are therefore 460 um, which gives 423 um of rows (0.341 mm2) and a density of 60% for the front
+end with its table output registers. The west middle region shrinks to 471 um. The keep-out stands 120 um east of the
+west column, so the channel past ``u_ped_p0`` is 140.96 um (586 tracks on Metal2 and Metal4) and the corridor to the
+east column 371.96 um. Global placement holds each front end in its channel and the phi clusterizer in the lower 70% of
+the west middle region, by fences that are lifted again before legal placement. The r clusterizer and the pairing array
+are free. With these changes the overflow of the placement's congestion estimate fell to 5,934.
+
+.. list-table:: West column of the six-lane netlist (um, from the core's south edge)
+   :header-rows: 1
+
+   * - region
+     - y
+     - content
+   * - ``u_ped_p1`` (MX)
+     - 0 to 118.78
+     - phi table 1
+   * - phi front-end channel
+     - 118.78 to 582.12
+     - ``u_fe_p``, the phi tables' output registers and the phi raw input buffers (fenced)
+   * - ``u_ped_p0`` (R0)
+     - 582.12 to 700.90
+     - phi table 0
+   * - west middle region
+     - 700.90 to 1,171.80
+     - ``u_cl_p`` (fenced in its lower 70%) and part of ``u_cl_r``
+   * - ``u_ped_r1`` (MX)
+     - 1,171.80 to 1,290.58
+     - r table 1
+   * - r front-end channel
+     - 1,290.58 to 1,753.92
+     - ``u_fe_r``, the r tables' output registers and the r raw input buffers (fenced)
+   * - ``u_ped_r0`` (R0)
+     - 1,753.92 to 1,872.70
+     - r table 0
+
+Scan chains
+~~~~~~~~~~~
+
+The flow replaces every flop by its scan twin before the grid is built and stitches the chains after global placement.
+The 12,943 ``core_clk`` flops (861 in chain 0, 863 in each of chains 1 to 14) are cut into 15 strips of equal count by x, and each chain runs south through the west
+half of its strip and north through the east half, so it starts and ends near the north edge. Chain 15 holds the 92
+``hclk`` flops. A chain never ends on a synchronizer's first stage. Each scan port has a buffer at its end of the chain.
+
+Clock tree
+~~~~~~~~~~
+
+The trees are built with leaf clusters of 8 sinks at most, the kit's fanout limit, and a trunk buffered every 300 um
+with ``sg13g2_buf_16``, ``buf_8`` and ``buf_4``. At 100 um the paths to the far registers were 16 buffers deep and the
+tree's arrivals spread over 2 ns. Level balancing keeps the branches behind the 41 clock gates near the free registers.
+The macros have a tree of their own, which arrives no later than their output registers. Hold is repaired after the
+tree with a margin of 0.05 ns, and setup with the margin of 0.3 ns that the closing plan gives revision A.
+

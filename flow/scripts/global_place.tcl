@@ -39,6 +39,14 @@ foreach blockage [$block getBlockages] {
   lappend keepout_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   odb::dbBlockage_destroy $blockage
 }
+# The channel beside u_ped_p0 is kept clear of cells while the placer runs, so that its tracks carry the phi side's
+# wires north and the paths around the keep-out.
+set halo [expr {int(round($macro_halo * $dbu))}]
+set table [[find_macro u_ped_p0/u_macro] getBBox]
+lassign [lindex $keepout_boxes 0] keepout_x
+set slot_blockage [odb::dbBlockage_create $block [expr {[$table xMax] + $halo}] [$core yMin] $keepout_x \
+  [expr {[$table yMax] + $halo}]]
+
 set fences {}
 dict for {name box} $fence_boxes {
   lassign $box low high pattern ports
@@ -76,6 +84,7 @@ foreach {group region} $fences {
   odb::dbGroup_destroy $group
   odb::dbRegion_destroy $region
 }
+odb::dbBlockage_destroy $slot_blockage
 foreach box $keepout_boxes {
   odb::dbBlockage_create $block {*}$box
 }

@@ -54,6 +54,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "macro pin diodes: $diodes"
+
 global_connect
 detailed_placement
 
@@ -79,7 +80,7 @@ foreach layer {Metal2 Metal3} {
   set_global_routing_region_adjustment $slot -layer $layer -adjustment 0.1
 }
 pin_access
-global_route -congestion_iterations 50 -verbose -allow_congestion \
+global_route -congestion_iterations 30 -verbose -allow_congestion \
   -congestion_report_file $reports_dir/5_1_grt_congestion.rpt
 set ::env(QT_QPA_PLATFORM) offscreen
 save_image -width 800 -display_option {{Heat Maps/Routing Congestion} true} $reports_dir/5_1_grt_congestion.png

@@ -8,6 +8,7 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers
 file mkdir $reports_dir
 read_guides [file rootname $global_route_db].guide
+set route_iterations 10
 
 # fill before detailed routing
 filler_placement $fill_cells
@@ -15,8 +16,9 @@ global_connect
 check_placement
 
 # detailed route
+# The router stops after a fixed number of passes, so a layout that cannot be cleaned still ends in bounded time.
 detailed_route -output_drc $reports_dir/5_route_drc.rpt -output_maze $reports_dir/5_route_maze.log \
-  -drc_report_iter_step 5 -verbose 1
+  -drc_report_iter_step 5 -droute_end_iter $route_iterations -verbose 1
 check_antennas -report_file $reports_dir/5_route_antennas.rpt
 
 # reports
