@@ -161,7 +161,8 @@ project's own synthesis, placement and bench runs.
        nets overflowed the channel beside ``u_ped_p0`` into the keep-out.
      - Front-end channels of 460 um, the keep-out 120 um east of the west column (a 140.96 um channel), and fences
        for each front end in its channel and for the phi clusterizer in the west middle region during global
-       placement. The placement's congestion estimate fell from 17,676 to 5,934.
+       placement, with the channel beside ``u_ped_p0`` kept clear of cells meanwhile. The placement's congestion
+       estimate fell from 17,676 to 67.
      - global route of the placement and of the tree, before detailed routing starts
    * - P-4
      - medium

@@ -649,7 +649,9 @@ end with its table output registers. The west middle region shrinks to 471 um. T
 west column, so the channel past ``u_ped_p0`` is 140.96 um (586 tracks on Metal2 and Metal4) and the corridor to the
 east column 371.96 um. Global placement holds each front end in its channel and the phi clusterizer in the lower 70% of
 the west middle region, by fences that are lifted again before legal placement. The r clusterizer and the pairing array
-are free. With these changes the overflow of the placement's congestion estimate fell to 5,934.
+are free. The channel beside ``u_ped_p0`` is covered by a placement blockage while the placer runs, since the placer
+otherwise fills it with pairing logic whose nets cross the keep-out. With these changes the overflow of the
+placement's congestion estimate fell from 17,676 to 67.
 
 .. list-table:: West column of the six-lane netlist (um, from the core's south edge)
    :header-rows: 1

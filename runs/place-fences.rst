@@ -50,9 +50,36 @@ estimate of the legal placement (``flow/scripts/place.tcl``), at 8 threads.
    Metal5          871288        186637           21.42%             5 /  1 / 1828
    Total          2336177        765390           32.76%            12 / 14 / 5934
 
-The kept placement was made from the synthesis of commit ``24455dd`` with the scripts of ``6c0393e``. Of its remaining
-overflow, 5,483 lay again on tiles of zero capacity, now above ``u_ped_p0`` and inside the keep-out. The record of the
-clock tree and global route (``first-full-pass.rst``) follows it from there.
+That placement was taken through the clock tree, and its global route (30 to 50 passes) overflowed by 5,888, 5,159
+of it again on tiles of zero capacity: above ``u_ped_p0`` and inside the keep-out. The nets named there were mostly the
+pairing array's. The placer had filled the 141 um channel beside ``u_ped_p0`` with about 2,300 of the pairing array's
+cells, whose nets then crossed the keep-out, and which took the channel's tracks from the phi side's wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - tool's result
+     - diagnosis
+   * - a buffer in the channel for each of the 196 nets that crossed ``u_ped_p0`` and above the keep-out for each of
+       the 137 that passed under its top, at global route
+     - overflow 7,739
+     - the buffers' own nets overflowed where the channel was already full of cells
+   * - two buffers for each such net, one at each end of the path around the block
+     - overflow 7,331; then ``[ERROR RSZ-3006] Failed to insert buffer before loads``, since the buffers were
+       marked not to be touched
+     - the same cause; the buffers were taken out again
+   * - the channel beside ``u_ped_p0`` covered by a placement blockage while the placer runs, on the placement above
+     - overflow 67; slow setup WNS -0.723 ns inside ``u_fe_r`` (common-mode sum), fast hold -0.180 ns
+     - kept
+
+.. code-block:: text
+
+   Total          2336177        773718           33.12%             5 /  1 / 67
+
+The kept placement was made from the synthesis of commit ``24455dd`` with the scripts of ``5667069``, at 6 threads
+(the flow's stages otherwise run at 8, so a rebuild at 8 threads can differ in detail).
 
 Not checked here: the fences' effect on the scan chains' wire length, and whether the r clusterizer would route better
-fenced as well.
+fenced as well. The worst setup path moved into the r front end with the last change and was left to the repairs after
+the clock tree.

@@ -10,6 +10,34 @@ set_routing_layers -signal $signal_layers
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 file mkdir $reports_dir
 
+# buffer chains
+# Setup repair can string dozens of rebuffer cells along a side path, one after another, and then fail on that path.
+# Each cell of such a chain drives only the next, so the chains are taken out and the path is repaired again below.
+set chained {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match *rebuffer* [$inst getName]]} {
+    continue
+  }
+  set output [[$inst findITerm X] getNet]
+  set input [[$inst findITerm A] getNet]
+  if {$output eq "NULL" || $input eq "NULL" || [llength [$output getITerms]] != 2} {
+    continue
+  }
+  set neighbours 0
+  foreach iterm [concat [$output getITerms] [$input getITerms]] {
+    if {[$iterm getInst] ne $inst && [string match *rebuffer* [[$iterm getInst] getName]]} {
+      incr neighbours
+    }
+  }
+  if {$neighbours == 2} {
+    lappend chained [$inst getName]
+  }
+}
+puts "rebuffer cells inside chains: [llength $chained]"
+if {[llength $chained] > 0} {
+  remove_buffers {*}$chained
+}
+
 # diodes at the macros
 # The SRAM abstracts carry no antenna values, so the router cannot see a long net that ends on a macro input or starts
 # at a macro output. A diode beside each macro input and beside each gate that a macro output drives covers both.
@@ -57,6 +85,14 @@ puts "macro pin diodes: $diodes"
 
 global_connect
 detailed_placement
+
+# The tree's non-default rules are taken off. With them the router disabled one clock net's rule after each 30 passes
+# and began again, for hours.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
 
 # global route
 # Lower capacity on Metal2 and Metal3 leaves room for pin access and keeps detailed routing short.
