@@ -445,7 +445,10 @@ columns take up any difference. The die adds a narrow margin for the pins on eac
 the core's south-west corner.
 
 At six lanes the synthesis holds 1.256 mm2 of cells, so the same rule gives a core of 2,437.44 x 1,874.88 um
-(4.570 mm2, 52.1%). The columns stay 805 um wide and the centre grows to 827.44 um. The layout of this netlist differs
+(4.570 mm2, 52.1%). The RTL was frozen at commit ``24455dd`` and the outline fixed with it, at a core of 496 rows by
+5,078 sites (2,437.44 x 1,874.88 um) in a die of 2,456.64 x 1,890.00 um (4.643 mm2). From the freeze on, an RTL change
+needs a reason from a report, a review or a failing test, and its record in the runs. The columns stay 805 um wide and
+the centre grows to 827.44 um. The layout of this netlist differs
 from the nominal figures below in three places, all set by its first placements (see Floorplan of the six-lane netlist).
 
 A column holds the widest macro, 784.48 um, with a halo of 20 um on its inner side, so it is 805 um wide. The macros are

@@ -18,8 +18,8 @@ Scan chains
    scan chain 15: 92 flops, u_bridge/u_ack_sync/q$_DFF_PN0_ to u_ahb/hresp$_DFFE_PN0P_
    scan flops stitched: 13035 of 13035
 
-The project's shift simulation (``tests/scan/check_scan.py``) passed on the stitched database of an earlier placement
-with the same script (927 shift cycles, every chain at its traced length), and failed as it should on netlists made
+The project's shift simulation (``tests/scan/check_scan.py``) first passed on the stitched database of an earlier
+placement with the same script (927 shift cycles, every chain at its traced length), and failed as it should on netlists made
 bad by ``tests/cases/netlist_faults.py`` (two SCD nets swapped, a chain cut, a flop left off, chains of both clocks
 crossed, a scan enable tied low). The reset check (``tests/xcheck/check_reset.py``) passed on the same database and
 failed on netlists in which the reset of the ``hreadyout`` or ``sp_valid`` register was tied off.
@@ -67,11 +67,24 @@ The setup miss lies inside ``u_fe_r``, behind a string of 36 ``rebuffer`` cells 
 along one side path (``u_fe_r/rebuffer37810`` to ``rebuffer37845``, 3.4 ns). The global-route stage now takes out every
 rebuffer cell that only drives the next one (125 of them) before it repairs again.
 
-The project's measurement (``tests/measure_layout.tcl``) on the tree of the previous placement read a ``core_clk``
-insertion of 1.18 to 1.94 ns at the slow corner over 12,943 registers, a skew of 0.755 ns (0.333 ns at the fast
-corner), against the plan's 0.30 ns. Seven of the nine macros' clocks arrived 0.01 to 0.25 ns ahead of their output
-registers, but the phi cluster buffers' read clocks (``u_clu_p0/u_macro/B_CLK``, ``u_clu_p1/u_macro/B_CLK``) arrived
-0.055 to 0.060 ns after them at the slow corner. Both misses are open.
+The project's measurement (``tests/measure_layout.tcl``) on the kept tree (``build/vendace/4_cts.odb``) reads a
+``core_clk`` insertion of 1.044 to 1.902 ns at the slow corner and 0.453 to 0.831 ns at the fast corner over 12,943
+registers, a skew of 0.858 ns and 0.379 ns, against the plan's 0.30 ns. Every macro's clock arrives ahead of its
+output registers, by 0.011 ns (the phi cluster buffers' read clocks) to 0.229 ns at the slow corner. On the tree of the
+placement before the channel was kept clear the phi cluster buffers' read clocks had arrived 0.055 to 0.060 ns late,
+so that margin is thin. The skew miss is open.
+
+.. code-block:: text
+
+   FIGURE core_clk_slow_skew_ns 0.858
+   FAIL: core_clk skew at the slow corner 0.858 ns over 12943 registers (at most 0.30 ns)
+   FIGURE core_clk_fast_skew_ns 0.379
+   FIGURE u_clu_p0/u_macro/B_CLK_slow_lead_ns 0.011
+   FAIL: keep-out off the vertical centre line (x 935.04 to 1270.08 um, centre 1228.32 um)
+   measure_layout: FAIL (3 of 28 targets)
+
+On the same database the scan shift simulation passed (``PASS scan: 16 chains, 13035 flops, 927 shift cycles, 74 s``)
+and so did the reset check (``PASS reset: no unknown control output for 500 core cycles after release``).
 
 The stage's own report also shows two root buffers driving 16 loads against the kit's fanout limit of 8
 (``clkbuf_0_hclk``, ``clkbuf_0_u_regs/event_clk``). This is open.

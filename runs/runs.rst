@@ -1,9 +1,10 @@
 Runs
 ====
 
-Setup at the slow corner and hold at the fast corner, with ideal clocks and placement parasitics. Overflow is the
-global router's total after 20 congestion iterations, with the unbuffered clock nets left out. Area is the placed
-instances' area with the macros, and utilization is over the core.
+Setup at the slow corner and hold at the fast corner. Up to the placement rows, clocks are ideal with placement
+parasitics, and overflow is the global router's total after 20 congestion iterations with the unbuffered clock nets
+left out. Rows at the clock tree use propagated clocks, and their overflow is the global route of the tree stage's
+database. Area is the placed instances' area with the macros, and utilization is over the core.
 
 .. list-table::
    :header-rows: 1
@@ -71,3 +72,75 @@ instances' area with the macros, and utilization is over the core.
      - not run
      - 2.715 mm2, 59%
      - place-lanes6
+   * - west column fenced, fence kept through legal placement
+     - legal placement failed (DPL-0036, 2,159 cells)
+     -
+     -
+     -
+     -
+     -
+     -
+     - place-fences
+   * - west column fenced, fence lifted before legal placement
+     - legal placement failed (DPL-0036, 39 cells)
+     -
+     -
+     -
+     -
+     -
+     -
+     - place-fences
+   * - channels 420 um, keep-out 120 um east, one phi fence
+     - placement
+     - -0.260 ns
+     - -0.477 ns
+     - -0.223 ns
+     - 17,156
+     - not run
+     - 2.736 mm2, 60%
+     - place-fences
+   * - channels 460 um, three fences, keep-out blockage lifted while placing
+     - placement
+     - +0.183 ns
+     - 0
+     - -0.242 ns
+     - 5,934
+     - not run
+     - 2.738 mm2, 60%
+     - place-fences
+   * - the same, clock tree (trunk 300 um, balanced)
+     - global route (50 passes)
+     - +0.296 ns
+     - 0
+     - +0.050 ns
+     - 5,888
+     - not run
+     - 2.878 mm2, 63%
+     - first-full-pass
+   * - the same, detour buffers on crossing nets
+     - global route
+     -
+     -
+     -
+     - 7,739 and 7,331
+     - not run
+     -
+     - first-full-pass
+   * - channel beside u_ped_p0 kept clear while placing
+     - placement
+     - -0.723 ns
+     - -2.775 ns
+     - -0.180 ns
+     - 67
+     - not run
+     -
+     - place-fences
+   * - the same, clock tree
+     - clock tree; global route with the tree's rules taken off (30 passes)
+     - -1.140 ns (rebuffer string in u_fe_r)
+     - -9.565 ns
+     - +0.048 ns
+     - 971
+     - not run
+     - 2.885 mm2, 63%
+     - first-full-pass

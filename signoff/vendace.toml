@@ -81,3 +81,8 @@ reason = "NONSEQ and SEQ differ from IDLE and BUSY in htrans[1] alone, so the sl
 name = ["hresetn"]
 modes = ["func"]
 input_ns = [0.0, 9.0]
+
+# outline fixed at RTL freeze: die 2,456.64 x 1,890.00 um
+[[goal]]
+figure = "die_area_um2"
+max = 4643050

@@ -17,7 +17,7 @@ set dbu [$block getDefUnits]
 # synthesis buffers are rebuilt by placement repair
 remove_buffers
 
-# outline from the netlist
+# utilization of the netlist in the fixed outline
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -39,11 +39,10 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_height [expr {sqrt($core_area / $aspect_ratio)}]
-set core_rows [expr {int(round($core_height / $row_height))}]
+# The outline was fixed at RTL freeze from the frozen netlist at 52% utilization, and a later netlist keeps it.
+set core_rows $fixed_core_rows
+set core_sites $fixed_core_sites
 set core_height [expr {$core_rows * $row_height}]
-set core_sites [expr {int(round($core_height * $aspect_ratio / $site_width))}]
 set core_width [expr {$core_sites * $site_width}]
 set margin_x [expr {$margin_sites * $site_width}]
 set margin_y [expr {$margin_rows * $row_height}]

@@ -36,8 +36,9 @@ set macro_lib_suffix(slow) slow_1p08V_125C
 set macro_lib_suffix(fast) fast_1p32V_m55C
 
 # floorplan
-set target_utilization 0.52
-set aspect_ratio 1.3
+# The core is 496 rows by 5,078 sites (2,437.44 x 1,874.88 um), fixed at RTL freeze.
+set fixed_core_rows 496
+set fixed_core_sites 5078
 set margin_rows 2
 set margin_sites 20
 set column_width 805.0

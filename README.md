@@ -36,8 +36,8 @@ adds `runs/first-full-pass.rst`, unless the table says otherwise.
 | coverage 90% of lines and branches | 99.75% of lines, 99.48% of branches | same run |
 | mutants 85% of 30, 70% of 20 in control | 28 of 30 caught, control passed | same run |
 | global routing without overflow | 971 after the tree, around `u_geom` and the loader channel | `runs/first-full-pass.rst` |
-| scan chains | 16 chains, 15 of 863 or 861 flops on `core_clk`, one of 92 on `hclk`; shift simulation passed on a stitched database | `runs/first-full-pass.rst` |
-| clock skew (the project's target 0.30 ns) | 0.755 ns slow, 0.333 ns fast over 12,943 registers | `runs/first-full-pass.rst` |
+| scan chains | 16 chains, 15 of 863 or 861 flops on `core_clk`, one of 92 on `hclk`; shift simulation and reset check passed on the tree's database | `runs/first-full-pass.rst` |
+| clock skew (the project's target 0.30 ns) | 0.858 ns slow, 0.379 ns fast over 12,943 registers; every macro clock ahead of its output registers | `runs/first-full-pass.rst` |
 | detailed routing, DRC, LVS, antennas, IR drop 3%, power, sign-off in both modes | not run | |
 
 The open items and their figures are listed in `signoff/pending`. The sizing rule of the statement of work sets
@@ -48,9 +48,9 @@ The main open items are these, each with its record in `runs/` or its row in `do
 
 - Detailed routing and everything after it have not been run. The flow's stages for them exist.
 - Global routing still overflows by 971 around the geometry table and the loader channel.
-- The `core_clk` tree's arrivals spread by 0.755 ns at the slow corner, and the phi cluster buffers' read clocks
-  arrive up to 0.060 ns after their output registers. Two root buffers of the tree drive 16 loads against the kit's
-  fanout limit of 8.
+- The `core_clk` tree's arrivals spread by 0.858 ns at the slow corner, and the phi cluster buffers' read clocks
+  lead their output registers by only 0.011 ns. Two root buffers of the tree drive 16 loads against the kit's fanout
+  limit of 8.
 - The keep-out crosses the die's vertical centre line since it was moved 120 um east of the west column.
 - A burst of kept pairs stalls issue until the lanes' queues drain (R2-2); no storage for such a burst is built.
 - The block is 2.6 times the planned cell count (P-1), above the specification's ceiling of 62,000 cells.
