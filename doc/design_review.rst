@@ -150,9 +150,9 @@ project's own synthesis, placement and bench runs.
      - medium
      - The cluster buffers' data inputs need about 0.4 ns of hold at the fast corner, and the writers' registers drive
        them directly, so placement shows -0.277 ns of hold there.
-     - Open. The macro clock may arrive earlier than the writers' registers, which also gives the read path more time,
-       or hold buffers can be added after the clock tree.
-     - hold at the fast corner after the clock tree
+     - Hold is repaired after the clock tree with a margin of 0.05 ns; the tree stage ended at +0.048 ns of hold at the
+       fast corner with 1,294 hold buffers.
+     - hold at the fast corner after the tree (``runs/first-full-pass.rst``); sign-off timing once routed
    * - P-3
      - high
      - The placer puts the phi clusterizer east of the keep-out, beside its cluster buffers, while the phi front end
@@ -172,3 +172,23 @@ project's own synthesis, placement and bench runs.
      - The interface document states the bound with three results a lane. The sustained workload keeps one pair in eight
        at six lanes, which leaves the output a quarter of its cycles free.
      - bench run test=workload (``FIGURE event_cycles 256``)
+   * - P-5
+     - medium
+     - The ``core_clk`` tree's register arrivals spread by 0.858 ns at the slow corner, against the 0.30 ns that the
+       plan takes, because the 41 gated branches are balanced against the free registers only coarsely. Two root
+       buffers drive 16 loads against the kit's fanout limit of 8.
+     - Open.
+     - ``tests/measure_layout.tcl`` on the tree; sign-off's clock and electrical checks once routed
+   * - P-6
+     - medium
+     - After the tree, global routing overflows by 971, nearly all of it where the geometry table's read bus and the
+       pairing array meet ``u_geom`` and ``u_clu_p0`` across the 90 um loader channel.
+     - Open.
+     - global route of the tree's database
+   * - P-7
+     - low
+     - With the keep-out 120 um east of the west column it reaches 41.76 um past the die's vertical centre line, while
+       the plan places it off the centre line.
+     - Open. A gap of at most 78 um, or a narrower and taller keep-out, keeps it west of the line.
+     - ``tests/measure_layout.tcl``
+

@@ -2,7 +2,7 @@ Vendace-SPB integration notes
 =============================
 
 Vendace-SPB is a hard block, ``vendace``, in IHP SG13G2, with a core of 2,437.44 x 1,874.88 um at the six-lane netlist and a
-narrow margin for the pins around it (die 2,456.64 x 1,890.00 um). The outline follows the latest synthesis until RTL freeze and is fixed from then on. Revision B
+narrow margin for the pins around it (die 2,456.64 x 1,890.00 um). The outline was fixed at RTL freeze. Revision B
 keeps revision A's pins, macros, power grid and clock tree, so its abstract is the same and only its timing, netlist,
 parasitics and layout differ. The ports, registers and bus behaviour are specified in the interface document
 (Vendace-SPB interface), and the floorplan in the design plan.
@@ -107,9 +107,9 @@ grid up to those pins adds to it, so the chip must keep its own share within its
 Monitor keep-out
 ----------------
 
-An area of about 300 x 745 um (6% of the outline) is reserved for the chip's process and temperature monitor and its
-analog routing. It stands on the south edge of the block, from x 865 to 1,165 um from the core's west edge, and reaches
-about 745 um north of the core's south edge, so it lies in the lower half. The block places no cells, wires or grid
+An area of 335.04 x 831.60 um (6.00% of the outline) is reserved for the chip's process and temperature monitor and
+its analog routing. It stands on the south edge of the die, from x 935.04 to 1,270.08 um and from y 0 to 831.60 um in
+the die's coordinates, so it lies in the lower half. The block places no cells, wires or grid
 there on any layer, and its TopMetal1 straps stop at the area's edges. The monitor's lines leave the area through the
 block's south edge.
 
@@ -119,15 +119,17 @@ Scan
 The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 are clocked by ``core_clk`` and
 chain 15 by ``hclk``. Test requires ``scan_mode`` at 1, which bypasses the core reset synchronizer and holds the memory
 enables of all nine macros low. ``scan_en`` at 1 shifts the chains and enables every clock gate. Shift runs at 25 MHz on
-both clocks. Both signals are 0 in functional mode. The chain lengths are given with the netlist after scan insertion.
+both clocks. Both signals are 0 in functional mode. The chains are stitched by placement: chain 0 holds 861 flops,
+chains 1 to 14 hold 863 each and chain 15 holds 92, and a buffer stands at each scan port.
 The macros are not covered by scan and their BIST ports are tied off. The pedestal, threshold and geometry tables can be
 written and read back over AHB, but the cluster buffers cannot be reached from the bus.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from the final database of a revision. None of them exists yet. They will be produced
-from the routed revision.
+``make handoff`` builds the views from the final database of a revision. None of them exists yet, because the block
+has not been routed in detail. The Liberty views keep the SDC's ``sg13g2_buf_4`` drivers at the inputs, so their input
+arcs include that cell's delay.
 
 .. list-table::
    :header-rows: 1
@@ -148,7 +150,7 @@ from the routed revision.
      - Verilog netlist after routing, with the macros as instances
      - to be produced by the routed revision
    * - SPEF
-     - extracted parasitics at the slow and fast corners
+     - extracted parasitics of the flow's extraction rules
      - to be produced by the routed revision
    * - SDC
      - constraints of the ``func`` and ``shift`` modes
