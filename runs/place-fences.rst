@@ -77,8 +77,9 @@ cells, whose nets then crossed the keep-out, and which took the channel's tracks
 
    Total          2336177        773718           33.12%             5 /  1 / 67
 
-The kept placement was made from the synthesis of commit ``24455dd`` with the scripts of ``5667069``, at 6 threads
-(the flow's stages otherwise run at 8, so a rebuild at 8 threads can differ in detail).
+The kept placement was made from the synthesis of commit ``24455dd`` with the scripts of ``5667069``, at 6 threads.
+``make ci THREADS=8`` on a clean clone of the commit that fixes the outline gave the same figures (setup WNS -0.723 ns,
+hold -0.180 ns, overflow 67).
 
 Not checked here: the fences' effect on the scan chains' wire length, and whether the r clusterizer would route better
 fenced as well. The worst setup path moved into the r front end with the last change and was left to the repairs after
