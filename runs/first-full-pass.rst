@@ -131,6 +131,12 @@ Global route
 The remaining overflow lies on the geometry table's read bus (``geom_rdata``) and the pairing array's nets where they
 meet ``u_geom`` and ``u_clu_p0`` across the 90 um loader channel. The next floorplan change is there.
 
+After the global route, the stage's repair of slew and capacitance inserted 290 buffers in 199 nets. The incremental
+route that follows it (``global_route -end_incremental``) then ran for over 45 minutes without output. A stack trace of
+the running process showed a single thread in ``grt::GlobalRouter::endIncremental``, ``FastRouteCore::run`` and
+``mazeRouteMSMD``, the other threads idle, so the router was negotiating the remaining overflow again for the changed
+nets. The stage had not ended when this pass stopped, so no repaired timing at global route is recorded.
+
 Not run
 -------
 
