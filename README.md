@@ -16,11 +16,12 @@ lower half, TopMetal1 supply straps).
 
 ## Status
 
-Revision A (8.8 ns) is placed, scan-stitched, clock-tree built and globally routed. Its detailed routing, fill, GDS and
-the full sign-off run are open, so nothing is signed off. Revision B (8.5 ns, timing ECO rounds on revision A's routed
+Revision A (8.8 ns) is placed, scan-stitched and clock-tree built, and its global route has been run; the repair at
+global route did not finish in this pass. Detailed routing, fill, the GDS and the full sign-off run are open, so nothing
+is signed off. Revision B (8.5 ns, timing ECO rounds on revision A's routed
 database) is not started. The RTL is frozen at commit `24455dd` (see the plan, Floorplan of the six-lane netlist, and
-below). The figures come from the runs recorded in `runs/` at commit `24455dd` (RTL) with the flow of the commit that
-adds `runs/first-full-pass.rst`, unless the table says otherwise.
+below). The figures come from the runs recorded in `runs/`, made from the RTL of `24455dd` with the flow of `4a835f4`
+(placement, clock tree and global route), unless the table says otherwise.
 
 | target (the specification's) | measured | run and commit |
 | --- | --- | --- |
