@@ -1,5 +1,7 @@
 include = "signoff/vendace.limits.toml"
 design = "design.json"
+# the block is large (110,000 instances, 4.6 mm2), so every tool gets four times its usual time-out
+patience = 4
 
 [files]
 synth = "build/vendace/synth/1_synth.v"

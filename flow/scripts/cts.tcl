@@ -17,6 +17,61 @@ repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
   -buf_list $cts_buffers -repair_clock_nets -dont_use_dummy_load -balance_levels
+
+# The tree builder ends a small tree (hclk, the configuration gates' clocks) with one buffer driving all of its leaf
+# buffers, 16 against the fanout limit of 8. Such a net's loads are split by position into groups of at most 8, and
+# each group gets a buffer of the driver's type, so that every load of the net gains the same one stage.
+proc split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach net [$block getNets] {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        set location [[$iterm getInst] getLocation]
+        lappend loads [list [lindex $location 0] [lindex $location 1] $iterm]
+      }
+    }
+    if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]] || [llength $loads] <= $limit} {
+      continue
+    }
+    set master [[$driver getInst] getMaster]
+    set loads [lsort -integer -index 0 $loads]
+    set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set group 0} {$group < $groups} {incr group} {
+      set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      set x 0
+      set y 0
+      foreach member $members {
+        set x [expr {$x + [lindex $member 0]}]
+        set y [expr {$y + [lindex $member 1]}]
+      }
+      set name [$net getName]_split$group
+      set buffer [odb::dbInst_create $block $master clkbuf_$name]
+      set branch [odb::dbNet_create $block $name]
+      $branch setSigType CLOCK
+      $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $branch
+      foreach member $members {
+        set iterm [lindex $member 2]
+        $iterm disconnect
+        $iterm connect $branch
+      }
+    }
+    puts [format "clock net %s: %d loads split over %d buffers" [$net getName] [llength $loads] $groups]
+    incr split
+  }
+  return $split
+}
+split_clock_fanout 8
+global_connect
+
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 

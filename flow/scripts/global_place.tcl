@@ -47,6 +47,43 @@ lassign [lindex $keepout_boxes 0] keepout_x
 set slot_blockage [odb::dbBlockage_create $block [expr {[$table xMax] + $halo}] [$core yMin] $keepout_x \
   [expr {[$table yMax] + $halo}]]
 
+# The loader channel and the phi cluster channel of the east column are emptied of rows while the placer runs, so
+# that it puts no lane logic there. Lane cells in those channels joined their lane across u_geom and u_clu_p0, whose
+# tracks the macros and their grid fill, and global routing after the tree overflowed by 894 there (P-6). The
+# channels then carry only the macros' pin wires to the channel mouths. A row-less area is not counted into the
+# fences' fixed area, as a placement blockage would be. The rows come back after the placer.
+lassign [macro_box u_geom/u_macro] geom_x geom_y
+lassign [macro_box u_clu_p0/u_macro] cluster_x cluster_y - cluster_top
+lassign [macro_box u_clu_p1/u_macro] - - - edge_cluster_top
+set free_channels [dict create \
+  loader [list $cluster_top $geom_y [expr {min($geom_x, $cluster_x) - $macro_halo}]] \
+  phi_cluster [list $edge_cluster_top $cluster_y [expr {$cluster_x - $macro_halo}]]]
+set saved_rows {}
+set site_dbu [[[lindex [$block getRows] 0] getSite] getWidth]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set channel_x ""
+  foreach channel [setting FREE_CHANNELS [dict keys $free_channels]] {
+    lassign [dict get $free_channels $channel] low high west
+    if {[$box yMin] >= int(round($low * $dbu)) && [$box yMax] <= int(round($high * $dbu))} {
+      set channel_x [expr {int(round($west * $dbu))}]
+    }
+  }
+  if {$channel_x eq "" || [$box xMax] <= $channel_x} {
+    continue
+  }
+  set row_x [$box xMin]
+  set row_y [$box yMin]
+  lappend saved_rows [list [$row getName] [$row getSite] $row_x $row_y [$row getOrient] [$row getSiteCount]]
+  odb::dbRow_destroy $row
+  set kept [expr {($channel_x - $row_x) / $site_dbu}]
+  if {$kept > 0} {
+    odb::dbRow_create $block [lindex [lindex $saved_rows end] 0]_held [lindex [lindex $saved_rows end] 1] \
+      $row_x $row_y [lindex [lindex $saved_rows end] 4] HORIZONTAL $kept $site_dbu
+  }
+}
+puts "rows emptied in the east channels while the placer runs: [llength $saved_rows]"
+
 set fences {}
 dict for {name box} $fence_boxes {
   lassign $box low high pattern ports
@@ -85,6 +122,15 @@ foreach {group region} $fences {
   odb::dbRegion_destroy $region
 }
 odb::dbBlockage_destroy $slot_blockage
+foreach row [$block getRows] {
+  if {[string match *_held [$row getName]]} {
+    odb::dbRow_destroy $row
+  }
+}
+foreach saved $saved_rows {
+  lassign $saved name site x y orient count
+  odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $count $site_dbu
+}
 foreach box $keepout_boxes {
   odb::dbBlockage_create $block {*}$box
 }

@@ -115,24 +115,29 @@ set slot [list [expr {$table_east + $macro_halo}] [expr {double([$core yMin]) / 
 foreach layer {Metal2 Metal3} {
   set_global_routing_region_adjustment $slot -layer $layer -adjustment 0.1
 }
-pin_access
-global_route -congestion_iterations 30 -verbose -allow_congestion \
-  -congestion_report_file $reports_dir/5_1_grt_congestion.rpt
+proc route_globally {report} {
+  # the router writes no report when nothing overflows, so an older one must not stand in
+  file delete -force $report
+  pin_access
+  global_route -congestion_iterations 30 -verbose -allow_congestion -congestion_report_file $report
+}
+route_globally $reports_dir/5_1_grt_congestion.rpt
 set ::env(QT_QPA_PLATFORM) offscreen
 save_image -width 800 -display_option {{Heat Maps/Routing Congestion} true} $reports_dir/5_1_grt_congestion.png
 
 # repair with global-route parasitics
+# Each repair is followed by a new global route of the whole block. An incremental route after the first repair
+# renegotiated the remaining overflow for more than 45 minutes (endIncremental, mazeRouteMSMD) and did not end; a
+# whole route takes about 5 minutes.
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+route_globally $reports_dir/5_1_grt_congestion_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -allow_setup_violations
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports_dir/5_1_grt_congestion_repaired.rpt
+route_globally $reports_dir/5_1_grt_congestion_repaired.rpt
 
 # antennas
 repair_antennas -iterations 5 -ratio_margin 30
@@ -156,6 +161,11 @@ report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 global_connect
-write_guides [file rootname $global_route_db].guide
 write_db $global_route_db
 file copy -force [file rootname $cts_db].sdc [file rootname $global_route_db].sdc
+# The route guides are kept in the database, which the router reads; the guide file is a copy for inspection. Its
+# write once stopped the stage with a Tcl error ('invalid command name') that a separate session did not repeat, so
+# a failure there is reported and the database stands.
+if {[catch {write_guides [file rootname $global_route_db].guide} message]} {
+  puts "WARNING: guide file not written: $message"
+}

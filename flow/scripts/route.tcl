@@ -7,8 +7,7 @@ read_sdc [file rootname $global_route_db].sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers
 file mkdir $reports_dir
-read_guides [file rootname $global_route_db].guide
-set route_iterations 10
+set route_iterations 20
 
 # fill before detailed routing
 filler_placement $fill_cells
