@@ -1,11 +1,11 @@
-THREADS ?= 8
+THREADS ?= 6
 BUILD = build/vendace
 PYTHON = /usr/bin/python3
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 SIGNOFF_CONFIG = signoff/vendace.toml
 
-.PHONY: all synth floorplan global_place place cts global_route route final gds handoff signoff scan-check reset-check measure measure-shift tm2-check bench ci clean FORCE
+.PHONY: all synth floorplan global_place place cts global_route route eco final gds handoff signoff scan-check reset-check measure measure-shift tm2-check bench ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -19,7 +19,7 @@ define stamp
 endef
 
 RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-STAGE_SCRIPTS = $(foreach stage,floorplan global_place place cts global_route route final handoff,flow/scripts/$(stage).tcl)
+STAGE_SCRIPTS = $(foreach stage,floorplan global_place place cts global_route route eco final handoff,flow/scripts/$(stage).tcl)
 SHARED_SCRIPTS = $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/scripts/*.tcl))
 CONSTRAINTS = $(wildcard flow/constraints/*.sdc)
 OPENROAD_VERSION = openroad -version
@@ -43,7 +43,7 @@ $(SYNTH_DIR)/1_synth.v: $(SYNTH_DIR)/synth.sha256
 # The flow reads the functional constraints with the test inputs free, so that shift paths are repaired as well.
 STAGE = TEST_INPUTS_FREE=1 RESULTS_DIR=$(BUILD) NETLIST=$(SYNTH_DIR)/1_synth.v \
   FLOORPLAN_DB=$(BUILD)/2_floorplan.odb GLOBAL_PLACE_DB=$(BUILD)/3_1_global_place.odb PLACE_DB=$(BUILD)/3_place.odb CTS_DB=$(BUILD)/4_cts.odb \
-  GLOBAL_ROUTE_DB=$(BUILD)/5_1_grt.odb ROUTE_DB=$(BUILD)/5_route.odb FINAL_DB=$(BUILD)/final/6_final.odb FINAL_GDS=$(BUILD)/final/6_final.gds \
+  GLOBAL_ROUTE_DB=$(BUILD)/5_1_grt.odb ROUTE_DB=$(BUILD)/5_route.odb ECO_DB=$(BUILD)/5_2_eco.odb FINAL_DB=$(BUILD)/final/6_final.odb FINAL_GDS=$(BUILD)/final/6_final.gds \
   REPORTS_DIR=$(BUILD)/reports openroad -threads $(THREADS) -exit
 
 floorplan: $(BUILD)/2_floorplan.odb
@@ -52,6 +52,7 @@ place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 global_route: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_route.odb
+eco: $(BUILD)/5_2_eco.odb
 final: $(BUILD)/final/6_final.odb
 gds: $(BUILD)/final/6_final.gds
 
@@ -73,11 +74,14 @@ $(BUILD)/5_1_grt.sha256: $(BUILD)/4_cts.odb FORCE
 $(BUILD)/5_route.sha256: $(BUILD)/5_1_grt.odb FORCE
 	$(call stamp,$< flow/scripts/route.tcl $(SHARED_SCRIPTS) $(CONSTRAINTS),$(OPENROAD_VERSION))
 
-$(BUILD)/final/6_final.sha256: $(BUILD)/5_route.odb FORCE
+$(BUILD)/5_2_eco.sha256: $(BUILD)/5_route.odb FORCE
+	$(call stamp,$< flow/scripts/eco.tcl $(SHARED_SCRIPTS) $(CONSTRAINTS),$(OPENROAD_VERSION))
+
+$(BUILD)/final/6_final.sha256: $(BUILD)/5_2_eco.odb FORCE
 	$(call stamp,$< flow/scripts/final.tcl $(SHARED_SCRIPTS) $(CONSTRAINTS) $(FILL_RULES_SOURCE),$(OPENROAD_VERSION))
 
 $(BUILD)/final/6_final.gds.sha256: $(BUILD)/final/6_final.odb FORCE
-	$(call stamp,$(BUILD)/final/6_final.def $(GDS_INPUTS) $(KLAYOUT_TECH_SOURCE),klayout -v)
+	$(call stamp,$(BUILD)/final/6_final.def $(GDS_INPUTS) $(KLAYOUT_TECH_SOURCE) $(GDS_LAYER_MAP),klayout -v)
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.sha256
 	$(STAGE) flow/scripts/floorplan.tcl 2>&1 | tee $(BUILD)/2_floorplan.log
@@ -97,17 +101,25 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/5_1_grt.sha256
 $(BUILD)/5_route.odb: $(BUILD)/5_route.sha256
 	$(STAGE) flow/scripts/route.tcl 2>&1 | tee $(BUILD)/5_route.log
 
+$(BUILD)/5_2_eco.odb: $(BUILD)/5_2_eco.sha256
+	$(STAGE) flow/scripts/eco.tcl 2>&1 | tee $(BUILD)/5_2_eco.log
+
 # The fill rules are the kit's without TopMetal2, which the chip keeps.
 FILL_RULES_SOURCE = $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json
 
 $(BUILD)/final/6_final.odb: $(BUILD)/final/6_final.sha256
 	$(PYTHON) -c 'import json, sys; rules = json.load(open(sys.argv[1])); del rules["layers"]["TopMetal2"]; json.dump(rules, open(sys.argv[2], "w"), indent=1)' \
 	  $(FILL_RULES_SOURCE) $(BUILD)/final/fill.json
-	$(STAGE) FINAL_PICTURE=runs/6_final.png flow/scripts/final.tcl 2>&1 | tee $(BUILD)/final/6_final.log
+	FINAL_PICTURE=runs/6_final.png $(STAGE) flow/scripts/final.tcl 2>&1 | tee $(BUILD)/final/6_final.log
 
 # stream out by KLayout, with the layer map of the kit's technology file
 # The technology file names its LEFs relative to the DEF's folder, so it is written there.
 KLAYOUT_TECH_SOURCE = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt
+# The technology file names its layer map relative to the DEF, so the kit's map is given by its own path.
+GDS_LAYER_MAP = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+# The SRAMs' streams hold empty marker cells of their bit-cell kit, which the stream-out counts as errors unless it is
+# told that they may be empty (the same pattern as the platform's configuration).
+GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 GDS_INPUTS = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
   $(foreach macro,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(macro).gds)
 GDS_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
@@ -116,8 +128,8 @@ GDS_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/pl
 $(BUILD)/final/6_final.gds: $(BUILD)/final/6_final.gds.sha256
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH_SOURCE) --output $(BUILD)/final/klayout.lyt \
 	  --lef-files $(GDS_LEFS) --reference-dir $(BUILD)/final
-	klayout -zz -rd design_name=vendace -rd in_def=$(BUILD)/final/6_final.def -rd in_files="$(GDS_INPUTS)" \
-	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/final/klayout.lyt -rd layer_map="" \
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=vendace -rd in_def=$(BUILD)/final/6_final.def -rd in_files="$(GDS_INPUTS)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/final/klayout.lyt -rd layer_map=$(GDS_LAYER_MAP) \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/final/6_final_gds.log
 
 # sign-off, through the last stage that has a script
@@ -151,8 +163,8 @@ tm2-check: gds
 
 # hand-off views beside the GDS: netlist, SPEF, SDC, abstract LEF and a Liberty view for each corner
 handoff: gds
-	$(STAGE) VIEW_CORNER=slow flow/scripts/handoff.tcl 2>&1 | tee $(BUILD)/final/handoff_slow.log
-	$(STAGE) VIEW_CORNER=fast flow/scripts/handoff.tcl 2>&1 | tee $(BUILD)/final/handoff_fast.log
+	VIEW_CORNER=slow $(STAGE) flow/scripts/handoff.tcl 2>&1 | tee $(BUILD)/final/handoff_slow.log
+	VIEW_CORNER=fast $(STAGE) flow/scripts/handoff.tcl 2>&1 | tee $(BUILD)/final/handoff_fast.log
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench --out build/signoff/bench

@@ -3,10 +3,14 @@ design = "design.json"
 # the block is large (110,000 instances, 4.6 mm2), so every tool gets four times its usual time-out
 patience = 4
 
+# the build folder; a trial build is judged with -D build=build/NAME
+[vars]
+build = "build/vendace"
+
 [files]
-synth = "build/vendace/synth/1_synth.v"
-odb = "build/vendace/final/6_final.odb"
-gds = "build/vendace/final/6_final.gds"
+synth = "$build/synth/1_synth.v"
+odb = "$build/final/6_final.odb"
+gds = "$build/final/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

@@ -9,14 +9,34 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 file mkdir $reports_dir
 estimate_parasitics -placement
 
+# macro clocks
+# The tree builder gives the SRAMs a tree of their own and then balances it against the registers' with chains of
+# delay buffers; at global route the phi cluster buffers' read clocks came 0.19 ns after their capture registers'.
+# The SRAM clock pins are therefore taken off before the tree is built and hung on the register tree afterwards, two
+# stages ahead of the leaf net that clocks most of their reference registers, so that each arrives before them (one
+# stage ahead, three of the thirteen came within 0.02 ns of their earliest register, one after it).
+source [file dirname [info script]]/macros.tcl
+set macro_clocks {}
+foreach path [dict keys $macro_paths] {
+  set macro [find_macro $path]
+  foreach iterm [$macro getITerms] {
+    if {[regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend macro_clocks [list $iterm [$iterm getNet]]
+      $iterm disconnect
+    }
+  }
+}
+puts "macro clock pins taken off the tree builder: [llength $macro_clocks]"
+
+
 # clock trees
 # The kit's fanout limit of 8 binds the tree too, so leaf clusters hold 8 sinks at most. The trunk is buffered every
-# 300 um, since at 100 um the paths to the far registers were 16 buffers deep and 3.6 ns long. Level balancing keeps
-# the gated branches of the lanes and front ends near the free ones.
+# 300 um, since at 100 um the paths to the far registers were 16 buffers deep and 3.6 ns long. The tree builder
+# of this version ignores -balance_levels (CTS-0132) and balances the trees' latencies with delay buffers instead.
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
-  -buf_list $cts_buffers -repair_clock_nets -dont_use_dummy_load -balance_levels
+  -buf_list $cts_buffers -repair_clock_nets -dont_use_dummy_load
 
 # The tree builder ends a small tree (hclk, the configuration gates' clocks) with one buffer driving all of its leaf
 # buffers, 16 against the fanout limit of 8. Such a net's loads are split by position into groups of at most 8, and
@@ -70,6 +90,131 @@ proc split_clock_fanout {limit} {
   return $split
 }
 split_clock_fanout 8
+
+# The reference registers of a macro clock pin are those that its port's read data drives directly; a write-only port
+# takes those that drive its address directly, and failing both, the registers of the macro's unit; in each case
+# only registers on the macro's own clock count.
+proc ungated_count {registers root} {
+  set count 0
+  foreach register $registers {
+    if {[ungated_leaf $register $root] ne ""} {
+      incr count
+    }
+  }
+  return $count
+}
+proc port_registers {macro port root} {
+  set registers {}
+  foreach iterm [$macro getITerms] {
+    set name [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![string match ${port}_DOUT* $name]} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {[$load getInst] ne $macro && [regexp {^sg13g2_s?df} [[[$load getInst] getMaster] getName]]} {
+        lappend registers [$load getInst]
+      }
+    }
+  }
+  if {[ungated_count $registers $root] > 0} {
+    return $registers
+  }
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![string match ${port}_ADDR* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [regexp {^sg13g2_s?df} [[[$other getInst] getMaster] getName]]} {
+        lappend registers [$other getInst]
+      }
+    }
+  }
+  if {[ungated_count $registers $root] > 0} {
+    return $registers
+  }
+  set registers {}
+  set unit [join [lrange [split [string map {. /} [$macro getName]] /] 0 end-1] /]/
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string first $unit [string map {. /} [$inst getName]]] == 0 && [regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+      lappend registers $inst
+    }
+  }
+  return $registers
+}
+proc loads_of {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+# A register's clock net counts only if buffers alone lead from it back to the macro's own clock, so that a macro is
+# never hung behind a clock gate.
+proc ungated_leaf {register root} {
+  set leaf [[$register findITerm CLK] getNet]
+  set net $leaf
+  for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
+    if {$net eq $root} {
+      return $leaf
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+foreach entry $macro_clocks {
+  lassign $entry pin root
+  set macro [$pin getInst]
+  set port [string index [[$pin getMTerm] getName] 0]
+  set counts [dict create]
+  foreach register [port_registers $macro $port $root] {
+    set clock_net [ungated_leaf $register $root]
+    if {$clock_net ne ""} {
+      dict incr counts $clock_net
+    }
+  }
+  if {[dict size $counts] == 0} {
+    error "no reference register for [$macro getName]/[[$pin getMTerm] getName]"
+  }
+  set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+  # three stages above the leaf, through a buffer of the tree's type at the pin: the pin then arrives two stages ahead
+  # of the leaf's registers with a sharp edge (hung on a tree net directly, four pins saw up to 0.47 ns of slew
+  # against the macros' limit of 0.38 ns)
+  set target $leaf
+  foreach level {1 2 3} {
+    set driver [$target getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set above [[[$driver getInst] findITerm A] getNet]
+    if {$above eq "NULL" || [loads_of $above] >= 8} {
+      break
+    }
+    set target $above
+  }
+  if {[loads_of $target] >= 8} {
+    error "no room on the tree for [$macro getName]/[[$pin getMTerm] getName]: [$target getName] has [loads_of $target] loads"
+  }
+  set name [string map {/ _ . _} [$macro getName]]_[[$pin getMTerm] getName]
+  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster [lindex $cts_buffers end]] clkbuf_macro_$name]
+  set branch [odb::dbNet_create [ord::get_db_block] clknet_macro_$name]
+  $branch setSigType CLOCK
+  set pin_box [$pin getBBox]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $target
+  [$buffer findITerm X] connect $branch
+  $pin connect $branch
+  puts [format "macro clock %s/%s from %s through %s (%d reference registers, most on %s)" [$macro getName] \
+    [[$pin getMTerm] getName] [$target getName] [$buffer getName] [llength [port_registers $macro $port $root]] [$leaf getName]]
+}
 global_connect
 
 set_placement_padding -global -left 0 -right 0

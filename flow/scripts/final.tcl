@@ -1,9 +1,10 @@
 source [file dirname [info script]]/settings.tcl
 
-read_db $route_db
+set eco_db [setting ECO_DB $results_dir/5_2_eco.odb]
+read_db $eco_db
 source [file dirname [info script]]/read_liberty.tcl
 set ::clock_tree_built 1
-read_sdc [file rootname $route_db].sdc
+read_sdc [file rootname $eco_db].sdc
 source $platform_dir/setRC.tcl
 file mkdir $reports_dir [file dirname $final_db]
 
@@ -28,7 +29,7 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 write_db $final_db
-file copy -force [file rootname $route_db].sdc [file rootname $final_db].sdc
+file copy -force [file rootname $eco_db].sdc [file rootname $final_db].sdc
 
 # netlist and DEF for the stream and the hand-off views
 set physical_masters {}

@@ -135,6 +135,41 @@ foreach box $keepout_boxes {
   odb::dbBlockage_create $block {*}$box
 }
 
+# read registers at the pins
+# With the channels free of cells, the registers that take a macro's read data were placed at the channel mouths, up
+# to 700 um from their pins, and at global route the read path of u_clu_p0 (7.0 ns from clock to data at the slow
+# corner) missed by 0.655 ns behind a string of repair's wire buffers. Each register that a read-data pin of these
+# macros drives directly is therefore put in the channel in front of its pin; legal placement then spreads them over
+# the channel's rows.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set moved 0
+foreach path {u_geom/u_macro u_clu_p0/u_macro u_clu_p1/u_macro} {
+  set macro [find_macro $path]
+  set macro_box [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    if {[$macro getOrient] eq "R0"} {
+      set y [expr {[$macro_box yMin] - $halo - $row_height}]
+    } else {
+      set y [expr {[$macro_box yMax] + $halo}]
+    }
+    foreach load [$net getITerms] {
+      set cell [$load getInst]
+      if {$cell eq $macro || ![regexp {^sg13g2_s?df} [[$cell getMaster] getName]]} {
+        continue
+      }
+      $cell setLocation [expr {$x - [[$cell getMaster] getWidth] / 2}] $y
+      incr moved
+    }
+  }
+}
+puts "read registers put at their macro pins: $moved"
+
 # scan chains by location, then the pins again so that the scan pins follow them
 source [file dirname [info script]]/scan.tcl
 source [file dirname [info script]]/pins.tcl

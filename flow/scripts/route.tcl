@@ -16,8 +16,47 @@ check_placement
 
 # detailed route
 # The router stops after a fixed number of passes, so a layout that cannot be cleaned still ends in bounded time.
-detailed_route -output_drc $reports_dir/5_route_drc.rpt -output_maze $reports_dir/5_route_maze.log \
-  -drc_report_iter_step 5 -droute_end_iter $route_iterations -verbose 1
+set route_args [list -output_drc $reports_dir/5_route_drc.rpt -output_maze $reports_dir/5_route_maze.log \
+  -drc_report_iter_step 5 -droute_end_iter $route_iterations -verbose 1]
+detailed_route {*}$route_args
+write_db [file rootname $route_db]_first.odb
+
+# The router cannot read back its own wires at the macro pins: run again on a routed block, it stops with DRT-1010 (a
+# non-orthogonal wire) on every net that ends on an SRAM pin. Those nets' wires are taken off before each new run.
+proc clear_macro_nets {} {
+  set cleared 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+  }
+  puts "wires taken off nets at the macro pins: $cleared"
+}
+
+# antennas on the routed wires
+# The repair at global route leaves some: the first routed block had 33 nets over the ratio. Diodes go in beside the
+# gates, with the fill cells taken out meanwhile, and the router mends the changed nets, for at most five rounds.
+for {set round 1} {$round <= 5} {incr round} {
+  set violations [check_antennas]
+  puts "antenna round $round: $violations nets over the ratio"
+  if {$violations == 0} {
+    break
+  }
+  remove_fillers
+  repair_antennas
+  filler_placement $fill_cells
+  global_connect
+  check_placement
+  clear_macro_nets
+  detailed_route {*}$route_args
+}
 check_antennas -report_file $reports_dir/5_route_antennas.rpt
 
 # reports
