@@ -5,7 +5,7 @@ SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 SIGNOFF_CONFIG = signoff/vendace.toml
 
-.PHONY: all synth floorplan global_place place cts global_route route eco final gds handoff signoff scan-check reset-check measure measure-shift tm2-check bench ci clean FORCE
+.PHONY: all synth floorplan global_place place cts global_route route final gds handoff signoff scan-check reset-check measure measure-shift tm2-check bench ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -19,7 +19,7 @@ define stamp
 endef
 
 RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-STAGE_SCRIPTS = $(foreach stage,floorplan global_place place cts global_route route eco final handoff,flow/scripts/$(stage).tcl)
+STAGE_SCRIPTS = $(foreach stage,floorplan global_place place cts global_route route final handoff,flow/scripts/$(stage).tcl)
 SHARED_SCRIPTS = $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/scripts/*.tcl))
 CONSTRAINTS = $(wildcard flow/constraints/*.sdc)
 OPENROAD_VERSION = openroad -version
@@ -43,7 +43,7 @@ $(SYNTH_DIR)/1_synth.v: $(SYNTH_DIR)/synth.sha256
 # The flow reads the functional constraints with the test inputs free, so that shift paths are repaired as well.
 STAGE = TEST_INPUTS_FREE=1 RESULTS_DIR=$(BUILD) NETLIST=$(SYNTH_DIR)/1_synth.v \
   FLOORPLAN_DB=$(BUILD)/2_floorplan.odb GLOBAL_PLACE_DB=$(BUILD)/3_1_global_place.odb PLACE_DB=$(BUILD)/3_place.odb CTS_DB=$(BUILD)/4_cts.odb \
-  GLOBAL_ROUTE_DB=$(BUILD)/5_1_grt.odb ROUTE_DB=$(BUILD)/5_route.odb ECO_DB=$(BUILD)/5_2_eco.odb FINAL_DB=$(BUILD)/final/6_final.odb FINAL_GDS=$(BUILD)/final/6_final.gds \
+  GLOBAL_ROUTE_DB=$(BUILD)/5_1_grt.odb ROUTE_DB=$(BUILD)/5_route.odb FINAL_DB=$(BUILD)/final/6_final.odb FINAL_GDS=$(BUILD)/final/6_final.gds \
   REPORTS_DIR=$(BUILD)/reports openroad -threads $(THREADS) -exit
 
 floorplan: $(BUILD)/2_floorplan.odb
@@ -52,7 +52,6 @@ place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 global_route: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_route.odb
-eco: $(BUILD)/5_2_eco.odb
 final: $(BUILD)/final/6_final.odb
 gds: $(BUILD)/final/6_final.gds
 
@@ -74,11 +73,8 @@ $(BUILD)/5_1_grt.sha256: $(BUILD)/4_cts.odb FORCE
 $(BUILD)/5_route.sha256: $(BUILD)/5_1_grt.odb FORCE
 	$(call stamp,$< flow/scripts/route.tcl $(SHARED_SCRIPTS) $(CONSTRAINTS),$(OPENROAD_VERSION))
 
-$(BUILD)/5_2_eco.sha256: $(BUILD)/5_route.odb FORCE
-	$(call stamp,$< flow/scripts/eco.tcl $(SHARED_SCRIPTS) $(CONSTRAINTS),$(OPENROAD_VERSION))
-
-$(BUILD)/final/6_final.sha256: $(BUILD)/5_2_eco.odb FORCE
-	$(call stamp,$< flow/scripts/final.tcl $(SHARED_SCRIPTS) $(CONSTRAINTS) $(FILL_RULES_SOURCE),$(OPENROAD_VERSION))
+$(BUILD)/final/6_final.sha256: $(BUILD)/5_route.odb FORCE
+	$(call stamp,$< flow/scripts/final.tcl flow/util/scale_spef.py $(SHARED_SCRIPTS) $(CONSTRAINTS) $(FILL_RULES_SOURCE),$(OPENROAD_VERSION))
 
 $(BUILD)/final/6_final.gds.sha256: $(BUILD)/final/6_final.odb FORCE
 	$(call stamp,$(BUILD)/final/6_final.def $(GDS_INPUTS) $(KLAYOUT_TECH_SOURCE) $(GDS_LAYER_MAP),klayout -v)
@@ -100,9 +96,6 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/5_1_grt.sha256
 
 $(BUILD)/5_route.odb: $(BUILD)/5_route.sha256
 	$(STAGE) flow/scripts/route.tcl 2>&1 | tee $(BUILD)/5_route.log
-
-$(BUILD)/5_2_eco.odb: $(BUILD)/5_2_eco.sha256
-	$(STAGE) flow/scripts/eco.tcl 2>&1 | tee $(BUILD)/5_2_eco.log
 
 # The fill rules are the kit's without TopMetal2, which the chip keeps.
 FILL_RULES_SOURCE = $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json

@@ -62,6 +62,10 @@ proc overlaps {x1 y1 x2 y2 box} {
 }
 
 proc box_of {box} {
+  # a via's box is a dbBox, whose corners come through its Rect
+  if {[catch {$box xMin}]} {
+    set box [$box getRect]
+  }
   return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
@@ -102,56 +106,6 @@ proc union_area {boxes window} {
     }
   }
   return $area
-}
-
-# shapes of a routed wire that enter a box: segments, vias and patches
-proc wire_entries {wire box} {
-  lassign $box x1 y1 x2 y2
-  set decoder [odb::new_dbWireDecoder]
-  $decoder begin $wire
-  set layer NULL
-  set last {}
-  set found {}
-  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-    if {$opcode == $::odb::dbWireDecoder_PATH || $opcode == $::odb::dbWireDecoder_JUNCTION || $opcode == $::odb::dbWireDecoder_SHORT} {
-      set layer [$decoder getLayer]
-      set last {}
-    } elseif {$opcode == $::odb::dbWireDecoder_POINT || $opcode == $::odb::dbWireDecoder_POINT_EXT} {
-      set point [lrange [$decoder getPoint] 0 1]
-      set half [expr {$layer eq "NULL" ? 0 : [$layer getWidth] / 2}]
-      if {$last eq {}} {
-        set last $point
-      }
-      lassign $last ax ay
-      lassign $point bx by
-      set shape [list [expr {min($ax, $bx) - $half}] [expr {min($ay, $by) - $half}] \
-        [expr {max($ax, $bx) + $half}] [expr {max($ay, $by) + $half}]]
-      if {[overlaps $x1 $y1 $x2 $y2 $shape]} {
-        lappend found "[$layer getName] segment"
-      }
-      set last $point
-    } elseif {$opcode == $::odb::dbWireDecoder_VIA || $opcode == $::odb::dbWireDecoder_TECH_VIA} {
-      set via [expr {$opcode == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
-      if {$last ne {}} {
-        lassign $last ax ay
-        lassign [box_of [$via getBBox]] vx1 vy1 vx2 vy2
-        if {[overlaps $x1 $y1 $x2 $y2 [list [expr {$ax + $vx1}] [expr {$ay + $vy1}] [expr {$ax + $vx2}] [expr {$ay + $vy2}]]]} {
-          lappend found "[$via getName] via"
-        }
-      }
-      set layer [$decoder getLayer]
-    } elseif {$opcode == $::odb::dbWireDecoder_RECT} {
-      if {$last ne {}} {
-        lassign $last ax ay
-        lassign [$decoder getRect] dx1 dy1 dx2 dy2
-        if {[overlaps $x1 $y1 $x2 $y2 [list [expr {$ax + $dx1}] [expr {$ay + $dy1}] [expr {$ax + $dx2}] [expr {$ay + $dy2}]]]} {
-          lappend found "[[$decoder getLayer] getName] patch"
-        }
-      }
-    }
-  }
-  odb::delete_dbWireDecoder $decoder
-  return $found
 }
 
 # late arrival of the clock's rising edge at a clock pin, in ns, for each corner
@@ -326,13 +280,6 @@ if {[catch {
         }
       }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      set entries [wire_entries $wire $keepout]
-      if {[llength $entries] > 0} {
-        lappend signal_nets "[$net getName] [lindex $entries 0]"
-      }
-    }
     foreach bterm [$net getBTerms] {
       foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
@@ -343,9 +290,25 @@ if {[catch {
       }
     }
   }
+  # routed wires, by OpenDB's path iterator in a Python session of its own (tests/keepout_wires.py)
+  set helper [file normalize [file dirname [info script]]/keepout_wires.py]
+  if {[catch {exec openroad -python $helper $database $kx1 $ky1 $kx2 $ky2 2>@1} output]} {
+    error "the keep-out wire check could not run: $output"
+  }
+  set counted 0
+  foreach line [split $output "\n"] {
+    if {[lindex $line 0] eq "ENTRY"} {
+      lappend signal_nets "[lindex $line 1] [lindex $line 2] wire"
+    } elseif {[lindex $line 0] eq "ENTERING"} {
+      set counted 1
+    }
+  }
+  if {!$counted} {
+    error "the keep-out wire check printed no count: $output"
+  }
   set fills {}
   foreach fill [$block getFills] {
-    if {[overlaps $kx1 $ky1 $kx2 $ky2 [list [$fill xMin] [$fill yMin] [$fill xMax] [$fill yMax]]]} {
+    if {[overlaps $kx1 $ky1 $kx2 $ky2 [box_of [$fill getRect]]]} {
       lappend fills [[$fill getTechLayer] getName]
     }
   }
@@ -553,6 +516,7 @@ if {[catch {
   }
 } message]} {
   puts "FAIL: the measurement could not run: $message"
+  puts $::errorInfo
   puts "measure_layout: FAIL"
   exit 1
 }

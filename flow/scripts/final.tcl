@@ -1,10 +1,9 @@
 source [file dirname [info script]]/settings.tcl
 
-set eco_db [setting ECO_DB $results_dir/5_2_eco.odb]
-read_db $eco_db
+read_db $route_db
 source [file dirname [info script]]/read_liberty.tcl
 set ::clock_tree_built 1
-read_sdc [file rootname $eco_db].sdc
+read_sdc [file rootname $route_db].sdc
 source $platform_dir/setRC.tcl
 file mkdir $reports_dir [file dirname $final_db]
 
@@ -16,10 +15,13 @@ set die [$block getDieArea]
 foreach blockage [$block getBlockages] {
   set keepout [$blockage getBBox]
 }
+# The area above the keep-out stays 1 um clear of the other two, since fill drawn up to a shared edge from both sides
+# broke the kit's fill spacing (M1Fil.b to M5Fil.b, 87 places on the first routed block).
+set gap [$block getDefUnits]
 set fill_areas [list \
   [list [$die xMin] [$die yMin] [$keepout xMin] [$die yMax]] \
   [list [$keepout xMax] [$die yMin] [$die xMax] [$die yMax]] \
-  [list [$keepout xMin] [$keepout yMax] [$keepout xMax] [$die yMax]]]
+  [list [expr {[$keepout xMin] + $gap}] [$keepout yMax] [expr {[$keepout xMax] - $gap}] [$die yMax]]]
 foreach area $fill_areas {
   density_fill -rules [setting FILL_RULES [file dirname $final_db]/fill.json] \
     -area [lmap value $area {expr {double($value) / [$block getDefUnits]}}]
@@ -29,7 +31,7 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 write_db $final_db
-file copy -force [file rootname $eco_db].sdc [file rootname $final_db].sdc
+file copy -force [file rootname $route_db].sdc [file rootname $final_db].sdc
 
 # netlist and DEF for the stream and the hand-off views
 set physical_masters {}
@@ -47,10 +49,19 @@ foreach obstruction [$block getObstructions] {
 write_def [file rootname $final_db].def
 
 # extraction and timing
+# The SPEF beside the database is the nominal extraction, for the hand-off. The kit's rules are nominal only, and the
+# specification's slow and fast corners take maximum and minimum RC, so the reports read the wires' capacitance scaled
+# by 1.12 and 0.88 (flow/util/scale_spef.py).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef [file rootname $final_db].spef
-read_spef [file rootname $final_db].spef
+set rc_scale(slow) 1.12
+set rc_scale(fast) 0.88
+foreach corner $corner_names {
+  exec python3 [file dirname [info script]]/../util/scale_spef.py [file rootname $final_db].spef \
+    [file rootname $final_db]_$corner.spef $rc_scale($corner)
+  read_spef -corner $corner [file rootname $final_db]_$corner.spef
+}
 foreach corner $corner_names {
   report_checks -corner $corner -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3 > $reports_dir/6_final_setup_$corner.rpt

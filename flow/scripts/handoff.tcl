@@ -14,7 +14,8 @@ foreach master $macro_masters {
 # The views keep the SDC's buf_4 drivers at the inputs, so their input arcs include that cell's delay.
 set ::clock_tree_built 1
 read_sdc [file rootname $final_db].sdc
-read_spef [file rootname $final_db].spef
+# the corner's extraction: the nominal one with its capacitance scaled to maximum or minimum RC
+read_spef [file rootname $final_db]_$corner.spef
 write_timing_model -library_name vendace_$corner -cell_name vendace $view_dir/vendace_$corner.lib
 
 if {$corner eq "slow"} {

@@ -21,23 +21,34 @@ set route_args [list -output_drc $reports_dir/5_route_drc.rpt -output_maze $repo
 detailed_route {*}$route_args
 write_db [file rootname $route_db]_first.odb
 
-# The router cannot read back its own wires at the macro pins: run again on a routed block, it stops with DRT-1010 (a
-# non-orthogonal wire) on every net that ends on an SRAM pin. Those nets' wires are taken off before each new run.
-proc clear_macro_nets {} {
-  set cleared 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
+# The router cannot read back its own wires at off-grid pins: run again on a routed block, it stops with DRT-1010 (a
+# non-orthogonal wire) on nets that end on an SRAM pin or on a port. Those nets' wires are taken off before each new
+# run, and the router routes them again from their guides.
+proc clear_pin_nets {} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          dict set nets [[$iterm getNet] getName] [$iterm getNet]
+        }
       }
     }
   }
-  puts "wires taken off nets at the macro pins: $cleared"
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getNet] ne "NULL"} {
+      dict set nets [[$bterm getNet] getName] [$bterm getNet]
+    }
+  }
+  set cleared 0
+  dict for {name net} $nets {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "wires taken off nets at SRAM pins and ports: $cleared"
 }
 
 # antennas on the routed wires
@@ -54,7 +65,7 @@ for {set round 1} {$round <= 5} {incr round} {
   filler_placement $fill_cells
   global_connect
   check_placement
-  clear_macro_nets
+  clear_pin_nets
   detailed_route {*}$route_args
 }
 check_antennas -report_file $reports_dir/5_route_antennas.rpt
