@@ -26,6 +26,43 @@ foreach area $fill_areas {
   density_fill -rules [setting FILL_RULES [file dirname $final_db]/fill.json] \
     -area [lmap value $area {expr {double($value) / [$block getDefUnits]}}]
 }
+# Fill takes no account of a port pin whose net has no wire, and the routed block had fill over the unread input
+# htrans[0] (a short at sign-off). Fill within 1 um of any port pin on its layer is taken out; the pins lie on the
+# die's edge, so only fill near the edge is compared.
+proc clear_fill_at_pins {} {
+  set block [ord::get_db_block]
+  set reach [$block getDefUnits]
+  set die [$block getDieArea]
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend pins [list [[$box getTechLayer] getName] [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+          [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+      }
+    }
+  }
+  set edge [expr {20 * $reach}]
+  set removed 0
+  foreach fill [$block getFills] {
+    set rect [$fill getRect]
+    if {[$rect xMin] > [$die xMin] + $edge && [$rect xMax] < [$die xMax] - $edge \
+      && [$rect yMin] > [$die yMin] + $edge && [$rect yMax] < [$die yMax] - $edge} {
+      continue
+    }
+    set layer [[$fill getTechLayer] getName]
+    foreach pin $pins {
+      lassign $pin pin_layer x1 y1 x2 y2
+      if {$pin_layer eq $layer && [$rect xMin] < $x2 && [$rect xMax] > $x1 && [$rect yMin] < $y2 && [$rect yMax] > $y1} {
+        odb::dbFill_destroy $fill
+        incr removed
+        break
+      }
+    }
+  }
+  puts "fill shapes taken out beside port pins: $removed"
+}
+clear_fill_at_pins
 global_connect
 foreach net {VDD VSS} {
   check_power_grid -net $net
