@@ -4,8 +4,8 @@ Vendace-SPB design review
 The plan was reviewed against the statement of work before design work began. Every row below is a fault that was shown
 with a concrete case, with the fix now in the plan or the interface document, or the reason why there is none, and the
 bench run or flow check that covers it. Rows DR-1 to DR-10 come from the first review. Rows R2-1 to R2-6 come from a
-second reading of the revised plan. DR-10 came up while the fix for DR-2 was written. Rows P-1 to P-4 came from the
-project's own synthesis, placement and bench runs.
+second reading of the revised plan. DR-10 came up while the fix for DR-2 was written. Rows P-1 to P-11 came from the
+project's own synthesis, placement, layout, sign-off and bench runs.
 
 .. list-table::
    :header-rows: 1
@@ -175,20 +175,62 @@ project's own synthesis, placement and bench runs.
    * - P-5
      - medium
      - The ``core_clk`` tree's register arrivals spread by 0.858 ns at the slow corner, against the 0.30 ns that the
-       plan takes, because the 41 gated branches are balanced against the free registers only coarsely. Two root
-       buffers drive 16 loads against the kit's fanout limit of 8.
-     - Open.
-     - ``tests/measure_layout.tcl`` on the tree; sign-off's clock and electrical checks once routed
+       plan takes, because the 41 gated branches are balanced against the free registers only coarsely. Three tree
+       buffers drove 16 loads against the kit's fanout limit of 8. The tree builder gave the SRAMs a tree of their own
+       and balanced it with chains of delay buffers, so that three SRAM clocks came after their read registers'.
+     - Tree nets over 8 loads are split over buffers of their driver's type. The SRAM clock pins are taken off before
+       the tree is built and hung on the register tree afterwards, two stages ahead of their read registers' leaf,
+       each through a buffer at its pin; every SRAM clock then leads (by 0.077 ns or more at the slow corner), and the
+       spread fell to 0.670 ns slow and 0.295 ns fast. The slow-corner spread is still open.
+     - ``tests/measure_layout.tcl`` on the tree and the final database (``runs/route-pass.rst``)
    * - P-6
      - medium
-     - After the tree, global routing overflows by 971, nearly all of it where the geometry table's read bus and the
-       pairing array meet ``u_geom`` and ``u_clu_p0`` across the 90 um loader channel.
-     - Open.
-     - global route of the tree's database
+     - After the tree, global routing overflowed by 971, nearly all of it where the geometry table's read bus and the
+       pairing array meet ``u_geom`` and ``u_clu_p0`` across the 90 um loader channel: the placer had put lane logic
+       into the east column's channels, and each such cell joined its lane across a macro.
+     - While the placer runs, the loader and phi cluster channels have no rows, so only the macros' pin wires use
+       them; the registers that a read-data pin drives are then put in front of their pins. Every global route after
+       the tree ended without overflow.
+     - global route of the tree's database (``runs/route-pass.rst``)
    * - P-7
      - low
      - With the keep-out 120 um east of the west column it reaches 41.76 um past the die's vertical centre line, while
        the plan places it off the centre line.
-     - Open. A gap of at most 78 um, or a narrower and taller keep-out, keeps it west of the line.
-     - ``tests/measure_layout.tcl``
+     - Open. A gap of 60 um put it west of the line, but narrowed the channel beside ``u_ped_p0`` to 80.96 um, and the
+       placement's congestion estimate rose from 0 to 3,226 inside the keep-out and over ``u_ped_p0``. A taller and
+       narrower keep-out at the same gap clears the line only below 5.7% of the outline.
+     - ``tests/measure_layout.tcl``; placement trials in ``runs/route-pass.rst``
+   * - P-8
+     - high
+     - The first full sign-off misses setup at the slow corner by 2.006 ns on the enables of the configuration clock
+       gates in ``u_regs``: the gates' clock arrives about 1.1 ns before the launching registers', and the paths pass
+       undersized gates with 1.5 to 2.2 ns of slew on long nets. After routing, 117 pins are over the slew limit and
+       84 over the capacitance limit, among them hold buffers inserted at global route after the last slew repair.
+     - Open. No repair runs after detailed routing, since the router read a routed block back with 877,938
+       violations. Next: repair slew and capacitance again after hold repair, repair at global route with margins
+       that cover the estimate's shortfall against extraction, and time the gate enables with the gates' early clock.
+     - sign-off's slack and electrical checks (``runs/route-pass.rst``)
+   * - P-9
+     - medium
+     - In shift mode the tester drives both clocks from one source, and the ``hclk`` tree arrives about 1.2 ns before
+       ``core_clk``'s, so the crossings from ``hclk`` miss hold by up to 1.79 ns (first routed block) in capture; the
+       core reset synchronizer misses removal by 0.369 ns.
+     - Open. Next: balance the ``hclk`` tree to ``core_clk``'s insertion, and repair hold in shift mode too.
+     - sign-off's slack check, shift mode
+   * - P-10
+     - medium
+     - Six lane registers are hung directly on a tree net of ``u_pair/g_lane[4]`` whose buffer the tree builder left
+       in the loader channel, 550 um from its loads across ``u_geom``: 567 ps of clock-pin slew at the typical corner
+       against 150 ps.
+     - Open. Next: keep tree buffers out of the emptied channels, or build the tree obstruction-aware.
+     - sign-off's clock check
+   * - P-11
+     - medium
+     - Sign-off's comparison of the final netlist with the RTL finds register next states and SRAM address inputs
+       that differ, with 258 RTL registers that have no partner in the netlist, and ``design.json`` calls ``hresetn``
+       synchronous although the RTL asserts it asynchronously. Equivalence of the final and synthesized netlists and
+       the gate-level bench pass.
+     - Open; not yet diagnosed. The ``design.json`` entry is corrected with the next rebuild, since it is an input of
+       synthesis's content stamp.
+     - sign-off's rtl check
 

@@ -656,6 +656,15 @@ are free. The channel beside ``u_ped_p0`` is covered by a placement blockage whi
 otherwise fills it with pairing logic whose nets cross the keep-out. With these changes the overflow of the
 placement's congestion estimate fell from 17,676 to 67.
 
+In the east column the placer also put lane logic into the loader channel and the phi cluster channel, from where each
+cell joined its lane across ``u_geom`` or ``u_clu_p0``; after the tree global routing overflowed by 971 there. While
+the placer runs, those two channels therefore have no rows, and the registers that a read-data pin of ``u_geom``,
+``u_clu_p0`` or ``u_clu_p1`` drives are then put in front of their pins, so that the channels carry the macros' pin
+wires and their read registers only. Every global route after the tree then ended without overflow. The keep-out stays
+120 um east of the west column: at 60 um it would clear the die's vertical centre line, but the channel past
+``u_ped_p0`` would narrow to 80.96 um, and the placement's estimate then overflowed by 3,226 there and inside the
+keep-out (``runs/route-pass.rst``).
+
 .. list-table:: West column of the six-lane netlist (um, from the core's south edge)
    :header-rows: 1
 
@@ -697,7 +706,16 @@ Clock tree
 
 The trees are built with leaf clusters of 8 sinks at most, the kit's fanout limit, and a trunk buffered every 300 um
 with ``sg13g2_buf_16``, ``buf_8`` and ``buf_4``. At 100 um the paths to the far registers were 16 buffers deep and the
-tree's arrivals spread over 2 ns. Level balancing keeps the branches behind the 41 clock gates near the free registers.
-The macros have a tree of their own, which arrives no later than their output registers. Hold is repaired after the
-tree with a margin of 0.05 ns, and setup with the margin of 0.3 ns that the closing plan gives revision A.
+tree's arrivals spread over 2 ns. The tree builder balances the branches behind the 41 clock gates against the free
+registers with delay buffers. A tree net with more than 8 loads is split over buffers of its driver's type. The SRAM
+clock pins are taken off before the tree is built, so that the builder makes no macro tree, and are hung on the
+register tree afterwards: each from the net three stages above the leaf that clocks most of its read registers (for a
+write-only port, the registers that drive its address), through a buffer at the pin, and only from nets that reach
+``core_clk`` through buffers alone. Each SRAM clock then arrives about two stages ahead of its read registers. Hold is
+repaired after the tree with a margin of 0.05 ns, and setup with the margin of 0.3 ns that the closing plan gives
+revision A. After detailed routing, antennas are repaired in up to five rounds. The final stage reports timing from
+the extraction with the wires' capacitance scaled to the slow and fast corners' maximum and minimum RC (1.12 and
+0.88), which gives sign-off's slack. A timing ECO stage on the routed block was tried and withdrawn: in a session of
+its own the router read the routed wires back with 877,938 violations (``runs/route-pass.rst``), so the repairs must
+be done with margin before detailed routing until a patch can be routed on a routed block.
 

@@ -144,3 +144,93 @@ database. Area is the placed instances' area with the macros, and utilization is
      - not run
      - 2.885 mm2, 63%
      - first-full-pass
+   * - east channels free of rows while placing, keep-out gap 60 um (trial, 6 threads)
+     - placement
+     - +0.130 ns
+     - 0
+     - -0.215 ns
+     - 3,226 (inside the keep-out and over ``u_ped_p0``)
+     - not run
+     -
+     - route-pass
+   * - loader channel only, keep-out gap 60 um (trial, 6 threads)
+     - placement
+     - +0.137 ns
+     - 0
+     - -0.260 ns
+     - 1,870 (the same places)
+     - not run
+     -
+     - route-pass
+   * - first run: both channels, gap 120 um (2aa9ee1; placement at 12 threads, later stages at 8)
+     - placement
+     - +0.004 ns
+     - 0
+     - -0.246 ns
+     - 0
+     - not run
+     - 2.742 mm2, 60%
+     - route-pass
+   * - the same, clock tree (fanout split)
+     - clock tree
+     - +0.166 ns
+     - 0
+     - +0.049 ns
+     -
+     - not run
+     - 2.881 mm2, 63%
+     - route-pass
+   * - the same, global route (whole routes after each repair)
+     - global route
+     - -0.655 ns (``u_clu_p0`` read through wire buffers)
+     - -1.255 ns
+     - -0.072 ns
+     - 0
+     - not run
+     - 2.903 mm2, 64%
+     - route-pass
+   * - the same, detailed route, fill, final database, GDS
+     - GDS; trial sign-off run
+     - -1.777 ns at sign-off (u_bridge address to a configuration clock gate)
+     - -47.78 ns
+     - -0.039 ns
+     - 0
+     - 0 after 20 router passes; 33 antenna nets
+     - 2.903 mm2, 64%
+     - route-pass
+   * - second run: read registers at the SRAM pins, SRAM clocks on the register tree (55d1c44, 6 threads)
+     - placement
+     - +0.116 ns
+     - 0
+     - -0.246 ns
+     - 0
+     - not run
+     - 2.740 mm2, 60%
+     - route-pass
+   * - the same, clock tree
+     - clock tree
+     - +0.271 ns
+     - 0
+     - +0.050 ns
+     -
+     - not run
+     - 2.877 mm2, 63%
+     - route-pass
+   * - the same, global route
+     - global route
+     - +0.006 ns
+     - 0
+     - -0.081 ns
+     - 0
+     - not run
+     - 2.898 mm2, 63%
+     - route-pass
+   * - the same, detailed route with antenna rounds, fill, final database, GDS, full sign-off
+     - GDS; sign-off in both modes (SIGNOFF FAIL, misses listed)
+     - -2.006 ns at sign-off (configuration clock-gate enables)
+     - -41.72 ns
+     - -0.097 ns (func); -1.271 ns (shift, slow corner)
+     - 0
+     - 0 after the router's passes; kit deck: see the record
+     - 2.898 mm2, 63.4% (measured)
+     - route-pass
