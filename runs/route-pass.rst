@@ -209,6 +209,10 @@ router accepts (open).
 Second run: routed block and sign-off
 -------------------------------------
 
+A clean clone of commit ``c2f0f07`` built by ``make ci THREADS=6`` placed the block with the same figures as the
+second run (``slow: setup wns 0.116 ns``, ``fast: hold wns -0.246 ns``, the same congestion totals), and CI's four
+steps passed.
+
 The second run (read registers at the SRAM pins, SRAM clocks on the register tree, antenna rounds after routing;
 6 threads, the scripts of the commit that adds this section) reached the GDS. Detailed routing ended with no
 violation; after five antenna rounds one net stayed over the ratio. The final stage's own report, from the nominal
@@ -238,7 +242,18 @@ cannot pass. The measurement now reads routed wires by OpenDB's path iterator in
 ``tests/cases/measure_layout_bad.tcl`` (case ``keepout_wires``: ``ENTRY keepout_probe Metal3 944940 415700 1260180
 415900``).
 
-Worst paths from sign-off (``build/signoff/vendace``), one line each as the command printed them:
+``signoff run signoff/vendace.toml --record`` on this database took 80 minutes (the kit's DRC deck 4,768 s of it)
+and ended:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4768 s
+           note: density was not checked
+   PASS  lvs          12 of 12 items passed, 939 s
+   SIGNOFF FAIL vendace (not signed off): 22 passed; failed: routing; open: rtl, antenna, slack, clocks, electrical, goals; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures are in ``runs/signoff.csv``. Worst paths from that run (``build/signoff/vendace``), one line each as the
+command printed them:
 
 .. code-block:: text
 

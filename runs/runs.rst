@@ -231,6 +231,6 @@ database. Area is the placed instances' area with the macros, and utilization is
      - -41.72 ns
      - -0.097 ns (func); -1.271 ns (shift, slow corner)
      - 0
-     - 0 after the router's passes; kit deck: see the record
+     - 0 after the router's passes; the kit's deck passes
      - 2.898 mm2, 63.4% (measured)
      - route-pass

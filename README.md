@@ -19,7 +19,7 @@ half, TopMetal1 supply straps).
 Revision A (8.8 ns) has been taken through the whole flow once: placed, scan-stitched, clock-tree built, globally and
 detailly routed with antenna repair, filled, written as a database and a GDS, and judged by a full
 `signoff run signoff/vendace.toml --record` in both modes at every corner. It is **not signed off**: the run's verdict
-is SIGNOFF FAIL, with the misses below, each listed in `signoff/pending` with its figure; the one miss that the list
+is SIGNOFF FAIL (22 checks pass; routing fails; rtl, antenna, slack, clocks, electrical and goals are open), with the misses below, each listed in `signoff/pending` with its figure; the one miss that the list
 did not hold when the run was made, a routing short where fill covered the pin of the unread input `htrans[0]`, is
 fixed by commit `7d59c5e`, and sign-off's routing check passes on the final database rebuilt with it. Revision B (8.5 ns, timing ECO rounds on revision A's
 routed database) is not started: a timing ECO on the routed block failed when the router read the block back from
@@ -44,7 +44,7 @@ folder was rebuilt with it, and only sign-off's routing check has been run on th
 | global routing without overflow | 0 after the tree and after every repair | `runs/route-pass.rst` |
 | detailed routing | 0 violations after the router's passes; 1 short at sign-off (fill over the unread input `htrans[0]`), none after `7d59c5e` | `5_route.log`, sign-off, `signoff run --only routing` on the rebuilt final database |
 | antennas | 1 net over the ratio (229.9 against 200) after five rounds of repair | sign-off |
-| DRC, LVS | DRC: the deck had not finished when this line was written; LVS passes | sign-off |
+| DRC, LVS | DRC passes (the kit's deck, SRAMs as black boxes; sign-off notes that density was not checked); LVS passes | sign-off |
 | IR drop 3%, power | both pass (static drop within the limit; power of the final netlist on the workload) | sign-off |
 | equivalence, gate simulation, structure, crossings | all pass | sign-off |
 | final netlist against the RTL | open: 1,352 of 12,532 registers' next states and 6 SRAM address inputs differ, 258 RTL registers without a partner; `design.json` calls `hresetn` synchronous | sign-off |
