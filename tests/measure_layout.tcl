@@ -291,8 +291,8 @@ if {[catch {
     }
   }
   # routed wires, by OpenDB's path iterator in a Python session of its own (tests/keepout_wires.py)
-  set helper [file normalize [file dirname [info script]]/keepout_wires.py]
-  if {[catch {exec openroad -python $helper $database $kx1 $ky1 $kx2 $ky2 2>@1} output]} {
+  set wire_script [file normalize [file dirname [info script]]/keepout_wires.py]
+  if {[catch {exec openroad -python $wire_script $database $kx1 $ky1 $kx2 $ky2 2>@1} output]} {
     error "the keep-out wire check could not run: $output"
   }
   set counted 0
