@@ -47,9 +47,9 @@ modes = ["func"]
 input_ns = [0.0, 4.2]
 output_ns = [0.0, 4.2]
 
-# AHB-Lite against hclk
+# AHB-Lite against hclk; hresetn is released synchronously to hclk
 [[timing.port]]
-name = ["hsel", "haddr", "htrans", "hwrite", "hsize", "hwdata", "hready", "hrdata", "hreadyout", "hresp"]
+name = ["hresetn", "hsel", "haddr", "htrans", "hwrite", "hsize", "hwdata", "hready", "hrdata", "hreadyout", "hresp"]
 modes = ["func"]
 input_ns = [0.0, 9.0]
 output_ns = [0.0, 9.0]
@@ -74,11 +74,16 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 20
 
-# sustained workload: one event every 256 cycles with 256 pair tests per lane
+# sustained workload: one event every 256 cycles with 256 pair tests per lane, at LANES = 6
 [[goal]]
 figure = "bench_event_cycles"
 max = 256
 
 [[goal]]
 figure = "bench_pair_tests_per_event"
-min = 2048
+min = 1536
+
+# outline fixed at RTL freeze: 1.3:1 at 52% starting utilization, die 2,456.64 x 1,890.00 um
+[[goal]]
+figure = "die_area_um2"
+max = 4643050

@@ -79,16 +79,3 @@ reason = "scan_mode bypasses the reset synchronizer, and the tester drives core_
 what = "unread_input"
 names = ["htrans[0]"]
 reason = "NONSEQ and SEQ differ from IDLE and BUSY in htrans[1] alone, so the slave never reads htrans[0]"
-
-# bus reset
-# HRESETn belongs to the AHB-Lite interface and is released synchronously to hclk, so it takes the bus budget of the
-# statement of work (Targets) and its recovery and removal are timed from the port.
-[[timing.port]]
-name = ["hresetn"]
-modes = ["func"]
-input_ns = [0.0, 9.0]
-
-# outline fixed at RTL freeze: die 2,456.64 x 1,890.00 um
-[[goal]]
-figure = "die_area_um2"
-max = 4643050
