@@ -68,12 +68,6 @@ from = ["core_rst_n"]
 modes = ["func"]
 reason = "asserted asynchronously and released through vendace_reset_sync on core_clk"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n"]
-modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronizer, and the tester drives core_rst_n with the 40 ns shift clock"
-
 # AHB transfer type
 [[allow]]
 what = "unread_input"

@@ -26,9 +26,14 @@ set core_outside [at_mean_arrival core_clk]
 set bus_outside [at_mean_arrival hclk]
 set quarter 10.0
 
+# core reset
+# scan_mode bypasses the reset synchronizer, so core_rst_n would clear every chain at once. The tester holds it high
+# for the whole of shift, and it is constant here.
+set_case_analysis 1 [get_ports core_rst_n]
+
 # core ports
-# Chains 0 to 14 run on core_clk. The tester holds core_rst_n with the shift clock.
-set core_inputs {core_rst_n r_raw_* phi_raw_* sp_ready}
+# Chains 0 to 14 run on core_clk.
+set core_inputs {r_raw_* phi_raw_* sp_ready}
 set core_outputs {sp_data[*] sp_valid}
 for {set chain 0} {$chain < 15} {incr chain} {
   lappend core_inputs "scan_in\[$chain\]"
@@ -56,3 +61,23 @@ set_input_delay {*}$core_outside -max $quarter $scan_enables
 set_input_delay {*}$core_outside -min 0.0 $scan_enables
 set_input_delay {*}$bus_outside -max $quarter -add_delay $scan_enables
 set_input_delay {*}$bus_outside -min 0.0 -add_delay $scan_enables
+
+# bridge
+# No chain crosses between the clocks, and while scan_en is high every flop loads its scan input, so the functional
+# inputs of the registers that take the bridge's crossings carry no shift data. Their hold is not checked here; they are
+# exactly the registers whose crossings the functional mode bounds.
+proc data_pins {cells} {
+  set pins {}
+  foreach cell [get_cells $cells] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_property $pin lib_pin_name] eq "D"} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+set_false_path -hold -from [get_clocks hclk] \
+  -to [data_pins {u_bridge/u_req_sync/meta* u_bridge/cmd_write* u_bridge/cmd_addr* u_bridge/cmd_wdata*}]
+set_false_path -hold -from [get_clocks core_clk] \
+  -to [data_pins {u_bridge/u_ack_sync/meta* u_bridge/u_core_up_sync/meta* u_ahb/hrdata* u_ahb/hresp* u_ahb/hreadyout*}]
