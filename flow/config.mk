@@ -28,6 +28,11 @@ export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDI
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8000
 
+# Memories are mapped to flip-flops before synthesis, so that every flip-flop keeps the name of its word in the RTL.
+# Later, Yosys would merge the words of an unpacked array into wide words and name the flip-flops after those, which
+# the comparison of the netlist with the RTL cannot pair.
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/synth_memories.tcl
+
 # Every module keeps its boundary, so that each lane keeps its own copy of the registers that hold the same value in
 # every lane. Flat synthesis merges them into one.
 export SYNTH_HIERARCHICAL = 1

@@ -1,0 +1,3 @@
+# unpacked arrays as flip-flops, one word each
+memory_collect
+memory_map
