@@ -1,4 +1,4 @@
-THREADS ?= 6
+THREADS ?= 8
 BUILD = build/vendace
 PYTHON = /usr/bin/python3
 SHELL = /bin/bash
@@ -21,7 +21,8 @@ endef
 RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 STAGE_SCRIPTS = $(foreach stage,floorplan global_place place cts global_route route final handoff,flow/scripts/$(stage).tcl)
 SHARED_SCRIPTS = $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/scripts/*.tcl))
-CONSTRAINTS = $(wildcard flow/constraints/*.sdc)
+# the stages read the functional constraints only; shift mode is sign-off's
+CONSTRAINTS = flow/constraints/vendace_func.sdc
 OPENROAD_VERSION = openroad -version
 
 # synthesis, by ORFS
@@ -32,7 +33,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory DESIGN_CONFIG=$(CURDIR)/flow
 synth: $(SYNTH_DIR)/1_synth.v
 
 $(SYNTH_DIR)/synth.sha256: FORCE
-	$(call stamp,design.json $(RTL) flow/config.mk flow/constraints/vendace_func.sdc,yosys -V)
+	$(call stamp,$(RTL) flow/config.mk flow/synth_memories.tcl flow/constraints/vendace_func.sdc,yosys -V)
 
 $(SYNTH_DIR)/1_synth.v: $(SYNTH_DIR)/synth.sha256
 	$(ORFS) clean_synth
@@ -157,6 +158,7 @@ tm2-check: gds
 # hand-off views beside the GDS: netlist, SPEF, SDC, abstract LEF and a Liberty view for each corner
 handoff: gds
 	VIEW_CORNER=slow $(STAGE) flow/scripts/handoff.tcl 2>&1 | tee $(BUILD)/final/handoff_slow.log
+	VIEW_CORNER=typ $(STAGE) flow/scripts/handoff.tcl 2>&1 | tee $(BUILD)/final/handoff_typ.log
 	VIEW_CORNER=fast $(STAGE) flow/scripts/handoff.tcl 2>&1 | tee $(BUILD)/final/handoff_fast.log
 
 bench:
