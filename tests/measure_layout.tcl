@@ -343,7 +343,7 @@ if {[catch {
     }
     puts "note: one extraction, ${spef_stem}.spef, serves every corner"
   } else {
-    source $platform_dir/setRC.tcl
+    source [file dirname [info script]]/../flow/scripts/layer_rc.tcl
     estimate_parasitics -placement
     puts "note: no SPEF beside the database, so parasitics are estimated from the placement"
   }

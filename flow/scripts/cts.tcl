@@ -3,7 +3,7 @@ source [file dirname [info script]]/settings.tcl
 read_db $place_db
 source [file dirname [info script]]/read_liberty.tcl
 read_sdc [file rootname $place_db].sdc
-source $platform_dir/setRC.tcl
+source [file dirname [info script]]/layer_rc.tcl
 set_routing_layers -signal $signal_layers
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 file mkdir $reports_dir
@@ -28,6 +28,34 @@ foreach path [dict keys $macro_paths] {
 }
 puts "macro clock pins taken off the tree builder: [llength $macro_clocks]"
 
+# clock gates among their registers
+# The placer sees a gate's enable but not its gated clock, whose net it leaves out for its fanout, so a gate lands
+# beside its enable logic: the lane gates stood 300 um south of their lanes, and their trees crossed the channels.
+# Each gate is moved to the mean position of the registers that it clocks, and the tree is built from there.
+set moved_gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      set x [expr {$x + $load_x}]
+      set y [expr {$y + $load_y}]
+      incr count
+    }
+  }
+  if {$count > 0} {
+    $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+    incr moved_gates
+  }
+}
+puts "clock gates moved to their registers: $moved_gates"
+detailed_placement
 
 # clock trees
 # The kit's fanout limit of 8 binds the tree too, so leaf clusters hold 8 sinks at most. The trunk is buffered every
@@ -230,6 +258,7 @@ report_clock_skew > $reports_dir/4_cts_skew.rpt
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -allow_setup_violations
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -4,7 +4,7 @@ read_db $route_db
 source [file dirname [info script]]/read_liberty.tcl
 set ::clock_tree_built 1
 read_sdc [file rootname $route_db].sdc
-source $platform_dir/setRC.tcl
+source [file dirname [info script]]/layer_rc.tcl
 file mkdir $reports_dir [file dirname $final_db]
 
 # metal fill around the keep-out
@@ -118,3 +118,14 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # picture, drawn without a display
 set ::env(QT_QPA_PLATFORM) offscreen
 save_image -width 640 [setting FINAL_PICTURE runs/6_final.png]
+
+# revision B preview
+# The same block against the 8.5 ns core clock: the endpoints that the ECO rounds must mend.
+set ::env(CORE_PERIOD) 8.5
+read_sdc [file rootname $final_db].sdc
+report_checks -corner slow -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $reports_dir/6_final_setup_8p5.rpt
+puts [format "at 8.5 ns: setup wns %.3f ns, tns %.3f ns, %d endpoints miss" \
+  [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] \
+  [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]] \
+  [sta::endpoint_violation_count max]]

@@ -4,7 +4,7 @@ source [file dirname [info script]]/macros.tcl
 read_db $floorplan_db
 source [file dirname [info script]]/read_liberty.tcl
 read_sdc [file rootname $floorplan_db].sdc
-source $platform_dir/setRC.tcl
+source [file dirname [info script]]/layer_rc.tcl
 set_routing_layers -signal $signal_layers
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 file mkdir $reports_dir

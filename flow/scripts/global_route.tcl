@@ -5,7 +5,7 @@ read_db $cts_db
 source [file dirname [info script]]/read_liberty.tcl
 set ::clock_tree_built 1
 read_sdc [file rootname $cts_db].sdc
-source $platform_dir/setRC.tcl
+source [file dirname [info script]]/layer_rc.tcl
 set_routing_layers -signal $signal_layers
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 file mkdir $reports_dir
@@ -136,6 +136,10 @@ route_globally $reports_dir/5_1_grt_congestion_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -allow_setup_violations
+
+# Hold buffers come after the slew repair above, and on the last run they were the worst capacitance drivers at
+# sign-off (518 fF at one of them), so slew and capacitance are repaired again on the finished netlist.
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 route_globally $reports_dir/5_1_grt_congestion_repaired.rpt
 

@@ -3,7 +3,7 @@ source [file dirname [info script]]/settings.tcl
 read_db $global_place_db
 source [file dirname [info script]]/read_liberty.tcl
 read_sdc [file rootname $global_place_db].sdc
-source $platform_dir/setRC.tcl
+source [file dirname [info script]]/layer_rc.tcl
 set_routing_layers -signal $signal_layers
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 file mkdir $reports_dir

@@ -4,7 +4,7 @@ read_db $global_route_db
 source [file dirname [info script]]/read_liberty.tcl
 set ::clock_tree_built 1
 read_sdc [file rootname $global_route_db].sdc
-source $platform_dir/setRC.tcl
+source [file dirname [info script]]/layer_rc.tcl
 set_routing_layers -signal $signal_layers
 file mkdir $reports_dir
 set route_iterations 20

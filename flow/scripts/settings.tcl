@@ -67,7 +67,7 @@ set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 300
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set hold_margin 0.05
+set hold_margin 0.1
 
 # routing
 set grt_adjustment(Metal2) 0.65
