@@ -4,7 +4,7 @@ Vendace-SPB design review
 The plan was reviewed against the statement of work before design work began. Every row below is a fault that was shown
 with a concrete case, with the fix now in the plan or the interface document, or the reason why there is none, and the
 bench run or flow check that covers it. Rows DR-1 to DR-10 come from the first review. Rows R2-1 to R2-6 come from a
-second reading of the revised plan. DR-10 came up while the fix for DR-2 was written. Rows P-1 to P-11 came from the
+second reading of the revised plan. DR-10 came up while the fix for DR-2 was written. Rows P-1 to P-12 came from the
 project's own synthesis, placement, layout, sign-off and bench runs.
 
 .. list-table::
@@ -233,4 +233,15 @@ project's own synthesis, placement, layout, sign-off and bench runs.
      - Open; not yet diagnosed. The ``design.json`` entry is corrected with the next rebuild, since it is an input of
        synthesis's content stamp.
      - sign-off's rtl check
-
+   * - P-12
+     - low
+     - Sign-off's mutants check leaves a survivor in the r clusterizer, the multi-seed flag of the third cluster to close
+       in a word (``run_multi[2]`` of ``u_cl_r``) held at 1. The flag reaches only bit 31 of the cluster record, which
+       is written to ``u_clu_r0`` and ``u_clu_r1``. Pairing takes bits 11:0 and 26:14 of an r record and bits 13:0 and
+       26:14 of a phi record, and the cluster buffers are not visible on the bus. Bits 31:27 of every record (size,
+       segment end, saturation and multi-seed flag) go no further than the buffers' read registers, so they reach no
+       port, and no test can show a fault in them.
+     - None, since the RTL is frozen. The record keeps the fields that the interface document gives it, and the read
+       registers of these bits stay without a load.
+     - sign-off's mutants check, where it stays a survivor within the bar of 26 of 30; every bench run passes on a
+       copy of the RTL with the fault applied

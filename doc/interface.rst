@@ -517,7 +517,26 @@ both clocks run at 40 ns with ``scan_en`` and ``scan_mode`` at 1.
 
 With ``scan_mode`` at 1 and ``scan_en`` at 0, the bus and the registers work as in functional mode, but no macro is read
 or written. A table write gets its usual response and leaves the table unchanged, and a table read returns undefined
-data. Space points, cluster records and counts formed while ``scan_mode`` is 1 are undefined.
+data.
+
+A macro whose memory enable is low does no operation and keeps the data of its last read on its outputs, and the
+register at its read pins takes that data again in every cycle. Every read that the data path makes while ``scan_mode``
+is 1 therefore returns, whatever its address, the word that the macro read last before ``scan_mode`` rose. For the
+cluster buffers this means:
+
+- Pairing gets the same record from a buffer for every cluster that it reads there. The space points of an event paired
+  while ``scan_mode`` is 1 carry at most two r records, one from each r buffer, and two phi records, combined as a pair
+  test combines them.
+- A record written while ``scan_mode`` is 1 is lost, and the buffer keeps its earlier contents.
+
+The front ends' pedestal reads and pairing's geometry reads are held in the same way. The clusters of an event received
+while ``scan_mode`` is 1 are found from the held pedestal words, the tests are issued for the clusters found, and each
+test is made with the held records and geometry word. The counters count these clusters, tests and pairs as in
+functional mode.
+
+Since shift and capture neither write nor read the macros, their contents are kept through a scan test. The registers
+at the macros' read pins capture the same word in every capture cycle, which depends on the reads made before the test,
+so a scan test must take their captured values as unknown.
 
 The scan chains are stitched by the layout flow in the order of the cells' placement, so the position of a given
 register in its chain is not fixed by this document.

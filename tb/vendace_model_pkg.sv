@@ -140,6 +140,8 @@ package vendace_model_pkg;
     longint last_point_cycle;
     int expected[logic [63:0]];
     logic [63:0] early[$];
+    bit held_reads;
+    logic [63:0] held_points[$];
   endclass
 
   class vendace_model;
@@ -179,6 +181,9 @@ package vendace_model_pkg;
     longint points;
     longint received_points;
     bit truncation_allowed = 0;
+
+    // events paired while scan_mode holds the macros' reads: their points are counted and kept for the bench
+    bit held_read_tags[int];
 
     // front end framing
     bit in_event[2];
@@ -867,6 +872,7 @@ package vendace_model_pkg;
           pair.observed = 0;
           pair.first_point_cycle = -1;
           pair.last_point_cycle = -1;
+          pair.held_reads = held_read_tags.exists(int'(pair.tag));
           if (by_tag.exists(int'(pair.tag)) && !by_tag[int'(pair.tag)].lost)
             fail($sformatf("bench: tag %0d paired twice in one run", pair.tag));
           by_tag[int'(pair.tag)] = pair;
@@ -973,6 +979,11 @@ package vendace_model_pkg;
     endfunction
 
     function void take_point(paired_event pair, logic [63:0] point);
+      if (pair.held_reads) begin
+        pair.held_points.push_back(point);
+        pair.received++;
+        return;
+      end
       if (!pair.expected.exists(point) || pair.expected[point] == 0) begin
         fail($sformatf("space point %s with tag %0d is not an expected pair of that event", hex64(point), pair.tag));
         return;

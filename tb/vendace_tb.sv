@@ -87,7 +87,7 @@ module vendace_tb;
   always @(other_active_pin or other_ready_pin or hreadyout)
     hready = other_active_pin ? other_ready_pin : hreadyout;
 
-  // scan held in functional mode, except for a scan_mode check in the bus run
+  // scan held in functional mode, except for the scan_mode checks in the bus run
   logic        scan_en = 1'b0;
   logic        scan_mode = 1'b0;
   logic [15:0] scan_in = '0;
@@ -1833,6 +1833,99 @@ module vendace_tb;
 
       // CLEAR reads 0 and empties every counter
       write_reg(ADDR_CTRL, 32'h8);
+      check_registers();
+
+      check_held_reads();
+    endtask
+
+    // With scan_mode at 1 every macro holds the data of its last read. Uniform tables make the held pedestal and
+    // geometry words equal to the addressed ones, so only the cluster reads differ from functional mode.
+    task automatic check_held_reads();
+      planned_event r_plans[$];
+      planned_event p_plans[$];
+      bit needed[512];
+      logic [63:0] geometry;
+      logic [63:0] candidate;
+      logic [11:0] tag;
+      paired_event previous;
+      paired_event held;
+      bit points[logic [63:0]];
+      bit r_parts[logic [25:0]];
+      bit p_parts[logic [9:0]];
+      bit explained;
+      logic [63:0] unexplained[$];
+      for (int sensor = 0; sensor < 2; sensor++)
+        for (int strip = 0; strip < STRIPS; strip++) begin
+          pedestal[sensor][strip] = 250;
+          threshold[sensor][strip] = 30;
+        end
+      configure_standard(64);
+      write_reg(ADDR_R_GEOM, {16'd256, 16'd20000});
+      open_sectors();
+      workload_windows(16);
+      load_pedestals(SENSOR_R);
+      load_pedestals(SENSOR_PHI);
+      tag = 12'h200;
+      make_light(4, tag, r_plans, p_plans);
+      geometry = geometry_word($urandom_range(16'hFFFF), int'($urandom_range(2000)) - 1000, 2048, 0, 1023);
+      foreach (needed[group])
+        needed[group] = 1'b0;
+      needed_groups(p_plans, needed);
+      foreach (needed[group])
+        if (needed[group])
+          write_geometry(group, geometry);
+      set_ctrl(32'h7);
+
+      // two events fill both halves, then the third is paired from the first one's half with scan_mode at 1
+      queue_slot(r_plans[0], p_plans[0], 0, 200);
+      queue_slot(r_plans[1], p_plans[1], 0, 200);
+      wait_quiet();
+      model.held_read_tags[int'(tag + 12'd2)] = 1'b1;
+      scan_mode = 1'b1;
+      repeat (2) @(negedge hclk);
+      queue_slot(r_plans[2], p_plans[2], 0, 200);
+      wait_quiet();
+      scan_mode = 1'b0;
+      repeat (2) @(negedge hclk);
+      check_registers();
+
+      // at most one record from each of the four buffers, each one that pairing read for the event before
+      if (!model.by_tag.exists(int'(tag + 12'd1)) || !model.by_tag.exists(int'(tag + 12'd2))) begin
+        fail("bench: the events around the scan_mode event were not paired");
+        return;
+      end
+      previous = model.by_tag[int'(tag + 12'd1)];
+      held = model.by_tag[int'(tag + 12'd2)];
+      if (held.held_points.size() == 0)
+        fail("bench: no space point was paired with scan_mode at 1");
+      foreach (held.held_points[index]) begin
+        points[held.held_points[index]] = 1'b1;
+        r_parts[held.held_points[index][35:10]] = 1'b1;
+        p_parts[held.held_points[index][9:0]] = 1'b1;
+      end
+      if (r_parts.num() > 2 || p_parts.num() > 2 || points.num() > 4)
+        fail($sformatf("%0d space points paired with scan_mode at 1 take %0d values, with %0d r and %0d phi records",
+                       held.held_points.size(), points.num(), r_parts.num(), p_parts.num()));
+      unexplained.delete();
+      foreach (points[point]) begin
+        explained = 1'b0;
+        foreach (previous.r_event.clusters[r_index])
+          foreach (previous.p_event.clusters[p_index]) begin
+            void'(model.pair_test(held.tag, 0, previous.r_event.clusters[r_index], previous.p_event.clusters[p_index],
+                                  candidate));
+            if (candidate == point)
+              explained = 1'b1;
+          end
+        if (!explained)
+          unexplained.push_back(point);
+      end
+      if (unexplained.size() != 0)
+        fail($sformatf("%0d of %0d space points paired with scan_mode at 1 (first %s) hold records not read before",
+                       unexplained.size(), points.num(), hex64(unexplained[0])));
+
+      // the buffers work again once scan_mode has fallen
+      queue_slot(r_plans[3], p_plans[3], 0, 0);
+      wait_quiet();
       check_registers();
     endtask
 
