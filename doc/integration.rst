@@ -1,74 +1,143 @@
 Vendace-SPB integration notes
 =============================
 
-Vendace-SPB is a hard block, ``vendace``, in IHP SG13G2, with a core of 2,437.44 x 1,874.88 um at the six-lane netlist and a
-narrow margin for the pins around it (die 2,456.64 x 1,890.00 um). The outline was fixed at RTL freeze. Revision B
-keeps revision A's pins, macros, power grid and clock tree, so its abstract is the same and only its timing, netlist,
-parasitics and layout differ. The ports, registers and bus behaviour are specified in the interface document
-(Vendace-SPB interface), and the floorplan in the design plan.
+Vendace-SPB is a hard block, ``vendace``, in IHP SG13G2. Its die is 2,456.64 x 1,890.00 um around a core of
+2,437.44 x 1,874.88 um, fixed at RTL freeze. Revision A closes at 8.8 ns. Revision B is built from revision A's final
+database by timing ECO rounds, and keeps its function, macros, pins, power grid and clock tree, so the abstract is the
+same for both and only the timing, netlist, parasitics and layout differ. The ports, registers and bus behaviour are
+specified in the interface document (Vendace-SPB interface), and the floorplan in the design plan.
 
-Ports and timing budgets
-------------------------
+Figures below that come from a layout were taken from revision A's final database. Revision B has not been built.
 
-The block is timed with every port driven by an ``sg13g2_buf_4`` and loaded with 20 fF. The budget is the part of the
-period that is spent outside the block, and the minimum external delay is 0 for every port.
+Pins
+----
+
+Signal pins lie on the die's edge, on Metal3 on the west and east edges and on Metal2 on the north edge. The south
+edge has no pin. Positions are pin centres in die coordinates, from the abstract that ``flow/scripts/handoff.tcl``
+wrote from revision A's final database.
 
 .. list-table::
    :header-rows: 1
 
    * - group
      - ports
-     - clock
-     - edge
-     - budget outside the block
+     - edge and layer
+     - position
    * - r raw stream
      - ``r_raw_data[79:0]``, ``r_raw_valid``, ``r_raw_hdr``, ``r_raw_tag[11:0]``
-     - ``core_clk``
-     - west, upper half
-     - 3.4 ns input delay
-   * - phi raw stream
-     - ``phi_raw_data[79:0]``, ``phi_raw_valid``, ``phi_raw_hdr``, ``phi_raw_tag[11:0]``
-     - ``core_clk``
-     - west, lower half
-     - 3.4 ns input delay
+     - west, Metal3
+     - y 1,320.90 to 1,434.30 um
    * - core clock and reset
      - ``core_clk``, ``core_rst_n``
-     -
-     - west, middle
-     - ``core_rst_n`` is asynchronous
+     - west, Metal3
+     - y 963.90 and 964.74 um
+   * - phi raw stream
+     - ``phi_raw_data[79:0]``, ``phi_raw_valid``, ``phi_raw_hdr``, ``phi_raw_tag[11:0]``
+     - west, Metal3
+     - y 156.66 to 564.90 um
    * - space points
      - ``sp_data[63:0]``, ``sp_valid`` (out), ``sp_ready`` (in)
-     - ``core_clk``
-     - east, upper middle
-     - 4.2 ns output delay, and 4.2 ns input delay on ``sp_ready``
-   * - AHB-Lite slave
-     - ``hsel``, ``haddr[15:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready`` (in),
-       ``hrdata[31:0]``, ``hreadyout``, ``hresp`` (out)
-     - ``hclk``
-     - east, lower middle
-     - 9 ns input and output delay
-   * - bus clock and reset
-     - ``hclk``, ``hresetn``
-     - ``hclk``
-     - east, lower middle
-     - ``hresetn`` is timed as an AHB input
+     - east, Metal3
+     - y 1,115.10 to 1,262.94 um
+   * - AHB-Lite slave, bus clock and reset
+     - ``hclk``, ``hresetn``, ``hsel``, ``haddr[15:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``,
+       ``hwdata[31:0]``, ``hready`` (in), ``hrdata[31:0]``, ``hreadyout``, ``hresp`` (out)
+     - east, Metal3
+     - y 900.06 to 1,114.26 um
    * - scan
      - ``scan_en``, ``scan_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
-     - both
-     - north, between the macro columns
-     - a quarter of the period in both modes
+     - north, Metal2
+     - x 814.56 to 1,740.96 um
 
-In shift mode every port gets a quarter of the 40 ns period outside the block. The raw streams have no back-pressure and
-must deliver the 256 words of an event on consecutive cycles.
+Every signal port meets a buffer before any logic.
 
-Clocks and resets
+Supply and layers
 -----------------
 
-``core_clk`` runs at 8.8 ns in revision A and 8.5 ns in revision B. ``hclk`` runs at 20 ns (50 MHz). They are
-asynchronous to each other, and the block needs no phase relation between them. In shift mode both run at 40 ns. The
-block was timed with a setup uncertainty of 3% of the period (0.264 ns on ``core_clk``, 0.6 ns on ``hclk``) and a hold
-uncertainty of 50 ps. Clock jitter beyond these figures must be accounted for at chip level. Both clock trees are built
-inside the block, and their insertion delays are given in the block's Liberty view.
+The supply pins ``VDD`` and ``VSS`` are the vertical TopMetal1 straps of the block's grid, 3.2 um wide, one of each net
+every 75.6 um. They run the full height of the die except over the monitor keep-out, where they start at its north
+edge. The chip connects to them from its own TopMetal2 grid. The block draws nothing on TopMetal2, which stays with the
+chip, and the chip's TopMetal2 lines over the block must meet the kit's spacing rules, TM2.bR included. Block signals
+use Metal2 to Metal5. The grid inside the block is Metal1 rails, horizontal Metal5 straps and the TopMetal1 straps.
+
+The specification's limit on static IR drop is 3% on each rail, and the drops of the block and the chip add. Revision A's
+sign-off run (``signoff run signoff/vendace.toml``) measured the block's own drop, from its TopMetal1 pins at the
+workload's 54.35 mW (typical corner, 8.8 ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - drop inside the block
+     - left for the chip's grid up to the TopMetal1 pins
+   * - ``VDD``
+     - 1.99 mV (0.166%)
+     - 2.83%
+   * - ``VSS``
+     - 1.16 mV (0.097%)
+     - 2.90%
+
+Revision B runs 3.5% faster, so its power and drop will be slightly higher. They have not been measured.
+
+Monitor keep-out
+----------------
+
+An area of 335.04 x 831.60 um (6.00% of the outline) is reserved for the chip's process and temperature monitor and
+its analog routing. It stands on the south edge, from x 935.04 to 1,270.08 um and from y 0 to 831.60 um. The block
+places no cell, wire, grid, fill or pin there on any layer, and the abstract leaves the area out of its obstructions on
+every layer. The monitor, its lines on any layer from Metal1 to TopMetal2, and the chip's TopMetal2 grid may cross it.
+The monitor's lines leave the area through the south edge, since the other three sides border the block's cells.
+
+Clocks
+------
+
+``core_clk`` runs at 8.8 ns in revision A and 8.5 ns in revision B. ``hclk`` runs at 20 ns (50 MHz). The two are
+asynchronous, and the block needs no phase relation between them. Both clock trees are built inside the block, and
+their insertion delays are in the Liberty views.
+
+The block was timed with a setup uncertainty of 0.264 ns on ``core_clk`` (3% of 8.8 ns, and 3.1% of 8.5 ns), 0.6 ns on
+``hclk`` and 1.2 ns on both in shift mode, and a hold uncertainty of 50 ps, with 5% on-chip variation. Jitter beyond
+these figures must be covered at chip level.
+
+Port budgets
+------------
+
+The budget is the part of the period spent outside the block, counted from the mean clock arrival at the block's
+registers. The minimum external delay is 0 for every port. The block was timed with an ``sg13g2_buf_4`` driving each
+input and 20 fF on each port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget outside the block
+   * - raw streams
+     - ``core_clk``
+     - 3.4 ns input delay
+   * - ``sp_data``, ``sp_valid``
+     - ``core_clk``
+     - 4.2 ns output delay
+   * - ``sp_ready``
+     - ``core_clk``
+     - 4.2 ns input delay
+   * - AHB inputs and ``hresetn``
+     - ``hclk``
+     - 9 ns input delay
+   * - AHB outputs
+     - ``hclk``
+     - 9 ns output delay
+   * - scan ports
+     - ``core_clk`` (chains 0 to 14, ``scan_en``, ``scan_mode``), ``hclk`` (chain 15, ``scan_en``, ``scan_mode``)
+     - a quarter of the period, in both modes
+   * - every port in shift mode
+     - both at 40 ns
+     - 10 ns
+
+The raw streams have no back-pressure and must deliver the 256 words of an event on consecutive cycles.
+
+Resets
+------
 
 .. list-table::
    :header-rows: 1
@@ -77,81 +146,92 @@ inside the block, and their insertion delays are given in the block's Liberty vi
      - assertion
      - release
      - minimum length
-     - effect
    * - ``core_rst_n``
      - asynchronous
-     - at any time, synchronized inside the block
+     - at any time, through a two-stage synchronizer on ``core_clk``
      - 4 ``core_clk`` and 4 ``hclk`` cycles, both clocks running
-     - Clears the core. Bus transfers get ERROR from at most 3 ``hclk`` cycles after assertion until at most 4 ``hclk``
-       cycles after the reset ends. The tables are undefined afterwards.
    * - ``hresetn``
      - asynchronous
-     - synchronous to ``hclk``, as AMBA requires
+     - synchronous to ``hclk``, within the AHB input budget (0 to 9 ns after the clock)
      - 8 ``hclk`` cycles
-     - Clears the AHB slave and the bus side of the bridge. The core keeps running with its configuration, and a bus
-       access in flight is carried out whole or not at all.
 
-``hresetn`` is used without a synchronizer, so its release must meet the recovery and removal times of the slave's
-registers against ``hclk``. A transfer in the first cycle after the release is taken normally. After every core reset
-the software must load all five tables again before it enables the units.
-
-Supply and layers
------------------
-
-The supply pins are the full-length vertical TopMetal1 straps of the block's grid (VDD and VSS). The chip connects to
-them from its own TopMetal2 grid. The block draws nothing on TopMetal2, which stays with the chip, and the chip's
-TopMetal2 lines over the block must meet the kit's spacing rules, TM2.bR included. Block signals use Metal1 to Metal5.
-Static IR drop inside the block is at most 3% on each rail, measured from its TopMetal1 pins. The drop of the chip's
-grid up to those pins adds to it, so the chip must keep its own share within its budget.
-
-Monitor keep-out
-----------------
-
-An area of 335.04 x 831.60 um (6.00% of the outline) is reserved for the chip's process and temperature monitor and
-its analog routing. It stands on the south edge of the die, from x 935.04 to 1,270.08 um and from y 0 to 831.60 um in
-the die's coordinates, so it lies in the lower half. The block places no cells, wires or grid
-there on any layer, and its TopMetal1 straps stop at the area's edges. The monitor's lines leave the area through the
-block's south edge.
+``hresetn`` belongs to the AHB port group. It reaches the slave's registers without a synchronizer, so its recovery and
+removal are timed from the port, and a transfer in the first cycle after the release is taken normally. ``core_rst_n``
+must last long enough for the reset state to pass into ``hclk``, so that a bus access waiting on the core is answered
+with ERROR. The tables have no reset, so software must load all five again after every core reset before it enables
+the units. What each reset clears is given in the interface document (Vendace-SPB interface, Resets).
 
 Scan
 ----
 
 The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 are clocked by ``core_clk`` and
-chain 15 by ``hclk``. Test requires ``scan_mode`` at 1, which bypasses the core reset synchronizer and holds the memory
-enables of all nine macros low. ``scan_en`` at 1 shifts the chains and enables every clock gate. Shift runs at 25 MHz on
-both clocks. Both signals are 0 in functional mode. The chains are stitched by placement: chain 0 holds 861 flops,
-chains 1 to 14 hold 863 each and chain 15 holds 92, and a buffer stands at each scan port.
+chain 15 by ``hclk``, so no chain crosses between the clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+   * - 0
+     - ``core_clk``
+     - 861
+   * - 1 to 14
+     - ``core_clk``
+     - 863 each
+   * - 15
+     - ``hclk``
+     - 92
+
+The lengths were counted by ``make scan-check`` on revision A's final database, which also shifts a pattern through
+every chain. In test, ``scan_mode`` is 1. It bypasses the reset synchronizers and holds the memory enables of all nine
+macros low. ``scan_en`` at 1 shifts the chains and enables every clock gate. Both are 0 in functional mode. Shift runs
+at 25 MHz on both clocks, which the tester drives from one source.
+
+``core_rst_n`` must be held high (deasserted) for the whole of shift. Because ``scan_mode`` bypasses the core reset
+synchronizer, an assertion would clear every core chain at once, and the shift constraints set it constant. The hold of
+the data inputs of the bridge's crossing registers is not checked in shift mode, since these inputs carry no shift data
+while ``scan_en`` is 1. The capture cycle (``scan_en`` at 0 with ``scan_mode`` at 1) is not a timed mode, so patterns
+should mask the captured values of those registers.
+
 The macros are not covered by scan and their BIST ports are tied off. The pedestal, threshold and geometry tables can be
 written and read back over AHB, but the cluster buffers cannot be reached from the bus.
+
+Known limits
+------------
+
+- The block sustains one event every 256 cycles with 1,536 pair tests per event at ``LANES`` = 6 (256 tests a lane),
+  not the specification's 2,048, which assumes eight lanes. The sustained workload of the sign-off bench measured
+  256 cycles and 1,536 tests per event.
+- The output passes at most one space point a cycle, so an event that keeps more than 256 pairs takes longer than
+  256 cycles. A burst of kept pairs stalls issue until the lanes' queues drain, and no storage for such a burst is
+  built (Vendace-SPB design review, row R2-2). Nothing is lost in the stall.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the final database of a revision. None of them exists yet, because the block
-has not been routed in detail. The Liberty views keep the SDC's ``sg13g2_buf_4`` drivers at the inputs, so their input
-arcs include that cell's delay.
+``make handoff`` builds the views from a revision's final database. The Liberty views are written from the functional
+constraints read with ``NO_PORT_DRIVERS`` set, so the ports carry no driving cell and the chip adds its own drivers'
+delay. The test inputs are held inactive, as in the functional mode of sign-off. Each corner is written in an
+OpenROAD session of its own, and the build stops if a driving cell is still on a port.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - content
-     - status
    * - GDS
-     - the block's layout with its cells and macros
-     - to be produced by the routed revision
+     - the block with its cells and macros, streamed from the final DEF by KLayout
    * - LEF
-     - outline, pins, obstructions on Metal1 to Metal5 and TopMetal1, with the monitor keep-out left open
-     - to be produced by the routed revision
+     - outline, pins, and obstructions on Metal1 to TopMetal1 over the die except the monitor keep-out; TopMetal2 is open
    * - Liberty
-     - timing model of the ports at the slow and fast sign-off corners
-     - to be produced by the routed revision
+     - port timing at the slow (1.08 V, 125 C, maximum RC), typical (1.2 V, 25 C, nominal RC) and fast (1.32 V, -40 C,
+       minimum RC) corners
    * - netlist
-     - Verilog netlist after routing, with the macros as instances
-     - to be produced by the routed revision
+     - Verilog after routing, with the macros as instances and without fill and decap cells
    * - SPEF
-     - extracted parasitics of the flow's extraction rules
-     - to be produced by the routed revision
+     - the nominal extraction with the kit's rules. The slow and fast views use it with the wire capacitance scaled by
+       1.12 and 0.88.
    * - SDC
-     - constraints of the ``func`` and ``shift`` modes
-     - to be produced by the routed revision
+     - the functional constraints as written, which take the port budgets from the mean clock arrival through the
+       sign-off command's Tcl helper and keep the ``sg13g2_buf_4`` drivers unless ``NO_PORT_DRIVERS`` is set
