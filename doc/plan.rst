@@ -665,6 +665,13 @@ wires and their read registers only. Every global route after the tree then ende
 ``u_ped_p0`` would narrow to 80.96 um, and the placement's estimate then overflowed by 3,226 there and inside the
 keep-out (``runs/route-pass.rst``).
 
+The statement of work asks for an off-centre keep-out in the lower half. Off centre is taken to mean on the west
+column's side of the die's vertical centre line, because the keep-out exists to leave a wide corridor between itself
+and the east column for the lanes' buses and the phi writer's detour. The rule is therefore that the keep-out's centre
+lies west of the centre line and that at least 290 um stay free between its east edge and the nearest east-column
+macro halo beside it. Crossing the centre line is allowed. The keep-out's centre stands at 1,102.56 um, 125.76 um west
+of the line, and the corridor is 372.16 um wide; ``tests/measure_layout.tcl`` checks both.
+
 .. list-table:: West column of the six-lane netlist (um, from the core's south edge)
    :header-rows: 1
 

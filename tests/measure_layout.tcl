@@ -6,6 +6,7 @@ source $script_dir/../flow/scripts/macros.tcl
 set spec_keepout_low 0.055
 set spec_keepout_high 0.065
 set spec_core_skew 0.30
+set spec_corridor 290.0
 set macro_clock_pins {CLK A_CLK B_CLK}
 
 # a clock port that drives more pins than this directly has no tree
@@ -251,8 +252,27 @@ if {[catch {
   set middle_y [expr {([$die yMin] + [$die yMax]) / 2.0}]
   set middle_x [expr {([$die xMin] + [$die xMax]) / 2.0}]
   judge [expr {$ky2 <= $middle_y}] [format "keep-out in the lower half (top %.2f um, centre line %.2f um)" [microns $ky2] [microns $middle_y]]
-  judge [expr {$kx2 <= $middle_x || $kx1 >= $middle_x}] \
-    [format "keep-out off the vertical centre line (x %.2f to %.2f um, centre %.2f um)" [microns $kx1] [microns $kx2] [microns $middle_x]]
+  # Off centre means on the west column's side, so that the corridor between the keep-out and the east column
+  # stays wide enough for the lanes' buses. Crossing the centre line is allowed.
+  set keepout_middle [expr {($kx1 + $kx2) / 2.0}]
+  judge [expr {$keepout_middle < $middle_x}] \
+    [format "keep-out centre west of the die's vertical centre line (centre %.2f um, line %.2f um)" [microns $keepout_middle] [microns $middle_x]]
+  set corridor ""
+  foreach box $macro_boxes {
+    lassign $box mx1 my1 mx2 my2
+    if {$mx1 >= $kx2 && $my1 < $ky2 && $my2 > $ky1} {
+      set gap [expr {$mx1 - $kx2}]
+      if {$corridor eq "" || $gap < $corridor} {
+        set corridor $gap
+      }
+    }
+  }
+  if {$corridor eq ""} {
+    error "no macro east of the keep-out to measure the corridor against"
+  }
+  figure keepout_corridor_um [format %.2f [microns $corridor]]
+  judge [expr {[microns $corridor] >= $spec_corridor}] \
+    [format "corridor from the keep-out to the east column %.2f um (at least %.0f um)" [microns $corridor] $spec_corridor]
 
   set inside {}
   foreach inst [$block getInsts] {

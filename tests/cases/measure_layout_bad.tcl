@@ -62,6 +62,13 @@ switch $case {
     set y1 [expr {[$die yMax] - ($ky2 - $ky1)}]
     odb::dbBlockage_create $block $x1 $y1 [expr {$x1 + $width}] [$die yMax]
   }
+  keepout_east {
+    # the keep-out mirrored about the die's vertical centre line, onto the east side
+    set die [$block getDieArea]
+    odb::dbBlockage_destroy $blockage
+    set x1 [expr {[$die xMin] + [$die xMax] - $kx2}]
+    odb::dbBlockage_create $block $x1 $ky1 [expr {$x1 + $kx2 - $kx1}] $ky2
+  }
   no_rows {
     # no rows
     foreach row [$block getRows] {
