@@ -5,7 +5,7 @@ SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 SIGNOFF_CONFIG = signoff/vendace.toml
 
-.PHONY: all synth floorplan global_place place cts global_route route final gds handoff signoff scan-check reset-check measure measure-shift tm2-check bench ci clean FORCE
+.PHONY: all synth floorplan global_place place cts global_route route final gds handoff picture signoff scan-check reset-check measure measure-shift tm2-check bench ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -104,7 +104,7 @@ FILL_RULES_SOURCE = $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json
 $(BUILD)/final/6_final.odb: $(BUILD)/final/6_final.sha256
 	$(PYTHON) -c 'import json, sys; rules = json.load(open(sys.argv[1])); del rules["layers"]["TopMetal2"]; json.dump(rules, open(sys.argv[2], "w"), indent=1)' \
 	  $(FILL_RULES_SOURCE) $(BUILD)/final/fill.json
-	FINAL_PICTURE=runs/6_final.png $(STAGE) flow/scripts/final.tcl 2>&1 | tee $(BUILD)/final/6_final.log
+	FINAL_PICTURE=$(BUILD)/final/6_final.png $(STAGE) flow/scripts/final.tcl 2>&1 | tee $(BUILD)/final/6_final.log
 
 # stream out by KLayout, with the layer map of the kit's technology file
 # The technology file names its LEFs relative to the DEF's folder, so it is written there.
@@ -125,6 +125,10 @@ $(BUILD)/final/6_final.gds: $(BUILD)/final/6_final.gds.sha256
 	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=vendace -rd in_def=$(BUILD)/final/6_final.def -rd in_files="$(GDS_INPUTS)" \
 	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/final/klayout.lyt -rd layer_map=$(GDS_LAYER_MAP) \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/final/6_final_gds.log
+
+# the layout picture of the README, drawn from the final DEF by KLayout
+picture: final
+	$(KLAYOUT_PYTHON) flow/util/draw_layout.py $(BUILD)/final/6_final.def runs/6_final.png $(GDS_LEFS)
 
 # sign-off, through the last stage that has a script
 # The sign-off command and the project's own checks all run, and any failure fails the target.

@@ -196,10 +196,11 @@ project's own synthesis, placement, layout, sign-off and bench runs.
      - low
      - With the keep-out 120 um east of the west column it reaches 41.76 um past the die's vertical centre line, while
        the plan places it off the centre line.
-     - Open. A gap of 60 um put it west of the line, but narrowed the channel beside ``u_ped_p0`` to 80.96 um, and the
-       placement's congestion estimate rose from 0 to 3,226 inside the keep-out and over ``u_ped_p0``. A taller and
-       narrower keep-out at the same gap clears the line only below 5.7% of the outline.
-     - ``tests/measure_layout.tcl``; placement trials in ``runs/route-pass.rst``
+     - Closed. Off centre is taken as on the west column's side of the centre line, with a corridor of at least
+       290 um to the east column, which the plan states with its reason. The keep-out's centre stands 125.76 um west of
+       the line and the corridor is 372.16 um; crossing the line is allowed. A gap of 60 um, which cleared the line,
+       narrowed the channel beside ``u_ped_p0`` to 80.96 um and overflowed there (3,226).
+     - ``tests/measure_layout.tcl`` (fails on the keep-out mirrored to the east side, ``tests/cases``)
    * - P-8
      - high
      - The first full sign-off misses setup at the slow corner by 2.006 ns on the enables of the configuration clock
@@ -215,8 +216,12 @@ project's own synthesis, placement, layout, sign-off and bench runs.
      - In shift mode the tester drives both clocks from one source, and the ``hclk`` tree arrives about 1.2 ns before
        ``core_clk``'s, so the crossings from ``hclk`` miss hold by up to 1.79 ns (first routed block) in capture; the
        core reset synchronizer misses removal by 0.369 ns.
-     - Open. Next: balance the ``hclk`` tree to ``core_clk``'s insertion, and repair hold in shift mode too.
-     - sign-off's slack check, shift mode
+     - Closed. No chain crosses between the clocks, and with ``scan_en`` high every flop loads its scan input, so the
+       shift constraints leave out the hold of the data inputs of exactly the registers whose crossings the functional
+       mode bounds. The tester holds ``core_rst_n`` high through shift, since an assertion would clear every chain
+       past the bypassed synchronizer, and the shift constraints set it constant. On the routed block of ``838d0ef``
+       the crossing hold misses (-1.271 ns) and the removal miss (-0.268 ns) were then gone, and crossings passed.
+     - sign-off's slack and crossings checks, shift mode
    * - P-10
      - medium
      - Six lane registers are hung directly on a tree net of ``u_pair/g_lane[4]`` whose buffer the tree builder left
@@ -230,9 +235,11 @@ project's own synthesis, placement, layout, sign-off and bench runs.
        that differ, with 258 RTL registers that have no partner in the netlist, and ``design.json`` calls ``hresetn``
        synchronous although the RTL asserts it asynchronously. Equivalence of the final and synthesized netlists and
        the gate-level bench pass.
-     - Open; not yet diagnosed. The ``design.json`` entry is corrected with the next rebuild, since it is an input of
-       synthesis's content stamp.
-     - sign-off's rtl check
+     - Closed. Every difference came from names: the memory pass merged the words of unpacked arrays into wide words
+       and named the flip-flops after those, so the comparison paired the wrong bits and everything that reads them
+       could not be compared. Memories are now mapped to flip-flops before that pass, with the same cell area, and
+       ``design.json`` states ``hresetn`` as asynchronous in assertion. No functional difference was found.
+     - sign-off's rtl check on the synthesized netlist (``runs/rtl-check.rst``) and on the final netlist
    * - P-12
      - low
      - Sign-off's mutants check leaves a survivor in the r clusterizer, the multi-seed flag of the third cluster to close
