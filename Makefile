@@ -5,7 +5,7 @@ SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 SIGNOFF_CONFIG = signoff/vendace.toml
 
-.PHONY: all synth floorplan global_place place cts global_route route final gds handoff picture signoff scan-check reset-check measure measure-shift tm2-check bench ci clean FORCE
+.PHONY: all synth floorplan global_place place cts global_route route final gds eco handoff picture signoff scan-check reset-check measure measure-shift tm2-check bench ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -19,7 +19,7 @@ define stamp
 endef
 
 RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-STAGE_SCRIPTS = $(foreach stage,floorplan global_place place cts global_route route final handoff,flow/scripts/$(stage).tcl)
+STAGE_SCRIPTS = $(foreach stage,floorplan global_place place cts global_route route final eco handoff,flow/scripts/$(stage).tcl)
 SHARED_SCRIPTS = $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/scripts/*.tcl))
 # the stages read the functional constraints only; shift mode is sign-off's
 CONSTRAINTS = flow/constraints/vendace_func.sdc
@@ -119,12 +119,43 @@ GDS_INPUTS = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
 GDS_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(foreach macro,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
 
+# stream of the final folder $(1) by KLayout
+define stream
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH_SOURCE) --output $(1)/klayout.lyt \
+	  --lef-files $(GDS_LEFS) --reference-dir $(1)
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=vendace -rd in_def=$(1)/6_final.def -rd in_files="$(GDS_INPUTS)" \
+	  -rd seal_file="" -rd out_file=$(1)/6_final.gds -rd tech_file=$(1)/klayout.lyt -rd layer_map=$(GDS_LAYER_MAP) \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(1)/6_final_gds.log
+endef
+
 $(BUILD)/final/6_final.gds: $(BUILD)/final/6_final.gds.sha256
-	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH_SOURCE) --output $(BUILD)/final/klayout.lyt \
-	  --lef-files $(GDS_LEFS) --reference-dir $(BUILD)/final
-	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=vendace -rd in_def=$(BUILD)/final/6_final.def -rd in_files="$(GDS_INPUTS)" \
-	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/final/klayout.lyt -rd layer_map=$(GDS_LAYER_MAP) \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/final/6_final_gds.log
+	$(call stream,$(BUILD)/final)
+
+# timing ECO round on a routed database
+# A round reads a final database and sign-off's extraction of it, repairs, mends the changed nets and writes a final
+# folder of its own, so the database that it starts from is never overwritten.
+ECO_BUILD ?= build/vendace_eco
+ECO_START ?= $(BUILD)/final/6_final.odb
+ECO_SPEFS ?= build/signoff/vendace/parasitics
+ECO_EDITS ?=
+ECO_PERIOD ?= 8.8
+
+eco: $(ECO_BUILD)/final/6_final.gds
+
+$(ECO_BUILD)/final/6_final.sha256: $(ECO_START) FORCE
+	$(call stamp,$< $(wildcard $(ECO_SPEFS)/*.spef) $(ECO_EDITS) flow/scripts/eco.tcl $(SHARED_SCRIPTS) $(CONSTRAINTS) $(FILL_RULES_SOURCE),$(OPENROAD_VERSION) && echo $(ECO_PERIOD))
+
+$(ECO_BUILD)/final/6_final.odb: $(ECO_BUILD)/final/6_final.sha256
+	mkdir -p $(ECO_BUILD)/synth $(ECO_BUILD)/reports
+	cp $(SYNTH_DIR)/1_synth.v $(ECO_BUILD)/synth/1_synth.v
+	$(PYTHON) -c 'import json, sys; rules = json.load(open(sys.argv[1])); del rules["layers"]["TopMetal2"]; json.dump(rules, open(sys.argv[2], "w"), indent=1)' \
+	  $(FILL_RULES_SOURCE) $(@D)/fill.json
+	TEST_INPUTS_FREE=1 CORE_PERIOD=$(ECO_PERIOD) RESULTS_DIR=$(ECO_BUILD) ECO_START_DB=$(ECO_START) ECO_DB=$@ \
+	  ECO_SPEF_DIR=$(ECO_SPEFS) ECO_EDITS=$(ECO_EDITS) FILL_RULES=$(@D)/fill.json REPORTS_DIR=$(ECO_BUILD)/reports \
+	  openroad -threads $(THREADS) -exit flow/scripts/eco.tcl 2>&1 | tee $(ECO_BUILD)/eco.log
+
+$(ECO_BUILD)/final/6_final.gds: $(ECO_BUILD)/final/6_final.odb
+	$(call stream,$(ECO_BUILD)/final)
 
 # the layout picture of the README, drawn from the final DEF by KLayout
 picture: final
