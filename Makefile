@@ -134,16 +134,23 @@ $(BUILD)/final/6_final.gds: $(BUILD)/final/6_final.gds.sha256
 # timing ECO round on a routed database
 # A round reads a final database and sign-off's extraction of it, repairs, mends the changed nets and writes a final
 # folder of its own, so the database that it starts from is never overwritten.
+# Revision A's final database is the round's result on the routed block, so sign-off and the project's checks judge
+# that folder.
 ECO_BUILD ?= build/vendace_eco
 ECO_START ?= $(BUILD)/final/6_final.odb
-ECO_SPEFS ?= build/signoff/vendace/parasitics
+ECO_SPEFS ?= build/signoff/start/parasitics
 ECO_EDITS ?=
 ECO_PERIOD ?= 8.8
+START_SPEFS = $(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(ECO_SPEFS)/$(corner).spef)
 
 eco: $(ECO_BUILD)/final/6_final.gds
 
-$(ECO_BUILD)/final/6_final.sha256: $(ECO_START) FORCE
-	$(call stamp,$< $(wildcard $(ECO_SPEFS)/*.spef) $(ECO_EDITS) flow/scripts/eco.tcl $(SHARED_SCRIPTS) $(CONSTRAINTS) $(FILL_RULES_SOURCE),$(OPENROAD_VERSION) && echo $(ECO_PERIOD))
+# sign-off's extraction of the routed block, for the round to start from
+build/signoff/start/parasitics/%.spef: $(BUILD)/final/6_final.gds
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -D build=$(BUILD) --out build/signoff/start
+
+$(ECO_BUILD)/final/6_final.sha256: $(ECO_START) $(START_SPEFS) FORCE
+	$(call stamp,$(ECO_START) $(START_SPEFS) $(ECO_EDITS) flow/scripts/eco.tcl $(SHARED_SCRIPTS) $(CONSTRAINTS) $(FILL_RULES_SOURCE),$(OPENROAD_VERSION) && echo $(ECO_PERIOD))
 
 $(ECO_BUILD)/final/6_final.odb: $(ECO_BUILD)/final/6_final.sha256
 	mkdir -p $(ECO_BUILD)/synth $(ECO_BUILD)/reports
@@ -158,15 +165,17 @@ $(ECO_BUILD)/final/6_final.gds: $(ECO_BUILD)/final/6_final.odb
 	$(call stream,$(ECO_BUILD)/final)
 
 # the layout picture of the README, drawn from the final DEF by KLayout
-picture: final
-	$(KLAYOUT_PYTHON) flow/util/draw_layout.py $(BUILD)/final/6_final.def runs/6_final.png $(GDS_LEFS)
+SIGNED = $(ECO_BUILD)/final
+
+picture: eco
+	$(KLAYOUT_PYTHON) flow/util/draw_layout.py $(SIGNED)/6_final.def runs/6_final.png $(GDS_LEFS)
 
 # sign-off, through the last stage that has a script
 # The sign-off command and the project's own checks all run, and any failure fails the target.
 OWN_CHECKS = scan-check reset-check measure measure-shift tm2-check
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
-signoff: synth gds
+signoff: synth eco
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) || failed=1; \
 	for check in $(OWN_CHECKS); do \
@@ -174,27 +183,29 @@ signoff: synth gds
 	done; \
 	test $$failed -eq 0
 
-scan-check: final
-	$(PYTHON) tests/scan/check_scan.py --db $(BUILD)/final/6_final.odb --out build/scan/final
+scan-check: eco
+	$(PYTHON) tests/scan/check_scan.py --db $(SIGNED)/6_final.odb --out build/scan/final
 
-reset-check: final
-	$(PYTHON) tests/xcheck/check_reset.py --db $(BUILD)/final/6_final.odb --out build/scan/reset_final
+reset-check: eco
+	$(PYTHON) tests/xcheck/check_reset.py --db $(SIGNED)/6_final.odb --out build/scan/reset_final
 
-measure: final
-	MEASURE_DB=$(BUILD)/final/6_final.odb openroad -threads $(THREADS) -exit tests/measure_layout.tcl
+measure: eco
+	MEASURE_DB=$(SIGNED)/6_final.odb openroad -threads $(THREADS) -exit tests/measure_layout.tcl
 
-measure-shift: final
-	MEASURE_DB=$(BUILD)/final/6_final.odb MEASURE_MODE=shift openroad -threads $(THREADS) -exit tests/measure_layout.tcl
+measure-shift: eco
+	MEASURE_DB=$(SIGNED)/6_final.odb MEASURE_MODE=shift openroad -threads $(THREADS) -exit tests/measure_layout.tcl
 
-tm2-check: gds
+tm2-check: eco
 	test -n "$(KLAYOUT_PYTHON)"
-	$(KLAYOUT_PYTHON) tests/check_tm2.py $(BUILD)/final/6_final.gds
+	$(KLAYOUT_PYTHON) tests/check_tm2.py $(SIGNED)/6_final.gds
 
 # hand-off views beside the GDS: netlist, SPEF, SDC, abstract LEF and a Liberty view for each corner
-handoff: gds
-	VIEW_CORNER=slow $(STAGE) flow/scripts/handoff.tcl 2>&1 | tee $(BUILD)/final/handoff_slow.log
-	VIEW_CORNER=typ $(STAGE) flow/scripts/handoff.tcl 2>&1 | tee $(BUILD)/final/handoff_typ.log
-	VIEW_CORNER=fast $(STAGE) flow/scripts/handoff.tcl 2>&1 | tee $(BUILD)/final/handoff_fast.log
+HANDOFF = $(subst FINAL_DB=$(BUILD)/final/6_final.odb,FINAL_DB=$(SIGNED)/6_final.odb,$(STAGE))
+
+handoff: eco
+	VIEW_CORNER=slow $(HANDOFF) flow/scripts/handoff.tcl 2>&1 | tee $(SIGNED)/handoff_slow.log
+	VIEW_CORNER=typ $(HANDOFF) flow/scripts/handoff.tcl 2>&1 | tee $(SIGNED)/handoff_typ.log
+	VIEW_CORNER=fast $(HANDOFF) flow/scripts/handoff.tcl 2>&1 | tee $(SIGNED)/handoff_fast.log
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench --out build/signoff/bench
@@ -233,4 +244,4 @@ ci-floorplan: place
 	CHECK_DB=$(BUILD)/3_place.odb NETLIST=$(SYNTH_DIR)/1_synth.v openroad -threads $(THREADS) -exit tests/check_floorplan.tcl
 
 clean:
-	rm -rf $(BUILD) build/ci build/signoff/bench build/signoff/ci build/signoff/early build/signoff/vendace
+	rm -rf $(BUILD) $(ECO_BUILD) build/ci build/signoff/bench build/signoff/ci build/signoff/early build/signoff/start build/signoff/vendace

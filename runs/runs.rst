@@ -4,7 +4,8 @@ Runs
 Setup at the slow corner and hold at the fast corner. Up to the placement rows, clocks are ideal with placement
 parasitics, and overflow is the global router's total after 20 congestion iterations with the unbuffered clock nets
 left out. Rows at the clock tree use propagated clocks, and their overflow is the global route of the tree stage's
-database. Area is the placed instances' area with the macros, and utilization is over the core.
+database. Area is the placed instances' area with the macros, and utilization is over the core. On a routed block, the
+endpoints that miss setup against revision B's 8.5 ns clock are counted from the final stage's extraction.
 
 .. list-table::
    :header-rows: 1
@@ -14,6 +15,7 @@ database. Area is the placed instances' area with the macros, and utilization is
      - setup WNS
      - setup TNS
      - hold WNS
+     - misses at 8.5 ns
      - overflow
      - DRC
      - area
@@ -25,6 +27,7 @@ database. Area is the placed instances' area with the macros, and utilization is
      - no hold path left
      -
      -
+     -
      - 2.877 mm2, 60%
      - place-first
    * - first complete RTL, row on the keep-out's edge unconnected
@@ -32,6 +35,7 @@ database. Area is the placed instances' area with the macros, and utilization is
      - -7.857 ns (core_clk to core_clk -0.11 ns)
      - -15,005 ns
      - -0.279 ns
+     -
      - 21,117
      - not run
      - 2.881 mm2, 60%
@@ -41,6 +45,7 @@ database. Area is the placed instances' area with the macros, and utilization is
      - -7.480 ns (core_clk to core_clk +0.15 ns)
      - -14,517 ns
      - -0.277 ns
+     -
      - 21,283
      - not run
      - 2.884 mm2, 60%
@@ -50,6 +55,7 @@ database. Area is the placed instances' area with the macros, and utilization is
      - -7.706 ns
      - -14,793 ns
      - -0.277 ns
+     -
      - 12,977
      - not run
      - 2.884 mm2, 60%
@@ -62,18 +68,21 @@ database. Area is the placed instances' area with the macros, and utilization is
      -
      -
      -
+     -
      - floorplan-keepout
    * - six lanes, enables' setup left out of the flow
      - placement
      - +0.638 ns
      - 0
      - -0.277 ns
+     -
      - 17,676
      - not run
      - 2.715 mm2, 59%
      - place-lanes6
    * - west column fenced, fence kept through legal placement
      - legal placement failed (DPL-0036, 2,159 cells)
+     -
      -
      -
      -
@@ -89,12 +98,14 @@ database. Area is the placed instances' area with the macros, and utilization is
      -
      -
      -
+     -
      - place-fences
    * - channels 420 um, keep-out 120 um east, one phi fence
      - placement
      - -0.260 ns
      - -0.477 ns
      - -0.223 ns
+     -
      - 17,156
      - not run
      - 2.736 mm2, 60%
@@ -104,6 +115,7 @@ database. Area is the placed instances' area with the macros, and utilization is
      - +0.183 ns
      - 0
      - -0.242 ns
+     -
      - 5,934
      - not run
      - 2.738 mm2, 60%
@@ -113,12 +125,14 @@ database. Area is the placed instances' area with the macros, and utilization is
      - +0.296 ns
      - 0
      - +0.050 ns
+     -
      - 5,888
      - not run
      - 2.878 mm2, 63%
      - first-full-pass
    * - the same, detour buffers on crossing nets
      - global route
+     -
      -
      -
      -
@@ -131,6 +145,7 @@ database. Area is the placed instances' area with the macros, and utilization is
      - -0.723 ns
      - -2.775 ns
      - -0.180 ns
+     -
      - 67
      - not run
      -
@@ -140,6 +155,7 @@ database. Area is the placed instances' area with the macros, and utilization is
      - -1.140 ns (rebuffer string in u_fe_r)
      - -9.565 ns
      - +0.048 ns
+     -
      - 971
      - not run
      - 2.885 mm2, 63%
@@ -149,6 +165,7 @@ database. Area is the placed instances' area with the macros, and utilization is
      - +0.130 ns
      - 0
      - -0.215 ns
+     -
      - 3,226 (inside the keep-out and over ``u_ped_p0``)
      - not run
      -
@@ -158,6 +175,7 @@ database. Area is the placed instances' area with the macros, and utilization is
      - +0.137 ns
      - 0
      - -0.260 ns
+     -
      - 1,870 (the same places)
      - not run
      -
@@ -167,6 +185,7 @@ database. Area is the placed instances' area with the macros, and utilization is
      - +0.004 ns
      - 0
      - -0.246 ns
+     -
      - 0
      - not run
      - 2.742 mm2, 60%
@@ -177,6 +196,7 @@ database. Area is the placed instances' area with the macros, and utilization is
      - 0
      - +0.049 ns
      -
+     -
      - not run
      - 2.881 mm2, 63%
      - route-pass
@@ -185,6 +205,7 @@ database. Area is the placed instances' area with the macros, and utilization is
      - -0.655 ns (``u_clu_p0`` read through wire buffers)
      - -1.255 ns
      - -0.072 ns
+     -
      - 0
      - not run
      - 2.903 mm2, 64%
@@ -194,6 +215,7 @@ database. Area is the placed instances' area with the macros, and utilization is
      - -1.777 ns at sign-off (u_bridge address to a configuration clock gate)
      - -47.78 ns
      - -0.039 ns
+     -
      - 0
      - 0 after 20 router passes; 33 antenna nets
      - 2.903 mm2, 64%
@@ -203,6 +225,7 @@ database. Area is the placed instances' area with the macros, and utilization is
      - +0.116 ns
      - 0
      - -0.246 ns
+     -
      - 0
      - not run
      - 2.740 mm2, 60%
@@ -213,6 +236,7 @@ database. Area is the placed instances' area with the macros, and utilization is
      - 0
      - +0.050 ns
      -
+     -
      - not run
      - 2.877 mm2, 63%
      - route-pass
@@ -221,6 +245,7 @@ database. Area is the placed instances' area with the macros, and utilization is
      - +0.006 ns
      - 0
      - -0.081 ns
+     -
      - 0
      - not run
      - 2.898 mm2, 63%
@@ -230,7 +255,48 @@ database. Area is the placed instances' area with the macros, and utilization is
      - -2.006 ns at sign-off (configuration clock-gate enables)
      - -41.72 ns
      - -0.097 ns (func); -1.271 ns (shift, slow corner)
+     - not measured
      - 0
      - 0 after the router's passes; the kit's deck passes
      - 2.898 mm2, 63.4% (measured)
      - route-pass
+   * - third run: register names kept in synthesis, fitted wire RC, repair after hold buffering, gates among their registers (3f68446, 8 threads)
+     - placement
+     - -0.337 ns
+     - -0.342 ns
+     - (clock ideal)
+     -
+     - 0
+     - not run
+     - 2.748 mm2, 60%
+     - closure-a
+   * - the same, clock tree
+     - clock tree
+     - -0.225 ns
+     - -2.104 ns
+     - +0.100 ns
+     -
+     -
+     - not run
+     - 2.897 mm2, 63%
+     - closure-a
+   * - the same, global route
+     - global route
+     - -0.288 ns
+     - -1.571 ns
+     - -0.088 ns
+     -
+     - 0
+     - not run
+     - 2.920 mm2, 64%
+     - closure-a
+   * - the same, detailed route with four antenna rounds, fill, final database, GDS, full sign-off
+     - GDS; sign-off in both modes (misses listed)
+     - +0.267 ns
+     - 0
+     - -0.051 ns
+     - 11 endpoints, worst -0.033 ns
+     -
+     - 0 after the router's passes; the kit's deck: see closure-a
+     - 2.921 mm2, 64%
+     - closure-a

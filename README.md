@@ -95,30 +95,32 @@ test, and a record in `runs/`. The outline is fixed with it: core 2,437.44 x 1,8
 | --- | --- |
 | `rtl/` | the SystemVerilog RTL, one module a file; `vendace_pkg.sv` holds `LANES` |
 | `tb/` | the reference model (`vendace_model_pkg.sv`) and the self-checking top-level testbench |
-| `flow/` | ORFS synthesis settings (`config.mk`), constraints by mode (`constraints/`), the physical stages (`scripts/`) and `util/scale_spef.py`, which scales an extraction's capacitance to a corner's max or min RC |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `flow/` | ORFS synthesis settings (`config.mk`, with `synth_memories.tcl`), constraints by mode (`constraints/`), the physical stages and the ECO round (`scripts/`, with the fitted wire RC in `layer_rc.tcl`), `util/scale_spef.py`, which scales an extraction's capacitance to a corner's max or min RC, and `util/draw_layout.py`, which draws the layout picture |
+| `signoff/` | the sign-off configurations of revision A (`vendace.toml`) and revision B (`vendace_revb.toml`), the locked limits and the pending list |
 | `doc/` | the interface specification, the design plan, the review table and the integration notes |
 | `runs/` | the runs table, a record of each run that decided something, and the layout picture |
-| `tests/` | the floorplan check that CI runs on the placed database, the scan shift and reset simulations (`scan/`, `xcheck/`), the layout measurements (with `keepout_wires.py`, which reads routed wires in the keep-out), the TopMetal2 check, and in `cases/` the generators of the bad inputs they were seen to fail on |
+| `tests/` | the floorplan check that CI runs on the placed database, the scan shift and reset simulations (`scan/`, `xcheck/`), the layout measurements (with `keepout_wires.py`, which reads routed wires in the keep-out), the TopMetal2 check, the supply-shape comparison between two layouts (`check_supply_shapes.py`), the instance count for revision B's budget, the wire RC correlation (`rc_correlation.*`), and in `cases/` the generators of the bad inputs they were seen to fail on |
 
 ## Building
 
 The project needs the machine's tools where they are installed: OpenROAD, Yosys with read_slang, Verilator, Icarus
 Verilog (the scan and reset simulations), KLayout and a Python with its `klayout` module in `$PYTHON_EXE` (the
-TopMetal2 check), OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`, and the `signoff` command, which is
+TopMetal2 check and the layout picture), OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`, and the `signoff` command, which is
 the project's sign-off. `build/` may be a link to a cache folder; every result is rebuilt from the committed files.
 
 | command | what it does |
 | --- | --- |
 | `make synth` | ORFS synthesis to `build/vendace/synth/1_synth.v` |
 | `make floorplan`, `make global_place`, `make place`, `make cts`, `make global_route`, `make route`, `make final` | the project's own stages, each writing a database under `build/vendace/` |
-| `make gds`, `make handoff` | the GDS by KLayout, then the netlist, SPEF, SDC, abstract LEF and a Liberty view for each corner |
+| `make gds` | the GDS of the routed block by KLayout |
+| `make eco` | sign-off's extraction of the routed block, then the timing ECO round on it (`flow/scripts/eco.tcl`), whose final database, netlist, extraction and GDS in `build/vendace_eco/final` are revision A's final layout |
+| `make handoff`, `make picture` | the netlist, SPEF, SDC, abstract LEF and a Liberty view for each corner of revision A's final layout; the layout picture `runs/6_final.png` |
 | `make bench` | the testbench on the RTL through `signoff run --only design,bench` |
-| `make signoff` | rebuilds to the GDS, then runs `signoff run signoff/vendace.toml` and the project's own checks (scan shift, reset unknowns, layout measurements in both modes, TopMetal2 spacing); any failure fails it |
+| `make signoff` | rebuilds through the ECO round, then runs `signoff run signoff/vendace.toml` on `build/vendace_eco` and the project's own checks (scan shift, reset unknowns, layout measurements in both modes, TopMetal2 spacing); any failure fails it |
 | `make ci` | the continuous-integration checks |
 
 Each stage is redone when the content of its inputs changes (a sha256 stamp beside each result), not their dates.
-`THREADS` (default 6) pins the thread count, so runs repeat exactly; the figures in this README come from runs at 6 threads unless a record says otherwise.
+`THREADS` (default 8) pins the thread count, so runs repeat exactly; the figures in this README come from runs at 8 threads unless a record says otherwise.
 
 ## Testing
 
