@@ -60,9 +60,9 @@ edge. The chip connects to them from its own TopMetal2 grid. The block draws not
 chip, and the chip's TopMetal2 lines over the block must meet the kit's spacing rules, TM2.bR included. Block signals
 use Metal2 to Metal5. The grid inside the block is Metal1 rails, horizontal Metal5 straps and the TopMetal1 straps.
 
-The specification's limit on static IR drop is 3% on each rail, and the drops of the block and the chip add. Revision A's
-sign-off run (``signoff run signoff/vendace.toml``) measured the block's own drop, from its TopMetal1 pins at the
-workload's 54.35 mW (typical corner, 8.8 ns):
+The specification's limit on static IR drop is 3% on each rail, and the drops of the block and the chip add. The
+sign-off run of revision A's final layout (commit ``c75f3e3``, ``runs/signoff.csv``) measured the block's own drop,
+from its TopMetal1 pins at the workload's 55.1 mW (typical corner, 8.8 ns):
 
 .. list-table::
    :header-rows: 1
@@ -71,11 +71,11 @@ workload's 54.35 mW (typical corner, 8.8 ns):
      - drop inside the block
      - left for the chip's grid up to the TopMetal1 pins
    * - ``VDD``
-     - 1.99 mV (0.166%)
-     - 2.83%
+     - 1.12 mV (0.09%)
+     - 2.91%
    * - ``VSS``
-     - 1.16 mV (0.097%)
-     - 2.90%
+     - 1.08 mV (0.09%)
+     - 2.91%
 
 Revision B runs 3.5% faster, so its power and drop will be slightly higher. They have not been measured.
 

@@ -130,6 +130,23 @@ slew again after its hold repair is the next step.
 
 The round's result is revision A's final layout (``build/vendace_eco``), judged by the full sign-off below.
 
+A second round (``make eco ECO_BUILD=build/vendace_eco2 ECO_START=build/vendace_eco/final/6_final.odb
+ECO_EDITS=flow/eco_edits/revision_a_round2.tcl``, 4 threads, 20 minutes) started from sign-off's extraction of the
+first round's result and applied edits alone: a ``sg13g2_buf_4`` in front of each of the five SRAM inputs, and one
+taking every load of each of the eight drivers over 300 fF. It added 13 buffers and rerouted 24 nets (235, then 0
+router violations, no antenna net):
+
+.. code-block:: text
+
+   routed, slow: setup wns 0.283 ns, tns 0.000 ns, hold wns 0.270 ns, tns 0.000 ns
+   routed, fast: setup wns 2.952 ns, tns 0.000 ns, hold wns 0.093 ns, tns 0.000 ns
+   routed: slew violations 0, capacitance violations 0
+
+Sign-off's ``routing, slack, electrical, antenna, equiv, clocks, placement`` on it (``build/signoff/eco2``): slack
+42 of 42, routing, antenna, equiv and placement pass, electrical has no miss left (it failed only on the pending row
+that the first round's misses need), and clocks stays open on the same eight clock pins. The second round is not
+part of revision A's final layout yet: its full sign-off did not fit this run.
+
 Not checked in this run
 -----------------------
 

@@ -10,78 +10,62 @@ the pedestal tables, the phi strip geometry and the double-buffered cluster list
 
 ![routed block](runs/6_final.png)
 
-The picture is the routed and filled block, drawn by `flow/scripts/final.tcl` (west column of table macros with the
-front ends in their channels, east column of cluster buffers and the geometry table, the monitor keep-out in the lower
-half, TopMetal1 supply straps).
+The picture is revision A's final layout, drawn from its DEF by `flow/util/draw_layout.py` (`make picture`): the
+table macros in the west column and the cluster buffers and geometry table in the east column, each named, the
+standard cells in green over the signal routing in grey, the monitor keep-out hatched in red in the lower half, and
+the TopMetal1 supply straps in blue.
 
 ## Status
 
-Revision A (8.8 ns) has been taken through the whole flow once: placed, scan-stitched, clock-tree built, globally and
-detailly routed with antenna repair, filled, written as a database and a GDS, and judged by a full
-`signoff run signoff/vendace.toml --record` in both modes at every corner. It is **not signed off**: the run's verdict
-is SIGNOFF FAIL (22 checks pass; routing fails; rtl, antenna, slack, clocks, electrical and goals are open), with the misses below, each listed in `signoff/pending` with its figure; the one miss that the list
-did not hold when the run was made, a routing short where fill covered the pin of the unread input `htrans[0]`, is
-fixed by commit `7d59c5e`, and sign-off's routing check passes on the final database rebuilt with it. Revision B (8.5 ns, timing ECO rounds on revision A's
-routed database) is not started: a timing ECO on the routed block failed when the router read the block back from
-the database (877,938 violations), while a pass of the router on the block read from DEF found none, so an ECO round
-through DEF is the next step (`runs/route-pass.rst`). The RTL is frozen at commit `24455dd`.
+Revision A (8.8 ns) has been rebuilt from synthesis, routed, and finished by one scripted timing ECO round on the
+routed block; `build/vendace_eco/final` holds its final database and GDS. It is **not signed off**. The full
+`signoff run signoff/vendace.toml --record` on that layout passes every timing check (setup and hold, both modes,
+every corner) and the comparison with the RTL; it stays open on electrical limits at a few pins and on clock-pin slew
+at eight registers, both listed in `signoff/pending`. The project's own layout measurement fails on `core_clk` skew
+and on three SRAM clocks that arrive after their read registers. Revision B (8.5 ns) has its sign-off configuration,
+its ECO machinery and its supply-shape comparison, but no round has been run on it.
 
-The figures come from the flow of commit `838d0ef`, run at 6 threads from the RTL of `24455dd` (record
-`runs/route-pass.rst`, sign-off figures in `runs/signoff.csv`), unless the table says otherwise. Commit `7d59c5e`
-then takes fill out beside port pins, for the one routing short that sign-off found; the final database in the build
-folder was rebuilt with it, and only sign-off's routing check has been run on that rebuild (see below).
+The figures come from the flow of commit `c75f3e3` (stage scripts unchanged since `3f68446`, run at 8 threads; record
+`runs/closure-a.rst`), with sign-off's figures in `runs/signoff.csv`, unless the table says otherwise.
 
 | target (the specification's) | measured | run |
 | --- | --- | --- |
-| core clock 8.8 ns, slow corner, 5% OCV | setup WNS -2.006 ns, 100 of 27,006 endpoints miss (enable paths of the configuration clock gates in `u_regs`) | sign-off, `runs/signoff.csv` |
-| hold, every corner and mode | func: -0.097 ns at the fast corner (16 endpoints), -0.094 ns at the slow corner (1); shift: -1.271 ns at the slow corner on crossings from `hclk` (50 endpoints), removal -0.268 ns at the core reset synchronizer | sign-off |
-| core clock 8.5 ns (revision B) | not run | |
-| slew, capacitance, fanout | 117 pins over the slew limit and 84 over the capacitance limit at the slow corner | sign-off |
-| clock-pin slew 150 ps (typical corner) | 567 ps at 6 lane registers hung on a tree net that crosses `u_geom` | sign-off |
-| about 31,000 cells | 81,782 without buffers and ties at 6 lanes; 110,688 instances in the final database | `runs/synthesis-lanes.rst`, `tests/measure_layout.tcl` |
-| 1.3:1 outline, 52% starting utilization | core 2,437.44 x 1,874.88 um, die 2,456.64 x 1,890.00 um, 52.1%; 63.4% final | `tests/measure_layout.tcl` on the final database |
-| keep-out of about 6%, lower half, off centre | 335.04 x 831.60 um, 6.00%, lower half, no cell, wire, grid or fill inside; it crosses the die's vertical centre line by 41.76 um | same |
-| global routing without overflow | 0 after the tree and after every repair | `runs/route-pass.rst` |
-| detailed routing | 0 violations after the router's passes; 1 short at sign-off (fill over the unread input `htrans[0]`), none after `7d59c5e` | `5_route.log`, sign-off, `signoff run --only routing` on the rebuilt final database |
-| antennas | 1 net over the ratio (229.9 against 200) after five rounds of repair | sign-off |
-| DRC, LVS | DRC passes (the kit's deck, SRAMs as black boxes; sign-off notes that density was not checked); LVS passes | sign-off |
-| IR drop 3%, power | both pass (static drop within the limit; power of the final netlist on the workload) | sign-off |
+| core clock 8.8 ns, slow corner, 5% OCV | setup met at every corner in both modes: WNS +0.283 ns at the slow corner | sign-off, `runs/signoff.csv` |
+| hold, every corner and mode | met: +0.092 ns at the fast corner after the ECO round (-0.051 ns, 11 endpoints, before it) | sign-off; `runs/closure-a.rst` |
+| core clock 8.5 ns (revision B) | 11 endpoints of the routed block miss, by at most 0.033 ns (TNS -0.208 ns); no ECO round run yet | final stage's preview, `runs/runs.rst` |
+| slew, capacitance, fanout | 5 SRAM input pins over the slew limit (worst `u_clu_p0/u_macro/B_MEN`, 1.43 ns against 0.60 ns), driven by the ECO round's delay cells; 8 pins over the capacitance limit (worst 353 fF against 300 fF) | sign-off |
+| clock-pin slew 150 ps (typical corner) | 809 ps at 8 read registers of `u_clu_p1`, at the macro's pins, on a leaf net routed from the lane area | sign-off |
+| about 31,000 cells | 81,503 without buffers and ties at 6 lanes; 111,960 cells in the final layout besides the macros and fill | `runs/rtl-check.rst`, `tests/measure_layout.tcl` |
+| 1.3:1 outline, 52% starting utilization | core 2,437.44 x 1,874.88 um, die 2,456.64 x 1,890.00 um, 52.1%; 64% final | `tests/measure_layout.tcl` |
+| keep-out of about 6%, lower half, off centre | 335.04 x 831.60 um, 6.00%, lower half, centre 125.76 um west of the die's centre line with a 372.16 um corridor to the east column (the plan's rule), no cell, wire, grid or fill inside | same |
+| global routing without overflow | 0 after the tree and after every repair | `runs/closure-a.rst` |
+| detailed routing, antennas | 0 violations; no antenna net after four rounds at routing and three in the ECO round | sign-off's routing and antenna checks |
+| DRC, LVS | see the sign-off record below | sign-off |
+| IR drop 3%, power | see the sign-off record below | sign-off |
+| final netlist against the RTL | see the sign-off record below (it passed on the routed block before the ECO round) | sign-off's rtl check |
 | equivalence, gate simulation, structure, crossings | all pass | sign-off |
-| final netlist against the RTL | open: 1,352 of 12,532 registers' next states and 6 SRAM address inputs differ, 258 RTL registers without a partner; `design.json` calls `hresetn` synchronous | sign-off |
-| scan chains | 16 chains (15 of 861 to 863 flops on `core_clk`, 92 on `hclk`); shift simulation through every chain and the reset check pass on the final database | `make scan-check reset-check` |
-| clock skew (the project's target 0.30 ns) | 1.118 ns slow, 0.703 ns fast over 12,943 registers on the final database (0.670 and 0.295 ns after the tree); every SRAM clock ahead of its read registers (by 0.032 ns or more) | `tests/measure_layout.tcl` |
+| scan chains | 16 chains (15 of 861 to 863 flops on `core_clk`, 92 on `hclk`); shift through every chain and the reset check pass on the final layout | `make scan-check reset-check` |
+| clock skew (the project's target 0.30 ns) | 1.237 ns slow, 0.725 ns fast over 12,943 registers (0.768 and 0.339 ns after the tree); `u_geom`'s clock 0.485 ns after its earliest read register at the slow corner, those of `u_clu_p0` and `u_clu_p1` up to 0.086 ns after | `tests/measure_layout.tcl` |
 | TopMetal2 spacing (TM2.bR) | the GDS has no TopMetal2 shape | `tests/check_tm2.py` |
-| one event every 256 cycles; 2,048 pair tests per event | `FIGURE event_cycles 256`; 1,536 at 6 lanes (256 x 6) | sign-off |
-| testbench, coverage, mutants | 16 of 16 items; 99.75% of lines, 99.48% of branches; 28 of 30 mutants caught, control passed | sign-off |
+| one event every 256 cycles; 1,536 pair tests per event at 6 lanes | `FIGURE event_cycles 256`; 1,536 | sign-off |
+| testbench, coverage, mutants | 16 of 16 items; coverage passes; 29 of 30 mutants caught | sign-off |
 
-The sizing rule of the statement of work sets `LANES` to the value from 6 to 12 that brings the block nearest 31,000
-cells, which is 6, so pair tests per event scale to 1,536 and the locked goal of 2,048 (which assumes 8 lanes) is unmet.
-The SDC sets no slew limit on clock paths, so the project's own clock-pin slew measurement does not apply; sign-off's
-clock check reads clock-pin slew at the typical corner.
+The open items, each with its record in `runs/` or its row in `doc/design_review.rst`:
 
-The main open items, each with its record in `runs/` or its row in `doc/design_review.rst`:
-
-- Timing after routing. No repair runs after detailed routing, and the global-route estimate read the long nets
-  lighter than the extraction does: setup misses by 2.006 ns on the enables of the configuration clock gates, whose
-  clock comes about 1.1 ns before the launching registers', behind undersized gates with 1.5 to 2.2 ns of slew; hold
-  buffers inserted at global route were not followed by a slew and capacitance repair (`u_geom/hold37974` drives
-  518 fF). A timing ECO on the routed block was tried and stopped, since the router read its own routed wires back from
-  the database with 877,938 violations; read from DEF, the routed block gave none (P-8).
-- Shift mode: hold misses on the crossings from `hclk` into `core_clk`, whose tree arrives about 1.2 ns later, and a
-  removal miss at the core reset synchronizer.
-- `core_clk` skew (1.118 ns slow on the final database), and six lane registers hung directly on a tree net whose buffer
-  the tree builder left in the loader channel, 550 um away across `u_geom`.
-- The final netlist against the RTL: `design.json` states `hresetn` as synchronous while the RTL asserts it
-  asynchronously (its correction changes an input of synthesis's content stamp, so it waits for the next rebuild),
-  and 1,352 registers' next states differ with 258 RTL registers unpartnered; not yet diagnosed. Equivalence with the
-  synthesized netlist and the gate-level bench pass (P-11).
-- One antenna net at `u_ped_p1`.
-- The keep-out crosses the die's vertical centre line; a 60 um gap that clears it overflowed the channel beside
-  `u_ped_p0` (P-7).
+- Electrical limits after the ECO round (P-8). The round repairs slew before hold, so its delay cells left five SRAM
+  inputs over the slew limit; eight drivers stay over 300 fF. A second round of 13 buffers aimed at exactly these pins
+  (`flow/eco_edits/revision_a_round2.tcl`) left no electrical miss, with slack, routing, antenna and equivalence
+  passing in sign-off's checks of those groups; its full sign-off is still to be run, so it is not yet part of the
+  final layout (`runs/closure-a.rst`).
+- Clock structure (P-5, P-10). The `core_clk` tree is the tree builder's, with the SRAM clocks hung on it, the tree
+  nets split to the fanout limit and the clock gates moved among their registers. Its skew is 1.237 ns at the slow
+  corner, the gated domains being balanced coarsely and the lanes' own trees spreading by about 0.4 ns, three SRAM
+  clocks fell behind their read registers after routing, and the read registers in the phi cluster channel hang on a
+  long leaf net. A tree planned from the floorplan, with a trunk to each region, is the next step.
+- Revision B: no ECO round has been run at 8.5 ns, and the hand-off views of the final layout have not been rebuilt.
 - A burst of kept pairs stalls issue until the lanes' queues drain (R2-2); no storage for such a burst is built.
-- The block is 2.6 times the planned cell count (P-1); sign-off's size check passes at 88,189 synthesized cells.
-- Two mutants survive: a cluster-record flag that no port or register shows, and `scan_mode` on a cluster buffer's
-  read enable, whose effect the specification leaves undefined.
+- The block is 2.6 times the planned cell count (P-1); sign-off's size check passes.
+- One mutant survives: the multi-seed flag of a cluster record, which no port shows (P-12).
 
 ## RTL freeze
 
