@@ -1,0 +1,75 @@
+Revision B, round 1 (trial at 8.5 ns)
+=====================================
+
+This round tried the ECO machinery at revision B's period on a trial start: the second ECO round of revision A
+(``build/vendace_eco2``, see ``runs/closure-a.rst``), which is not yet revision A's signed layout. It was run as
+``make eco ECO_BUILD=build/vendace_revb ECO_START=build/vendace_eco2/final/6_final.odb ECO_SPEFS=build/revb1_spef
+ECO_PERIOD=8.5`` at 8 threads (13 minutes), with sign-off's extraction of the start copied to ``build/revb1_spef``.
+The round held the clock tree and ran the default repairs (slew and capacitance, setup with 0.05 ns of margin, hold
+with 0.1 ns).
+
+Paths before and after
+----------------------
+
+Slack from sign-off's extraction of the start, and from the round's own extraction after it, at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - start
+     - after the round
+   * - setup WNS at 8.5 ns
+     - -0.017 ns
+     - -0.007 ns
+   * - setup TNS
+     - -0.030 ns
+     - -0.010 ns
+   * - hold WNS, fast corner
+     - +0.093 ns
+     - +0.100 ns
+   * - pins over the slew limit
+     - 0
+     - 2
+   * - router violations
+     -
+     - 1, then 0; no antenna net
+
+The worst path runs inside the phi front end, from ``u_fe_p/xtalk[1]`` to ``u_fe_p/out_value[55]`` (the same group of
+paths that carried the chain of rebuffer cells through the earlier stages).
+
+Instances touched
+-----------------
+
+Five added (four ``sg13g2_buf_1`` wire buffers of the slew repair and one hold delay cell), one resized
+(``place36501``, ``buf_2`` to ``buf_4``), none moved, and eight pin swaps, against the budget of 3,311 (3% of the
+110,367 instances of revision A's final layout, ``tests/count_instances.tcl``).
+
+Sign-off
+--------
+
+``signoff run signoff/vendace_revb.toml -D start=build/vendace_eco2/final/6_final.odb --only
+slack,electrical,frozen,equiv,routing,antenna --out build/signoff/revb1``:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  antenna      1 of 1 items passed
+   PASS  frozen       10 of 10 items passed
+   FAIL  electrical   15 of 19 items passed
+         fail slew/func/slow_1p08V_125C: 2 pins over; worst u_ped_p1/u_macro/A_DIN[17] 0.8183 ns (at most 0.5952)
+   FAIL  slack        41 of 42 items passed
+         fail setup/func/slow_1p08V_125C: -0.006569 ns (at least 0), u_fe_p/xtalk[1]$_DFF_PN0_/Q to
+              u_fe_p/out_value[55]$_SDFF_PN1_/D; 3 of 27006 endpoints miss, by 0.01047 ns in all
+
+The frozen logic, ports, pins, pin order, outline, clock tree and TopMetal layers hold, and the netlist stays
+equivalent. The round's own slack equals sign-off's to within 1 ps.
+
+What failed or went unchecked
+-----------------------------
+
+Setup misses by 6.6 ps at three endpoints, and the slew repair's ``sg13g2_buf_1`` wire buffers left two inputs of
+``u_ped_p1`` over the SRAM slew limit. A next round should keep the weakest buffers out of the slew repair and give
+setup repair a larger margin. DRC, LVS, the goals (period and the 3% bound) and the project's own
+checks were not run on this trial, and its start is not revision A's signed layout, so the round is not revision B.
