@@ -5,7 +5,7 @@ SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 SIGNOFF_CONFIG = signoff/vendace.toml
 
-.PHONY: all synth floorplan global_place place cts global_route route final gds eco handoff picture signoff scan-check reset-check measure measure-shift tm2-check bench ci clean FORCE
+.PHONY: all synth floorplan global_place place cts global_route route final gds eco revb handoff picture signoff scan-check reset-check measure measure-shift tm2-check supply-check bench ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -131,81 +131,112 @@ endef
 $(BUILD)/final/6_final.gds: $(BUILD)/final/6_final.gds.sha256
 	$(call stream,$(BUILD)/final)
 
-# timing ECO round on a routed database
+# timing ECO rounds on a routed database
 # A round reads a final database and sign-off's extraction of it, repairs, mends the changed nets and writes a final
-# folder of its own, so the database that it starts from is never overwritten.
-# Revision A's final database is the round's result on the routed block, so sign-off and the project's checks judge
-# that folder.
-ECO_BUILD ?= build/vendace_eco
-ECO_START ?= $(BUILD)/final/6_final.odb
-ECO_SPEFS ?= build/signoff/start/parasitics
-ECO_EDITS ?=
-ECO_PERIOD ?= 8.8
-START_SPEFS = $(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(ECO_SPEFS)/$(corner).spef)
+# folder of its own, so the database that it starts from is never overwritten. Each round's edits are a script that
+# eco.tcl sources; without one it runs its default repairs (slew and capacitance, setup, hold).
+define eco_round
+$(1)/final/6_final.sha256: $(2) $(3) FORCE
+	$$(call stamp,$(2) $(3) $(4) flow/scripts/eco.tcl $$(SHARED_SCRIPTS) $$(CONSTRAINTS) $$(FILL_RULES_SOURCE),$$(OPENROAD_VERSION) && echo $(5))
 
-eco: $(ECO_BUILD)/final/6_final.gds
+$(1)/final/6_final.odb: $(1)/final/6_final.sha256
+	mkdir -p $(1)/synth $(1)/reports
+	cp $$(SYNTH_DIR)/1_synth.v $(1)/synth/1_synth.v
+	$$(PYTHON) -c 'import json, sys; rules = json.load(open(sys.argv[1])); del rules["layers"]["TopMetal2"]; json.dump(rules, open(sys.argv[2], "w"), indent=1)' \
+	  $$(FILL_RULES_SOURCE) $$(@D)/fill.json
+	TEST_INPUTS_FREE=1 CORE_PERIOD=$(5) RESULTS_DIR=$(1) ECO_START_DB=$(2) ECO_DB=$$@ \
+	  ECO_SPEF_DIR=$(dir $(firstword $(3))) ECO_EDITS=$(4) FILL_RULES=$$(@D)/fill.json REPORTS_DIR=$(1)/reports \
+	  openroad -threads $$(THREADS) -exit flow/scripts/eco.tcl 2>&1 | tee $(1)/eco.log
 
-# sign-off's extraction of the routed block, for the round to start from
-build/signoff/start/parasitics/%.spef: $(BUILD)/final/6_final.gds
-	signoff run $(SIGNOFF_CONFIG) --only parasitics -D build=$(BUILD) --out build/signoff/start
+$(1)/final/6_final.gds: $(1)/final/6_final.odb
+	$$(call stream,$(1)/final)
+endef
 
-$(ECO_BUILD)/final/6_final.sha256: $(ECO_START) $(START_SPEFS) FORCE
-	$(call stamp,$(ECO_START) $(START_SPEFS) $(ECO_EDITS) flow/scripts/eco.tcl $(SHARED_SCRIPTS) $(CONSTRAINTS) $(FILL_RULES_SOURCE),$(OPENROAD_VERSION) && echo $(ECO_PERIOD))
+# sign-off's extraction of a final folder's layout, for the next round to start from
+EXTRACTED = $(foreach corner,slow_1p08V_125C fast_1p32V_m40C,build/signoff/$(1)/parasitics/$(corner).spef)
+define extraction
+$(call EXTRACTED,$(1)) &: $(2)/final/6_final.gds
+	signoff run $$(SIGNOFF_CONFIG) --only parasitics -D build=$(2) --out build/signoff/$(1)
+endef
 
-$(ECO_BUILD)/final/6_final.odb: $(ECO_BUILD)/final/6_final.sha256
-	mkdir -p $(ECO_BUILD)/synth $(ECO_BUILD)/reports
-	cp $(SYNTH_DIR)/1_synth.v $(ECO_BUILD)/synth/1_synth.v
-	$(PYTHON) -c 'import json, sys; rules = json.load(open(sys.argv[1])); del rules["layers"]["TopMetal2"]; json.dump(rules, open(sys.argv[2], "w"), indent=1)' \
-	  $(FILL_RULES_SOURCE) $(@D)/fill.json
-	TEST_INPUTS_FREE=1 CORE_PERIOD=$(ECO_PERIOD) RESULTS_DIR=$(ECO_BUILD) ECO_START_DB=$(ECO_START) ECO_DB=$@ \
-	  ECO_SPEF_DIR=$(ECO_SPEFS) ECO_EDITS=$(ECO_EDITS) FILL_RULES=$(@D)/fill.json REPORTS_DIR=$(ECO_BUILD)/reports \
-	  openroad -threads $(THREADS) -exit flow/scripts/eco.tcl 2>&1 | tee $(ECO_BUILD)/eco.log
+# Revision A: the first round repairs the routed block, and the second repairs slew and capacitance at the nets that
+# the first round's hold buffers drive, which have an extraction only once the first round is routed. The second
+# round's folder holds revision A's final layout.
+REVISION_A = build/vendace_eco2
+$(eval $(call extraction,start,$(BUILD)))
+$(eval $(call eco_round,build/vendace_eco,$(BUILD)/final/6_final.odb,$(call EXTRACTED,start),,8.8))
+$(eval $(call extraction,extract_eco,build/vendace_eco))
+$(eval $(call eco_round,$(REVISION_A),build/vendace_eco/final/6_final.odb,$(call EXTRACTED,extract_eco),flow/eco_edits/revision_a_round2.tcl,8.8))
 
-$(ECO_BUILD)/final/6_final.gds: $(ECO_BUILD)/final/6_final.odb
-	$(call stream,$(ECO_BUILD)/final)
+# Revision B: rounds at 8.5 ns on a copy of revision A's final layout, one script each in eco/, run in order
+REVB_ROUNDS = $(sort $(wildcard eco/revb_round*.tcl))
+REVB_FOLDERS = $(foreach round,$(REVB_ROUNDS),build/vendace_$(subst _round,,$(basename $(notdir $(round)))))
+REVISION_B = $(lastword $(REVB_FOLDERS))
+$(eval $(call extraction,extract_eco2,$(REVISION_A)))
+$(foreach index,$(shell seq 1 $(words $(REVB_ROUNDS))),$(eval $(call eco_round,$(word $(index),$(REVB_FOLDERS)),$(if $(filter 1,$(index)),$(REVISION_A),$(word $(shell expr $(index) - 1),$(REVB_FOLDERS)))/final/6_final.odb,$(call EXTRACTED,$(if $(filter 1,$(index)),extract_eco2,extract_$(notdir $(word $(shell expr $(index) - 1),$(REVB_FOLDERS))))),$(word $(index),$(REVB_ROUNDS)),8.5)))
+$(foreach folder,$(filter-out $(REVISION_B),$(REVB_FOLDERS)),$(eval $(call extraction,extract_$(notdir $(folder)),$(folder))))
+
+eco: $(REVISION_A)/final/6_final.gds
+revb: $(REVISION_B)/final/6_final.gds
 
 # the layout picture of the README, drawn from the final DEF by KLayout
-SIGNED = $(ECO_BUILD)/final
-
 picture: eco
-	$(KLAYOUT_PYTHON) flow/util/draw_layout.py $(SIGNED)/6_final.def runs/6_final.png $(GDS_LEFS)
+	$(KLAYOUT_PYTHON) flow/util/draw_layout.py $(REVISION_A)/final/6_final.def runs/6_final.png $(GDS_LEFS)
 
-# sign-off, through the last stage that has a script
-# The sign-off command and the project's own checks all run, and any failure fails the target.
+# sign-off of both revisions, through the last stage that has a script
+# The sign-off command and the project's own checks all run on each revision, and any failure fails the target.
 OWN_CHECKS = scan-check reset-check measure measure-shift tm2-check
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+SIGNED ?= $(REVISION_A)
 
-signoff: synth eco
+signoff: synth eco revb
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) || failed=1; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "== $$check failed"; failed=1; }; \
+	signoff run signoff/vendace_revb.toml || failed=1; \
+	for folder in $(REVISION_A) $(REVISION_B); do \
+	  for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check SIGNED=$$folder || { echo "== $$check on $$folder failed"; failed=1; }; \
+	  done; \
 	done; \
+	$(MAKE) --no-print-directory supply-check || { echo "== supply-check failed"; failed=1; }; \
 	test $$failed -eq 0
 
-scan-check: eco
-	$(PYTHON) tests/scan/check_scan.py --db $(SIGNED)/6_final.odb --out build/scan/final
+scan-check: $(SIGNED)/final/6_final.gds
+	$(PYTHON) tests/scan/check_scan.py --db $(SIGNED)/final/6_final.odb --out build/scan/$(notdir $(SIGNED))
 
-reset-check: eco
-	$(PYTHON) tests/xcheck/check_reset.py --db $(SIGNED)/6_final.odb --out build/scan/reset_final
+reset-check: $(SIGNED)/final/6_final.gds
+	$(PYTHON) tests/xcheck/check_reset.py --db $(SIGNED)/final/6_final.odb --out build/scan/reset_$(notdir $(SIGNED))
 
-measure: eco
-	MEASURE_DB=$(SIGNED)/6_final.odb openroad -threads $(THREADS) -exit tests/measure_layout.tcl
+measure: $(SIGNED)/final/6_final.gds
+	MEASURE_DB=$(SIGNED)/final/6_final.odb openroad -threads $(THREADS) -exit tests/measure_layout.tcl
 
-measure-shift: eco
-	MEASURE_DB=$(SIGNED)/6_final.odb MEASURE_MODE=shift openroad -threads $(THREADS) -exit tests/measure_layout.tcl
+measure-shift: $(SIGNED)/final/6_final.gds
+	MEASURE_DB=$(SIGNED)/final/6_final.odb MEASURE_MODE=shift openroad -threads $(THREADS) -exit tests/measure_layout.tcl
 
-tm2-check: eco
+tm2-check: $(SIGNED)/final/6_final.gds
 	test -n "$(KLAYOUT_PYTHON)"
-	$(KLAYOUT_PYTHON) tests/check_tm2.py $(SIGNED)/6_final.gds
+	$(KLAYOUT_PYTHON) tests/check_tm2.py $(SIGNED)/final/6_final.gds
 
-# hand-off views beside the GDS: netlist, SPEF, SDC, abstract LEF and a Liberty view for each corner
-HANDOFF = $(subst FINAL_DB=$(BUILD)/final/6_final.odb,FINAL_DB=$(SIGNED)/6_final.odb,$(STAGE))
+# revision B's Metal1 rails and Metal5 straps against revision A's
+supply-check: eco revb
+	$(PYTHON) tests/check_supply_shapes.py $(REVISION_A)/final/6_final.odb $(REVISION_B)/final/6_final.odb
 
-handoff: eco
-	VIEW_CORNER=slow $(HANDOFF) flow/scripts/handoff.tcl 2>&1 | tee $(SIGNED)/handoff_slow.log
-	VIEW_CORNER=typ $(HANDOFF) flow/scripts/handoff.tcl 2>&1 | tee $(SIGNED)/handoff_typ.log
-	VIEW_CORNER=fast $(HANDOFF) flow/scripts/handoff.tcl 2>&1 | tee $(SIGNED)/handoff_fast.log
+# hand-off views of both revisions: GDS, netlist, abstract LEF, a Liberty view and SPEF at each corner, the SDC of
+# each mode
+HANDOFF_VIEWS = build/handoff
+define handoff_views
+	mkdir -p $(HANDOFF_VIEWS)/$(2)
+	for corner in slow typ fast; do \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(HANDOFF_VIEWS)/$(2) FINAL_DB=$(1)/final/6_final.odb REPORTS_DIR=$(1)/reports \
+	    openroad -threads $(THREADS) -exit flow/scripts/handoff.tcl 2>&1 | tee $(HANDOFF_VIEWS)/$(2)/handoff_$$corner.log || exit 1; \
+	done
+	VIEW_CORNER=slow VIEW_MODE=shift VIEW_DIR=$(HANDOFF_VIEWS)/$(2) FINAL_DB=$(1)/final/6_final.odb REPORTS_DIR=$(1)/reports \
+	  openroad -threads $(THREADS) -exit flow/scripts/handoff.tcl 2>&1 | tee $(HANDOFF_VIEWS)/$(2)/handoff_shift.log
+endef
+
+handoff: eco revb
+	$(call handoff_views,$(REVISION_A),revision_a)
+	$(call handoff_views,$(REVISION_B),revision_b)
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench --out build/signoff/bench
@@ -244,4 +275,4 @@ ci-floorplan: place
 	CHECK_DB=$(BUILD)/3_place.odb NETLIST=$(SYNTH_DIR)/1_synth.v openroad -threads $(THREADS) -exit tests/check_floorplan.tcl
 
 clean:
-	rm -rf $(BUILD) $(ECO_BUILD) build/ci build/signoff/bench build/signoff/ci build/signoff/early build/signoff/start build/signoff/vendace
+	rm -rf $(BUILD) build/vendace_eco build/vendace_eco2 build/vendace_revb* build/handoff build/scan build/ci build/signoff

@@ -210,28 +210,29 @@ Known limits
 Hand-off views
 --------------
 
-``make handoff`` builds the views from a revision's final database. The Liberty views are written from the functional
+``make handoff`` builds the views of both revisions under ``build/handoff/revision_a`` and
+``build/handoff/revision_b``, each from that revision's final database. The views and the SDC files are written from
 constraints read with ``NO_PORT_DRIVERS`` set, so the ports carry no driving cell and the chip adds its own drivers'
-delay. The test inputs are held inactive, as in the functional mode of sign-off. Each corner is written in an
-OpenROAD session of its own, and the build stops if a driving cell is still on a port.
+delay. The test inputs are held as in sign-off's modes. Each corner and each mode is written in an OpenROAD session of
+its own, so that no view mixes the delays of two corners, and the build stops if a driving cell is still on a port.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - content
-   * - GDS
+   * - ``vendace.gds``
      - the block with its cells and macros, streamed from the final DEF by KLayout
-   * - LEF
+   * - ``vendace.lef``
      - outline, pins, and obstructions on Metal1 to TopMetal1 over the die except the monitor keep-out; TopMetal2 is open
-   * - Liberty
+   * - ``vendace_slow.lib``, ``vendace_typ.lib``, ``vendace_fast.lib``
      - port timing at the slow (1.08 V, 125 C, maximum RC), typical (1.2 V, 25 C, nominal RC) and fast (1.32 V, -40 C,
-       minimum RC) corners
-   * - netlist
+       minimum RC) corners, in the functional mode
+   * - ``vendace.v``
      - Verilog after routing, with the macros as instances and without fill and decap cells
-   * - SPEF
-     - the nominal extraction with the kit's rules. The slow and fast views use it with the wire capacitance scaled by
-       1.12 and 0.88.
-   * - SDC
-     - the functional constraints as written, which take the port budgets from the mean clock arrival through the
-       sign-off command's Tcl helper and keep the ``sg13g2_buf_4`` drivers unless ``NO_PORT_DRIVERS`` is set
+   * - ``vendace_slow.spef``, ``vendace_typ.spef``, ``vendace_fast.spef``
+     - the extraction with the kit's nominal rules for the typical corner, and with the wire capacitance scaled by 1.12
+       and 0.88 for the slow and fast corners
+   * - ``vendace_func.sdc``, ``vendace_shift.sdc``
+     - the constraints of the functional and shift modes as the slow corner's session read them, with every port
+       budget resolved to a number and without driving cells

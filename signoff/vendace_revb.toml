@@ -5,8 +5,8 @@ patience = 4
 
 # revision B: timing ECO rounds on revision A's routed database
 [vars]
-build = "build/vendace_revb"
-start = "build/vendace_eco/final/6_final.odb"
+build = "build/vendace_revb2"
+start = "build/vendace_eco2/final/6_final.odb"
 
 [files]
 synth = "$build/synth/1_synth.v"

@@ -14,7 +14,10 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # on-chip neighbours at every port
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The hand-off SDC is written with NO_PORT_DRIVERS set, since the chip times its own drivers into these ports.
+if {!([info exists ::env(NO_PORT_DRIVERS)] && $::env(NO_PORT_DRIVERS))} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_inputs]
 set_load 0.020 [all_outputs]
 

@@ -113,7 +113,8 @@ puts "clock nets held: [dict size $clock_nets], cells driving them: [dict size $
 
 # A register cannot be marked like the buffers, since repair then refuses to buffer any net that it loads (RSZ-3006).
 # Registers are kept at their size by the dont-use list instead, so that their clock pins stay where they are.
-set_dont_use {sg13g2_df* sg13g2_sdf* sg13g2_dlh* sg13g2_dll*}
+# buf_1 is kept out as well: as a wire buffer of the slew repair it left SRAM data inputs over their slew limit.
+set_dont_use {sg13g2_df* sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_buf_1}
 
 # fill out of the way
 foreach fill [$block getFills] {

@@ -1,7 +1,8 @@
 source [file dirname [info script]]/settings.tcl
 
-# one corner a session, so that each view holds only its own corner's delays
+# one corner and one mode a session, so that each view holds only its own corner's delays
 set corner [setting VIEW_CORNER slow]
+set mode [setting VIEW_MODE func]
 set view_dir [setting VIEW_DIR [file dirname $final_db]/views]
 file mkdir $view_dir $reports_dir
 
@@ -19,35 +20,43 @@ foreach master $macro_masters {
   read_liberty $sram_dir/lib/${master}_$macro_lib_suffix($corner).lib
 }
 
-# constraints of the functional mode
-# The ports' buf_4 drivers stand for on-chip neighbours that the chip times itself, so the views are written without
-# them. The test inputs are held inactive, as in the SDC that is handed off with the views.
+# constraints of the mode
+# The ports' buf_4 drivers stand for on-chip neighbours that the chip times itself, so the views and the SDC are
+# written without them. The test inputs are held as in sign-off's modes.
 set ::env(NO_PORT_DRIVERS) 1
 set ::env(TEST_INPUTS_FREE) 0
 set ::clock_tree_built 1
-read_sdc $sdc_file
-
-# An SDC that does not honour NO_PORT_DRIVERS would leave the drivers in every arc, so the session's constraints are
-# written out and searched for them.
-set read_constraints $reports_dir/handoff_$corner.sdc
-write_sdc $read_constraints
-set handle [open $read_constraints]
-set constraints [read $handle]
-close $handle
-if {[string first set_driving_cell $constraints] >= 0} {
-  puts "handoff: the ports still have driving cells after reading $sdc_file with NO_PORT_DRIVERS=1"
-  exit 1
-}
+read_sdc flow/constraints/vendace_$mode.sdc
 
 # the corner's extraction
 # The nominal extraction serves the typical corner. Slow and fast read it with the capacitance scaled to maximum or
 # minimum RC.
 if {$corner eq "typ"} {
-  read_spef [file rootname $final_db].spef
+  set spef_file [file rootname $final_db].spef
 } else {
-  read_spef [file rootname $final_db]_$corner.spef
+  set spef_file [file rootname $final_db]_$corner.spef
+}
+read_spef $spef_file
+
+# The SDC is written from the slow corner's session, with every helper of the source file resolved, and searched for
+# driving cells, which an SDC that ignores NO_PORT_DRIVERS would keep.
+set written_sdc $reports_dir/handoff_${mode}_$corner.sdc
+write_sdc -no_timestamp $written_sdc
+set handle [open $written_sdc]
+set constraints [read $handle]
+close $handle
+if {[string first set_driving_cell $constraints] >= 0} {
+  puts "handoff: the ports still have driving cells after reading the $mode constraints with NO_PORT_DRIVERS=1"
+  exit 1
+}
+if {$corner eq "slow"} {
+  file copy -force $written_sdc $view_dir/vendace_$mode.sdc
+}
+if {$mode ne "func"} {
+  exit 0
 }
 write_timing_model -library_name vendace_$corner -cell_name vendace $view_dir/vendace_$corner.lib
+file copy -force $spef_file $view_dir/vendace_$corner.spef
 
 # The bloated abstract covers the die on every layer up to TopMetal2. The chip routes the monitor through the keep-out
 # and owns TopMetal2, so both are taken out of the obstructions, and a file that still blocks the keep-out fails.
@@ -124,6 +133,5 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/vendace.lef
   open_abstract $view_dir/vendace.lef
   file copy -force [file rootname $final_db].v $view_dir/vendace.v
-  file copy -force [file rootname $final_db].spef $view_dir/vendace.spef
-  file copy -force $sdc_file $view_dir/vendace_func.sdc
+  file copy -force [file rootname $final_db].gds $view_dir/vendace.gds
 }
