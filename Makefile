@@ -184,15 +184,20 @@ picture: eco
 	$(KLAYOUT_PYTHON) flow/util/draw_layout.py $(REVISION_A)/final/6_final.def runs/6_final.png $(GDS_LEFS)
 
 # sign-off of both revisions, through the last stage that has a script
-# The sign-off command and the project's own checks all run on each revision, and any failure fails the target.
+# The sign-off command and the project's own checks all run on each revision, and any failure fails the target. The
+# two sign-off runs go side by side, since most of each is the DRC deck on one core.
 OWN_CHECKS = scan-check reset-check measure measure-shift tm2-check
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 SIGNED ?= $(REVISION_A)
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
+SIGNOFF_FLAGS ?=
 
 signoff: synth eco revb
 	@failed=0; \
-	signoff run $(SIGNOFF_CONFIG) || failed=1; \
-	signoff run signoff/vendace_revb.toml || failed=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > build/signoff_vendace.log 2>&1 & first=$$!; \
+	signoff run signoff/vendace_revb.toml $(SIGNOFF_FLAGS) > build/signoff_vendace_revb.log 2>&1 & second=$$!; \
+	wait $$first || failed=1; tail -n 60 build/signoff_vendace.log; \
+	wait $$second || failed=1; tail -n 60 build/signoff_vendace_revb.log; \
 	for folder in $(REVISION_A) $(REVISION_B); do \
 	  for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check SIGNED=$$folder || { echo "== $$check on $$folder failed"; failed=1; }; \

@@ -151,6 +151,7 @@ set_global_routing_layer_adjustment Metal2 $grt_adjustment(Metal2)
 set_global_routing_layer_adjustment Metal3 $grt_adjustment(Metal3)
 set_global_routing_layer_adjustment Metal4-Metal5 $grt_adjustment(Metal4)
 global_route -start_incremental -allow_congestion
+set clock_tree_held 1
 if {$edits_file ne ""} {
   source $edits_file
 }
@@ -250,9 +251,14 @@ set changed_clock_cells [lmap entry [concat $resized $moved] {
   if {![dict exists $clock_drivers [lindex $entry 0]]} continue
   lindex $entry 0
 }]
+# A round's script may open the tree (clock_tree_held 0) for revision A alone, whose tree is not yet frozen.
 if {[llength $changed_clock_nets] > 0 || [llength $changed_clock_cells] > 0} {
-  error "the round changed the clock tree: nets [lrange $changed_clock_nets 0 9],\
-    cells [lrange $changed_clock_cells 0 9]"
+  if {$clock_tree_held} {
+    error "the round changed the clock tree: nets [lrange $changed_clock_nets 0 9],\
+      cells [lrange $changed_clock_cells 0 9]"
+  }
+  puts "clock nets changed by the round: [llength $changed_clock_nets], clock cells resized or moved:\
+    [llength $changed_clock_cells]"
 }
 foreach net $changed_nets {
   if {[$net getWire] ne "NULL"} {
