@@ -719,10 +719,25 @@ clock pins are taken off before the tree is built, so that the builder makes no 
 register tree afterwards: each from the net three stages above the leaf that clocks most of its read registers (for a
 write-only port, the registers that drive its address), through a buffer at the pin, and only from nets that reach
 ``core_clk`` through buffers alone. Each SRAM clock then arrives about two stages ahead of its read registers. Hold is
-repaired after the tree with a margin of 0.05 ns, and setup with the margin of 0.3 ns that the closing plan gives
+repaired after the tree with a margin of 0.1 ns, and setup with the margin of 0.3 ns that the closing plan gives
 revision A. After detailed routing, antennas are repaired in up to five rounds. The final stage reports timing from
 the extraction with the wires' capacitance scaled to the slow and fast corners' maximum and minimum RC (1.12 and
-0.88), which gives sign-off's slack. A timing ECO stage on the routed block was tried and withdrawn: in a session of
-its own the router read the routed wires back with 877,938 violations (``runs/route-pass.rst``), so the repairs must
-be done with margin before detailed routing until a patch can be routed on a routed block.
+0.88), which gives sign-off's slack.
+
+Timing ECO rounds
+~~~~~~~~~~~~~~~~~
+
+The last misses of a routed block are repaired by rounds on its final database. A round reads sign-off's extraction
+of its start at each corner, repairs, legalizes the new and resized cells with every other cell locked, routes again
+only the nets whose pins changed, repairs antennas, fills, and writes a final database, netlist, extraction and GDS in
+a folder of its own. The router must not read wires that the extraction has rewritten (it read 877,938 violations on an
+unchanged block), so a round never extracts before it routes. The tree's nets and buffers are held, and a round stops
+if it changes them, unless its script opens the tree, which only revision A may do.
+
+Nets that a round creates have no extraction until the round is routed, so a round cannot judge the slew of the nets
+that its own hold buffers drive. Revision A therefore takes two rounds: the first repairs slew and capacitance, setup
+with 0.05 ns of margin and hold with 0.1 ns, and the second repairs slew and capacitance from the first round's
+extraction and puts a tree buffer among any registers whose clock pin is over 0.20 ns at the slow corner. Revision B's
+rounds start from revision A's final database at 8.5 ns with the tree frozen, one script each, and together may touch
+at most 3% of its instances.
 
