@@ -4,12 +4,11 @@
 repair_design -slew_margin 10 -cap_margin 10
 
 # register clock pins with a slow edge
-# The tree builder ran one leaf net from the lane area to read registers at a cluster buffer's pins, whose clock edge
-# then broke the clock-pin slew limit. Such registers get a buffer of the tree's type among them, driven from their
-# leaf net, so the long wire ends on one pin. The tree is opened for this round only. The limit is read at the slow
-# corner, where a buffer's output slew is about 1.5 times the typical corner's, so 0.20 ns stands for sign-off's 150 ps
-# with room.
-set clock_slew_limit 0.20
+# The tree builder ran some leaf nets far from their buffers (one from the lane area to read registers at a cluster
+# buffer's pins), so their far registers broke the clock-pin slew limit. Such registers get a buffer of the tree's
+# type among them, driven from their leaf net, so the long wire ends on one pin. The tree is opened for this round only. The limit is sign-off's 150 ps
+# at the typical corner, read at the slow corner, whose slew is always the larger.
+set clock_slew_limit 0.15
 set clock_buffer [[ord::get_db] findMaster sg13g2_buf_8]
 set slow_pins [dict create]
 foreach pin [all_registers -clock_pins] {
