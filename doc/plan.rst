@@ -737,7 +737,7 @@ if it changes them, unless its script opens the tree, which only revision A may 
 Nets that a round creates have no extraction until the round is routed, so a round cannot judge the slew of the nets
 that its own hold buffers drive. Revision A therefore takes two rounds: the first repairs slew and capacitance, setup
 with 0.05 ns of margin and hold with 0.1 ns, and the second repairs slew and capacitance from the first round's
-extraction and puts a tree buffer among any registers whose clock pin is over 0.20 ns at the slow corner. Revision B's
+extraction and puts a tree buffer among any registers whose clock pin is over 0.15 ns at the slow corner. Revision B's
 rounds start from revision A's final database at 8.5 ns with the tree frozen, one script each, and together may touch
 at most 3% of its instances.
 
