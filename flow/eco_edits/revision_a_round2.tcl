@@ -26,6 +26,7 @@ set clock_buffers 0
 dict for {net_name iterms} $slow_pins {
   set clock_tree_held 0
   set net [$block findNet $net_name]
+  $net setDoNotTouch 0
   set x 0
   set y 0
   foreach iterm $iterms {
