@@ -1,13 +1,87 @@
 # second round on revision A: slew and capacitance behind the first round's hold buffers, and slow clock edges
 # The first round's delay cells drive long nets to SRAM inputs and other far loads, which have parasitics only once
-# that round is routed and extracted, so this round repairs them from its extraction. Setup and hold are left alone.
-repair_design -slew_margin 10 -cap_margin 10
+# that round is routed and extracted. repair_design cannot mend them here, since it judges each net by its own
+# estimate and a net with read parasitics has none (EST-0027), so the pins that the extraction shows over a limit are
+# buffered directly: a buf_4 in front of each input over the slew limit, and one beside each driver over the
+# capacitance limit, taking all of its loads. Setup and hold are left alone.
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set block [ord::get_db_block]
+set edit_count 0
+
+proc find_iterm {pin_name} {
+  set inst_name [file dirname $pin_name]
+  set inst [$::block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "no instance $inst_name"
+  }
+  return [$inst findITerm [file tail $pin_name]]
+}
+
+proc new_buffer {x y input_net} {
+  set name eco_buf_[incr ::edit_count]
+  set buffer [odb::dbInst_create $::block $::buffer_master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $::block ${name}_net]
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm X] connect $output
+  return $output
+}
+
+proc limit_violators {section} {
+  set report $::reports_dir/round_limits.rpt
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set handle [open $report]
+  set pins {}
+  set current ""
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^max (slew|capacitance)} $line - current]} {
+      continue
+    }
+    if {$current eq $section && [regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line - pin]} {
+      lappend pins $pin
+    }
+  }
+  close $handle
+  return $pins
+}
+
+foreach pin_name [limit_violators slew] {
+  set iterm [find_iterm $pin_name]
+  if {![$iterm isInputSignal]} {
+    error "slew violator $pin_name is not an input"
+  }
+  set box [$iterm getBBox]
+  set net [$iterm getNet]
+  $iterm disconnect
+  $iterm connect [new_buffer [$box xMin] [expr {[$box yMin] - 3000}] $net]
+  puts "slew: $pin_name behind eco_buf_$edit_count"
+}
+foreach pin_name [limit_violators capacitance] {
+  set driver [find_iterm $pin_name]
+  set net [$driver getNet]
+  set loads [lmap iterm [$net getITerms] {
+    if {$iterm eq $driver} continue
+    set iterm
+  }]
+  lassign [[$driver getInst] getLocation] x y
+  set output [new_buffer $x $y $net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  puts "capacitance: [llength $loads] loads of $pin_name behind eco_buf_$edit_count"
+}
+global_connect
 
 # register clock pins with a slow edge
 # The tree builder ran some leaf nets far from their buffers (one from the lane area to read registers at a cluster
 # buffer's pins), so their far registers broke the clock-pin slew limit. Such registers get a buffer of the tree's
-# type among them, driven from their leaf net, so the long wire ends on one pin. The tree is opened for this round only. The limit is sign-off's 150 ps
-# at the typical corner, read at the slow corner, whose slew is always the larger.
+# type among them, driven from their leaf net, so the long wire ends on one pin. The tree is opened for this round
+# only. The limit is sign-off's 150 ps at the typical corner, read at the slow corner, whose slew is always the larger.
 set clock_slew_limit 0.15
 set clock_buffer [[ord::get_db] findMaster sg13g2_buf_8]
 set slow_pins [dict create]
@@ -21,7 +95,6 @@ foreach pin [all_registers -clock_pins] {
     dict lappend slow_pins [[[sta::sta_to_db_pin $pin] getNet] getName] [sta::sta_to_db_pin $pin]
   }
 }
-set block [ord::get_db_block]
 set clock_buffers 0
 dict for {net_name iterms} $slow_pins {
   set clock_tree_held 0
