@@ -724,6 +724,18 @@ revision A. After detailed routing, antennas are repaired in up to five rounds. 
 the extraction with the wires' capacitance scaled to the slow and fast corners' maximum and minimum RC (1.12 and
 0.88), which gives sign-off's slack.
 
+Skew target
+~~~~~~~~~~~
+
+The skew is the spread of clock arrival over all ``core_clk`` registers, measured on the final database at each corner.
+Its target comes from the hold budget of a register that feeds another with no logic between them, which the scan
+chains and the pipelines have throughout the block. With aligned clocks such a pair keeps about 0.2 ns of hold slack
+at the fast corner: the scan flop's clock-to-Q is 0.17 ns (0.16 ns after the 5% early derate), its hold time about
+-0.10 ns, and the hold uncertainty 0.05 ns. Within that skew, no such pair needs a delay cell wherever its two
+registers stand, and hold repair stays with the SRAM inputs and the few paths that are shorter still. The target is
+therefore 0.20 ns at the fast corner. The tree's buffers are about 2.2 times slower at the slow corner (``sg13g2_buf_8``
+at 190 fF), so the same tree spreads about 0.45 ns there, and the slow corner's target is 0.45 ns.
+
 Timing ECO rounds
 ~~~~~~~~~~~~~~~~~
 

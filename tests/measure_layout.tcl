@@ -5,7 +5,9 @@ source $script_dir/../flow/scripts/macros.tcl
 # targets of the specification
 set spec_keepout_low 0.055
 set spec_keepout_high 0.065
-set spec_core_skew 0.30
+# core_clk skew by corner, from the hold budget of a direct register pair (design plan, Clock tree)
+set spec_core_skew(fast) 0.20
+set spec_core_skew(slow) 0.45
 set spec_corridor 290.0
 set macro_clock_pins {CLK A_CLK B_CLK}
 
@@ -18,11 +20,13 @@ set mode_sdc [setting MEASURE_SDC flow/constraints/vendace_$mode.sdc]
 set spef_stem [setting MEASURE_SPEF_STEM [file rootname $database]]
 
 # The skew limit can be forced tighter to show that the check fails. It is never set to loosen the target.
-set skew_limit [setting MEASURE_TEST_SKEW_NS $spec_core_skew]
-if {$skew_limit > $spec_core_skew} {
-  puts "FAIL: MEASURE_TEST_SKEW_NS of $skew_limit ns is above the target of $spec_core_skew ns"
-  puts "measure_layout: FAIL"
-  exit 1
+foreach corner [array names spec_core_skew] {
+  set skew_limit($corner) [setting MEASURE_TEST_SKEW_NS $spec_core_skew($corner)]
+  if {$skew_limit($corner) > $spec_core_skew($corner)} {
+    puts "FAIL: MEASURE_TEST_SKEW_NS of $skew_limit($corner) ns is above the $corner target of $spec_core_skew($corner) ns"
+    puts "measure_layout: FAIL"
+    exit 1
+  }
 }
 
 set checks 0
@@ -471,8 +475,9 @@ if {[catch {
         set macro_times [lsort -real $macro_times]
         figure ${clock}_${corner}_macro_insertion_min_ns [format %.3f [lindex $macro_times 0]]
         figure ${clock}_${corner}_macro_insertion_max_ns [format %.3f [lindex $macro_times end]]
-        clock_target $ideal($clock) [expr {$skew <= $skew_limit}] \
-          [format "core_clk skew at the %s corner %.3f ns over %d registers (at most %.2f ns)" $corner $skew [llength $sorted] $skew_limit]
+        clock_target $ideal($clock) [expr {$skew <= $skew_limit($corner)}] \
+          [format "core_clk skew at the %s corner %.3f ns over %d registers (at most %.2f ns)" $corner $skew \
+            [llength $sorted] $skew_limit($corner)]
       }
     }
   }
