@@ -79,7 +79,8 @@ test, and a record in `runs/`. The outline is fixed with it: core 2,437.44 x 1,8
 | --- | --- |
 | `rtl/` | the SystemVerilog RTL, one module a file; `vendace_pkg.sv` holds `LANES` |
 | `tb/` | the reference model (`vendace_model_pkg.sv`) and the self-checking top-level testbench |
-| `flow/` | ORFS synthesis settings (`config.mk`, with `synth_memories.tcl`), constraints by mode (`constraints/`), the physical stages and the ECO round (`scripts/`, with the fitted wire RC in `layer_rc.tcl`), `util/scale_spef.py`, which scales an extraction's capacitance to a corner's max or min RC, and `util/draw_layout.py`, which draws the layout picture |
+| `flow/` | ORFS synthesis settings (`config.mk`, with `synth_memories.tcl`), constraints by mode (`constraints/`), the physical stages, the ECO round and the hand-off views (`scripts/`, with the fitted wire RC in `layer_rc.tcl`), revision A's second ECO round (`eco_edits/`), the designed clock-tree stage that has not yet been routed (`trials/cts.tcl`), `util/scale_spef.py`, which scales an extraction's capacitance to a corner's max or min RC, and `util/draw_layout.py`, which draws the layout picture |
+| `eco/` | revision B's ECO rounds, one script each, run in order on a copy of revision A's final layout |
 | `signoff/` | the sign-off configurations of revision A (`vendace.toml`) and revision B (`vendace_revb.toml`), the locked limits and the pending list |
 | `doc/` | the interface specification, the design plan, the review table and the integration notes |
 | `runs/` | the runs table, a record of each run that decided something, and the layout picture |
@@ -97,10 +98,12 @@ the project's sign-off. `build/` may be a link to a cache folder; every result i
 | `make synth` | ORFS synthesis to `build/vendace/synth/1_synth.v` |
 | `make floorplan`, `make global_place`, `make place`, `make cts`, `make global_route`, `make route`, `make final` | the project's own stages, each writing a database under `build/vendace/` |
 | `make gds` | the GDS of the routed block by KLayout |
-| `make eco` | sign-off's extraction of the routed block, then the timing ECO round on it (`flow/scripts/eco.tcl`), whose final database, netlist, extraction and GDS in `build/vendace_eco/final` are revision A's final layout |
-| `make handoff`, `make picture` | the netlist, SPEF, SDC, abstract LEF and a Liberty view for each corner of revision A's final layout; the layout picture `runs/6_final.png` |
+| `make eco` | sign-off's extraction of the routed block and two timing ECO rounds (`flow/scripts/eco.tcl`): the first in `build/vendace_eco`, the second (`flow/eco_edits/revision_a_round2.tcl`) in `build/vendace_eco2`, whose `final/` folder (database, netlist, extraction, GDS) is revision A's final layout |
+| `make revb` | revision B: the rounds of `eco/` in order at 8.5 ns, each from sign-off's extraction of the one before, the first on revision A's final layout; the last round's folder (`build/vendace_revb2`) is revision B's final layout |
+| `make handoff` | for both revisions, under `build/handoff/revision_a` and `revision_b`: GDS, netlist, abstract LEF, a Liberty view and SPEF at the slow, typical and fast corners, and the SDC of each mode |
+| `make picture` | the layout picture `runs/6_final.png` |
 | `make bench` | the testbench on the RTL through `signoff run --only design,bench` |
-| `make signoff` | rebuilds through the ECO round, then runs `signoff run signoff/vendace.toml` on `build/vendace_eco` and the project's own checks (scan shift, reset unknowns, layout measurements in both modes, TopMetal2 spacing); any failure fails it |
+| `make signoff` | rebuilds both revisions, runs `signoff run` on `signoff/vendace.toml` and `signoff/vendace_revb.toml` side by side, the project's own checks on both (scan shift, reset unknowns, layout measurements in both modes, TopMetal2 spacing) and the supply-shape comparison of revision B with revision A; any failure fails it. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make ci` | the continuous-integration checks |
 
 Each stage is redone when the content of its inputs changes (a sha256 stamp beside each result), not their dates.
