@@ -128,7 +128,7 @@ at SRAM inputs (``u_clu_p0/u_macro/B_MEN`` at 1.43 ns, ``A_DIN`` pins of ``u_ped
 0.6 ns), since the round repairs slew before hold. The capacitance misses of up to 350 fF stay. A round that repairs
 slew again after its hold repair is the next step.
 
-The round's result is revision A's final layout (``build/vendace_eco``), judged by the full sign-off below.
+The round's result was then revision A's final layout (``build/vendace_eco``).
 
 A second round (``make eco ECO_BUILD=build/vendace_eco2 ECO_START=build/vendace_eco/final/6_final.odb
 ECO_EDITS=flow/eco_edits/revision_a_round2.tcl``, 4 threads, 20 minutes) started from sign-off's extraction of the
@@ -152,3 +152,7 @@ Not checked in this run
 
 The hand-off views were not rebuilt. The kit's DRC deck was not run on the routed block before the round, only on the
 round's result.
+
+The full ``signoff run signoff/vendace.toml --record`` on the first round's result wrote ``runs/signoff.csv``, but
+the machine was replaced before its log and verdict were read, so its DRC, LVS, IR-drop and final verdict are not
+known. The layouts of this run were rebuilt in the next one (``runs/revision-a-final.rst``).
