@@ -5,7 +5,7 @@ patience = 4
 
 # revision B: timing ECO rounds on revision A's routed database
 [vars]
-build = "build/vendace_revb2"
+build = "build/vendace_revb1"
 start = "build/vendace_eco2/final/6_final.odb"
 
 [files]
