@@ -1,15 +1,53 @@
-Revision B, round 1 (trial at 8.5 ns)
-=====================================
+Revision B, round 1
+===================
 
-This round tried the ECO machinery at revision B's period on a trial start: the second ECO round of revision A
-(``build/vendace_eco2``, see ``runs/closure-a.rst``), which is not yet revision A's signed layout. It was run as
+The round (``eco/revb_round1.tcl``) ran through ``make revb`` at 8 threads in 16 minutes on a copy of revision A's
+final layout (``build/vendace_eco2``), from sign-off's extraction of it (``build/signoff/extract_eco2``), with
+``CORE_PERIOD = 8.5`` and the clock tree held. It repairs slew and capacitance, setup with a margin of 0.15 ns, and
+hold with the flow's 0.1 ns, and writes ``build/vendace_revb1``.
+
+Paths before and after
+----------------------
+
+Slack from sign-off's extraction of the start, and from the round's own extraction after it:
+
+.. code-block:: text
+
+   start, slow: setup wns -0.020 ns, tns -0.020 ns, hold wns 0.169 ns, tns 0.000 ns
+   start, fast: setup wns 2.644 ns, tns 0.000 ns, hold wns 0.042 ns, tns 0.000 ns
+   start: slew violations 0, capacitance violations 0
+   routed, slow: setup wns 0.032 ns, tns 0.000 ns, hold wns 0.243 ns, tns 0.000 ns
+   routed, fast: setup wns 2.646 ns, tns 0.000 ns, hold wns 0.100 ns, tns 0.000 ns
+   routed: slew violations 0, capacitance violations 0
+
+One endpoint missed 8.5 ns at the start. After the round the worst setup path runs inside the phi front end, from
+``u_fe_p/xtalk[2]`` to ``u_fe_p/out_value[51]``, the group of paths that carried the rebuffer chain through the
+earlier stages. The router rerouted 57 nets (142, 13, 9, then 0 violations), and no antenna repair was needed.
+
+Instances touched
+-----------------
+
+Eleven added (nine ``dlygate4sd3_1`` hold cells, eight of them in ``u_regs``, and two ``buf_8`` wire buffers), five
+resized (three gates of ``u_fe_p`` and two buffers, each to the next drive strength), of which three moved in
+legalization. That is 16 instances, 0.014% of the base of 110,383 (``tests/count_instances.tcl``), against the budget
+of 3% (3,311).
+
+A second round, planned to repair slew after the first round's hold cells, was not needed: the routed round left no
+pin over a limit. Its script, a ``repair_design``, could not have mended extracted nets in any case
+(``runs/revision-a-final.rst``).
+
+Trial on an earlier layout
+--------------------------
+
+In the run of commit ``928bd4f`` a trial round the ECO machinery at revision B's period on a trial start: the second ECO round of revision A
+(the hand-edited second round of that run, see ``runs/closure-a.rst``). That layout was not rebuilt. It was run as
 ``make eco ECO_BUILD=build/vendace_revb ECO_START=build/vendace_eco2/final/6_final.odb ECO_SPEFS=build/revb1_spef
 ECO_PERIOD=8.5`` at 8 threads (13 minutes), with sign-off's extraction of the start copied to ``build/revb1_spef``.
 The round held the clock tree and ran the default repairs (slew and capacitance, setup with 0.05 ns of margin, hold
 with 0.1 ns).
 
 Paths before and after
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 Slack from sign-off's extraction of the start, and from the round's own extraction after it, at the slow corner:
 
@@ -39,14 +77,14 @@ The worst path runs inside the phi front end, from ``u_fe_p/xtalk[1]`` to ``u_fe
 paths that carried the chain of rebuffer cells through the earlier stages).
 
 Instances touched
------------------
+~~~~~~~~~~~~~~~~~
 
 Five added (four ``sg13g2_buf_1`` wire buffers of the slew repair and one hold delay cell), one resized
 (``place36501``, ``buf_2`` to ``buf_4``), none moved, and eight pin swaps, against the budget of 3,311 (3% of the
 110,367 instances of revision A's final layout, ``tests/count_instances.tcl``).
 
 Sign-off
---------
+~~~~~~~~
 
 ``signoff run signoff/vendace_revb.toml -D start=build/vendace_eco2/final/6_final.odb --only
 slack,electrical,frozen,equiv,routing,antenna --out build/signoff/revb1``:
@@ -67,7 +105,7 @@ The frozen logic, ports, pins, pin order, outline, clock tree and TopMetal layer
 equivalent. The round's own slack equals sign-off's to within 1 ps.
 
 What failed or went unchecked
------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Setup misses by 6.6 ps at three endpoints, and the slew repair's ``sg13g2_buf_1`` wire buffers left two inputs of
 ``u_ped_p1`` over the SRAM slew limit. A next round should keep the weakest buffers out of the slew repair and give
