@@ -39,8 +39,8 @@ pin over a limit. Its script, a ``repair_design``, could not have mended extract
 Trial on an earlier layout
 --------------------------
 
-In the run of commit ``928bd4f`` a trial round the ECO machinery at revision B's period on a trial start: the second ECO round of revision A
-(the hand-edited second round of that run, see ``runs/closure-a.rst``). That layout was not rebuilt. It was run as
+In the run of commit ``928bd4f`` a trial round tried the ECO machinery at revision B's period on the hand-edited
+second round of revision A of that run (``runs/closure-a.rst``), a layout that was not rebuilt since. It was run as
 ``make eco ECO_BUILD=build/vendace_revb ECO_START=build/vendace_eco2/final/6_final.odb ECO_SPEFS=build/revb1_spef
 ECO_PERIOD=8.5`` at 8 threads (13 minutes), with sign-off's extraction of the start copied to ``build/revb1_spef``.
 The round held the clock tree and ran the default repairs (slew and capacitance, setup with 0.05 ns of margin, hold
