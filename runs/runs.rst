@@ -300,3 +300,54 @@ endpoints that miss setup against revision B's 8.5 ns clock are counted from the
      - 0 after the router's passes; the kit's deck: see closure-a
      - 2.921 mm2, 64%
      - closure-a
+
+   * - the third run's scripts rebuilt from an empty build folder (3f68446 stages, 8 threads), every stage
+     - GDS
+     - +0.267 ns
+     - 0
+     - -0.051 ns
+     - 11 endpoints, worst -0.033 ns
+     - 0
+     - not run on this database
+     - 2.921 mm2, 64%
+     - revision-a-final
+   * - the same, ECO round 1 (default repairs, ``buf_1`` kept out)
+     - GDS
+     - +0.279 ns
+     - 0
+     - +0.092 ns
+     -
+     -
+     - not run on this database
+     -
+     - revision-a-final
+   * - the same, ECO round 2 (pins over a limit buffered, seven clock buffers): revision A's final layout
+     - GDS; full sign-off
+     - +0.280 ns
+     - 0
+     - +0.042 ns
+     - 1 endpoint, -0.020 ns
+     -
+     - see the README
+     -
+     - revision-a-final
+   * - revision B, round 1 at 8.5 ns on revision A's final layout
+     - GDS; full sign-off
+     - +0.032 ns (8.5 ns)
+     - 0
+     - +0.100 ns
+     - none
+     -
+     - see the README
+     -
+     - revb-round-1
+   * - designed ``core_clk`` tree on the same placement (``flow/trials/cts.tcl``, 4 threads)
+     - clock tree and global route (trial)
+     - -0.453 ns after the tree
+     - -1.506 ns
+     - +0.096 ns
+     -
+     -
+     - not run
+     - 2.826 mm2, 62%
+     - cts-designed
