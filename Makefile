@@ -232,16 +232,16 @@ HANDOFF_VIEWS = build/handoff
 define handoff_views
 	mkdir -p $(HANDOFF_VIEWS)/$(2)
 	for corner in slow typ fast; do \
-	  VIEW_CORNER=$$corner VIEW_DIR=$(HANDOFF_VIEWS)/$(2) FINAL_DB=$(1)/final/6_final.odb REPORTS_DIR=$(1)/reports \
+	  CORE_PERIOD=$(3) VIEW_CORNER=$$corner VIEW_DIR=$(HANDOFF_VIEWS)/$(2) FINAL_DB=$(1)/final/6_final.odb REPORTS_DIR=$(1)/reports \
 	    openroad -threads $(THREADS) -exit flow/scripts/handoff.tcl 2>&1 | tee $(HANDOFF_VIEWS)/$(2)/handoff_$$corner.log || exit 1; \
 	done
-	VIEW_CORNER=slow VIEW_MODE=shift VIEW_DIR=$(HANDOFF_VIEWS)/$(2) FINAL_DB=$(1)/final/6_final.odb REPORTS_DIR=$(1)/reports \
+	CORE_PERIOD=$(3) VIEW_CORNER=slow VIEW_MODE=shift VIEW_DIR=$(HANDOFF_VIEWS)/$(2) FINAL_DB=$(1)/final/6_final.odb REPORTS_DIR=$(1)/reports \
 	  openroad -threads $(THREADS) -exit flow/scripts/handoff.tcl 2>&1 | tee $(HANDOFF_VIEWS)/$(2)/handoff_shift.log
 endef
 
 handoff: eco revb
-	$(call handoff_views,$(REVISION_A),revision_a)
-	$(call handoff_views,$(REVISION_B),revision_b)
+	$(call handoff_views,$(REVISION_A),revision_a,8.8)
+	$(call handoff_views,$(REVISION_B),revision_b,8.5)
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench --out build/signoff/bench
