@@ -181,8 +181,14 @@ project's own synthesis, placement, layout, sign-off and bench runs.
      - Tree nets over 8 loads are split over buffers of their driver's type. The SRAM clock pins are taken off before
        the tree is built and hung on the register tree afterwards, two stages ahead of their read registers' leaf,
        each through a buffer at its pin; every SRAM clock then leads (by 0.077 ns or more at the slow corner), and the
-       spread fell to 0.670 ns slow and 0.295 ns fast. The spread is still open: on the third block it is 0.768 ns after the tree and 1.229 ns on the routed block (slow), with the lanes' registers earliest and the small configuration domains latest; moving each gate's clock up or behind a delay buffer by its registers' mean arrival reached only 0.707 ns, since the lanes' own trees spread by about 0.4 ns.
-     - ``tests/measure_layout.tcl`` on the tree and the final database (``runs/route-pass.rst``)
+       spread fell to 0.670 ns slow and 0.295 ns fast. Open. The plan now derives its targets from the hold budget
+       of a direct register pair (0.45 ns slow, 0.20 ns fast). Revision A's final layout spreads 1.014 and 0.558 ns,
+       with ``u_geom``'s clock 0.483 ns behind its read registers. Moving each gate's clock by its registers' mean
+       arrival reached only 0.707 ns after the tree. A tree designed from the floorplan (a trunk to three region taps,
+       trees within the zones that no macro divides, balanced on a global route) reached 0.350 and 0.248 ns at global
+       route with every SRAM clock ahead, and is still to be routed.
+     - ``tests/measure_layout.tcl`` on the tree and the final database (``runs/route-pass.rst``,
+       ``runs/cts-designed.rst``)
    * - P-6
      - medium
      - After the tree, global routing overflowed by 971, nearly all of it where the geometry table's read bus and the
@@ -207,14 +213,14 @@ project's own synthesis, placement, layout, sign-off and bench runs.
        gates in ``u_regs``: the gates' clock arrives about 1.1 ns before the launching registers', and the paths pass
        undersized gates with 1.5 to 2.2 ns of slew on long nets. After routing, 117 pins are over the slew limit and
        84 over the capacitance limit, among them hold buffers inserted at global route after the last slew repair.
-     - Partly closed. The kit's wire RC read long nets a third light; every stage now takes values fitted to the
-       extraction, and slew and capacitance are repaired again after hold buffering. The third routed block meets
-       setup at every corner (+0.267 ns at the slow corner, the gate enables included) with 6 slew and 10
-       capacitance pins over. An ECO round on the routed block (the router's read-back failure came from extracting
-       in the same session) cleared the hold misses; its delay cells left 5 SRAM input pins over the slew limit,
-       and a round that repairs slew after hold is open.
+     - Closed. The kit's wire RC read long nets a third light; every stage now takes values fitted to the
+       extraction, and slew and capacitance are repaired again after hold buffering. The routed block meets setup at
+       every corner (+0.267 ns at the slow corner, the gate enables included) with 6 slew and 10 capacitance pins
+       over. The first ECO round repairs them and the hold misses, and its delay cells leave one SRAM input and eight
+       drivers over a limit, which the second round buffers from the first round's extraction. Sign-off's slack and
+       electrical checks pass on revision A's final layout.
      - sign-off's slack and electrical checks (``runs/rc-correlation.rst``, ``runs/closure-a.rst``,
-       ``runs/eco-round.rst``)
+       ``runs/eco-round.rst``, ``runs/revision-a-final.rst``)
    * - P-9
      - medium
      - In shift mode the tester drives both clocks from one source, and the ``hclk`` tree arrives about 1.2 ns before
@@ -231,10 +237,12 @@ project's own synthesis, placement, layout, sign-off and bench runs.
      - Six lane registers are hung directly on a tree net of ``u_pair/g_lane[4]`` whose buffer the tree builder left
        in the loader channel, 550 um from its loads across ``u_geom``: 567 ps of clock-pin slew at the typical corner
        against 150 ps.
-     - Open. On the third block the lane registers are clean, and the misses (up to 800 ps at the typical corner)
-       are at read registers of ``u_clu_p1``, which stand at the macro's pins in the phi cluster channel on a leaf
-       net routed from the lane area. Next: a tree planned from the floorplan, with each channel's read registers on
-       a leaf of their own.
+     - Closed for sign-off. On the third block the lane registers are clean, and the misses were at read registers
+       of ``u_clu_p1`` (0.92 ns at the slow corner) and at seven other registers, each on a leaf net that the tree
+       builder ran far from its buffer. Revision A's second ECO round puts a ``buf_8`` among every register whose
+       clock pin is over 0.15 ns at the slow corner (9 registers on 7 leaf nets), and sign-off's clocks check passes
+       on both revisions. The cause belongs to P-5: in the designed tree no leaf net crosses a macro and the worst
+       clock-pin slew is 0.144 ns at global route.
      - sign-off's clock check
    * - P-11
      - medium

@@ -17,52 +17,48 @@ the TopMetal1 supply straps in blue.
 
 ## Status
 
-Revision A (8.8 ns) has been rebuilt from synthesis, routed, and finished by one scripted timing ECO round on the
-routed block; `build/vendace_eco/final` holds its final database and GDS. It is **not signed off**. The full
-`signoff run signoff/vendace.toml --record` on that layout passes every timing check (setup and hold, both modes,
-every corner) and the comparison with the RTL; it stays open on electrical limits at a few pins and on clock-pin slew
-at eight registers, both listed in `signoff/pending`. The project's own layout measurement fails on `core_clk` skew
-and on three SRAM clocks that arrive after their read registers. Revision B (8.5 ns) has its sign-off configuration,
-its ECO machinery and its supply-shape comparison, but no round has been run on it.
+Both revisions are built from the committed files by `make eco` and `make revb`. Revision A (8.8 ns) is the routed
+block finished by two scripted ECO rounds (`build/vendace_eco2/final`). Revision B (8.5 ns) is one ECO round on a
+copy of revision A's final layout with the clock tree frozen (`build/vendace_revb1/final`), touching 16 instances
+against the 3% budget of 3,311. @SIGNOFF_SENTENCE@
 
-The figures come from the flow of commit `c75f3e3` (stage scripts unchanged since `3f68446`, run at 8 threads; record
-`runs/closure-a.rst`), with sign-off's figures in `runs/signoff.csv`, unless the table says otherwise.
+Both revisions miss two of the project's own targets, listed in `signoff/pending`: the `core_clk` skew (1.014 ns at
+the slow corner and 0.558 ns at the fast corner, against the plan's 0.45 and 0.20 ns) and the lead of three SRAM
+clocks over their read registers. Both belong to the tree builder's tree. A tree designed from the floorplan reached
+0.350 and 0.248 ns with every SRAM clock ahead at global route (`runs/cts-designed.rst`), but it has not been routed,
+so it is not yet the flow's tree. The one `make signoff` run from a clean checkout that release 1.0 needs has not
+been made: the figures below come from this build folder's runs of `make eco`, `make revb`, the two sign-off runs and
+the project's checks, made one after another on the committed files of @COMMIT@ (record `runs/release-candidate.rst`).
 
-| target (the specification's) | measured | run |
-| --- | --- | --- |
-| core clock 8.8 ns, slow corner, 5% OCV | setup met at every corner in both modes: WNS +0.283 ns at the slow corner | sign-off, `runs/signoff.csv` |
-| hold, every corner and mode | met: +0.092 ns at the fast corner after the ECO round (-0.051 ns, 11 endpoints, before it) | sign-off; `runs/closure-a.rst` |
-| core clock 8.5 ns (revision B) | 11 endpoints of the routed block miss, by at most 0.033 ns (TNS -0.208 ns); no ECO round run yet | final stage's preview, `runs/runs.rst` |
-| slew, capacitance, fanout | 5 SRAM input pins over the slew limit (worst `u_clu_p0/u_macro/B_MEN`, 1.43 ns against 0.60 ns), driven by the ECO round's delay cells; 8 pins over the capacitance limit (worst 353 fF against 300 fF) | sign-off |
-| clock-pin slew 150 ps (typical corner) | 809 ps at 8 read registers of `u_clu_p1`, at the macro's pins, on a leaf net routed from the lane area | sign-off |
-| about 31,000 cells | 81,503 without buffers and ties at 6 lanes; 111,960 cells in the final layout besides the macros and fill | `runs/rtl-check.rst`, `tests/measure_layout.tcl` |
-| 1.3:1 outline, 52% starting utilization | core 2,437.44 x 1,874.88 um, die 2,456.64 x 1,890.00 um, 52.1%; 64% final | `tests/measure_layout.tcl` |
-| keep-out of about 6%, lower half, off centre | 335.04 x 831.60 um, 6.00%, lower half, centre 125.76 um west of the die's centre line with a 372.16 um corridor to the east column (the plan's rule), no cell, wire, grid or fill inside | same |
-| global routing without overflow | 0 after the tree and after every repair | `runs/closure-a.rst` |
-| detailed routing, antennas | 0 violations; no antenna net after four rounds at routing and three in the ECO round | sign-off's routing and antenna checks |
-| DRC, LVS | see the sign-off record below | sign-off |
-| IR drop 3%, power | see the sign-off record below | sign-off |
-| final netlist against the RTL | see the sign-off record below (it passed on the routed block before the ECO round) | sign-off's rtl check |
-| equivalence, gate simulation, structure, crossings | all pass | sign-off |
-| scan chains | 16 chains (15 of 861 to 863 flops on `core_clk`, 92 on `hclk`); shift through every chain and the reset check pass on the final layout | `make scan-check reset-check` |
-| clock skew (the project's target 0.30 ns) | 1.237 ns slow, 0.725 ns fast over 12,943 registers (0.768 and 0.339 ns after the tree); `u_geom`'s clock 0.485 ns after its earliest read register at the slow corner, those of `u_clu_p0` and `u_clu_p1` up to 0.086 ns after | `tests/measure_layout.tcl` |
-| TopMetal2 spacing (TM2.bR) | the GDS has no TopMetal2 shape | `tests/check_tm2.py` |
-| one event every 256 cycles; 1,536 pair tests per event at 6 lanes | `FIGURE event_cycles 256`; 1,536 | sign-off |
-| testbench, coverage, mutants | 16 of 16 items; coverage passes; 29 of 30 mutants caught | sign-off |
+| target (the specification's) | revision A | revision B | run |
+| --- | --- | --- | --- |
+| core clock period | 8.8 ns: setup met at every corner in both modes, WNS +@A_SETUP@ ns at the slow corner | 8.5 ns: met, WNS +@B_SETUP@ ns | sign-off, `runs/signoff.csv` |
+| hold, every corner and mode | met, +@A_HOLD@ ns | met, +@B_HOLD@ ns | sign-off |
+| slew, capacitance, fanout; clock-pin slew 150 ps at the typical corner | met | met | sign-off's electrical and clocks checks |
+| at most 3% of instances touched by revision B's rounds, with function, macros, pins, grid and tree frozen | | 16 of 110,383 (0.014%); frozen logic, ports, pins, pin order, outline, tree and TopMetal layers hold; Metal1 and Metal5 supply shapes unchanged | sign-off's frozen check and goals, `make supply-check` |
+| DRC, LVS | @A_DRC@ | @B_DRC@ | sign-off |
+| IR drop 3% on each rail, power | @A_IR@ | @B_IR@ | sign-off |
+| final netlist against the RTL | @A_RTL@ | @B_RTL@ | sign-off's rtl check |
+| equivalence, gate simulation, structure, crossings, antennas, routing | pass | pass | sign-off |
+| about 31,000 cells | 81,503 without buffers and ties at 6 lanes (P-1); 111,975 cells in the final layout besides the macros and fill | 111,986 | `runs/rtl-check.rst`, `tests/measure_layout.tcl` |
+| 1.3:1 outline, 52% starting utilization | core 2,437.44 x 1,874.88 um, die 2,456.64 x 1,890.00 um, 52.1% at the start, 64.0% final | the same outline, 64.0% | `tests/measure_layout.tcl` |
+| keep-out of about 6%, lower half, off centre | 335.04 x 831.60 um, 6.00%, centre 125.76 um west of the die's centre line with a 372.16 um corridor to the east column, nothing inside | the same | same |
+| global routing without overflow | 0 after the tree and after every repair | | `runs/closure-a.rst` |
+| scan chains | 16 chains (15 of 861 to 863 flops on `core_clk`, 92 on `hclk`); shift through every chain and the reset check pass | the same | `make scan-check reset-check` |
+| clock skew (the plan's 0.45 ns slow, 0.20 ns fast) | 1.014 ns slow, 0.558 ns fast over 12,943 registers: missed | the same: missed | `tests/measure_layout.tcl` |
+| each SRAM clock ahead of its read registers | `u_geom` 0.483 ns behind at the slow corner, `u_clu_p0` and `u_clu_p1` up to 0.190 ns behind at the fast corner: missed | the same: missed | same |
+| TopMetal2 spacing (TM2.bR) | the GDS has no TopMetal2 shape | the same | `tests/check_tm2.py` |
+| one event every 256 cycles; 1,536 pair tests per event at 6 lanes | 256 cycles; 1,536 | the same RTL | sign-off's bench |
+| testbench, coverage, mutants | 16 of 16 items; coverage passes; mutants pass with one survivor (P-12) | the same | sign-off |
 
 The open items, each with its record in `runs/` or its row in `doc/design_review.rst`:
 
-- Electrical limits after the ECO round (P-8). The round repairs slew before hold, so its delay cells left five SRAM
-  inputs over the slew limit; eight drivers stay over 300 fF. A second round of 13 buffers aimed at exactly these pins
-  (`flow/eco_edits/revision_a_round2.tcl`) left no electrical miss, with slack, routing, antenna and equivalence
-  passing in sign-off's checks of those groups; its full sign-off is still to be run, so it is not yet part of the
-  final layout (`runs/closure-a.rst`).
 - Clock structure (P-5, P-10). The `core_clk` tree is the tree builder's, with the SRAM clocks hung on it, the tree
-  nets split to the fanout limit and the clock gates moved among their registers. Its skew is 1.237 ns at the slow
-  corner, the gated domains being balanced coarsely and the lanes' own trees spreading by about 0.4 ns, three SRAM
-  clocks fell behind their read registers after routing, and the read registers in the phi cluster channel hang on a
-  long leaf net. A tree planned from the floorplan, with a trunk to each region, is the next step.
-- Revision B: no ECO round has been run at 8.5 ns, and the hand-off views of the final layout have not been rebuilt.
+  nets split to the fanout limit, the clock gates moved among their registers and, after routing, seven buffers
+  among registers whose clock edge was slow. Its skew and three SRAM clocks miss the plan's targets. The designed
+  tree in `flow/trials/cts.tcl` is the next step: it is to be routed, signed off as a new revision A, and revision B
+  rebuilt on it.
+- The one `make signoff` run from a clean checkout, whose figures the release README must carry.
 - A burst of kept pairs stalls issue until the lanes' queues drain (R2-2); no storage for such a burst is built.
 - The block is 2.6 times the planned cell count (P-1); sign-off's size check passes.
 - One mutant survives: the multi-seed flag of a cluster record, which no port shows (P-12).
