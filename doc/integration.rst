@@ -7,7 +7,8 @@ database by timing ECO rounds, and keeps its function, macros, pins, power grid 
 same for both and only the timing, netlist, parasitics and layout differ. The ports, registers and bus behaviour are
 specified in the interface document (Vendace-SPB interface), and the floorplan in the design plan.
 
-Figures below that come from a layout were taken from revision A's final database. Revision B has not been built.
+Figures below that come from a layout were taken from revision A's final database, unless revision B is named. Revision
+B's pins, supply straps, keep-out and scan chains are the same.
 
 Pins
 ----
@@ -61,8 +62,8 @@ chip, and the chip's TopMetal2 lines over the block must meet the kit's spacing 
 use Metal2 to Metal5. The grid inside the block is Metal1 rails, horizontal Metal5 straps and the TopMetal1 straps.
 
 The specification's limit on static IR drop is 3% on each rail, and the drops of the block and the chip add. The
-sign-off run of revision A's final layout (commit ``c75f3e3``, ``runs/signoff.csv``) measured the block's own drop,
-from its TopMetal1 pins at the workload's 55.1 mW (typical corner, 8.8 ns):
+sign-off run of revision A's final layout (``runs/signoff-revisions.rst``) measured the block's own drop from its
+TopMetal1 pins, static at the typical corner with the workload's activity at 8.8 ns:
 
 .. list-table::
    :header-rows: 1
@@ -71,13 +72,13 @@ from its TopMetal1 pins at the workload's 55.1 mW (typical corner, 8.8 ns):
      - drop inside the block
      - left for the chip's grid up to the TopMetal1 pins
    * - ``VDD``
-     - 1.12 mV (0.09%)
+     - 1.13 mV (0.09%)
      - 2.91%
    * - ``VSS``
-     - 1.08 mV (0.09%)
+     - 1.09 mV (0.09%)
      - 2.91%
 
-Revision B runs 3.5% faster, so its power and drop will be slightly higher. They have not been measured.
+Revision B runs 3.5% faster, so its power and drop will be slightly higher. Its drop has not been measured.
 
 Monitor keep-out
 ----------------

@@ -20,7 +20,7 @@ the TopMetal1 supply straps in blue.
 Both revisions are built from the committed files by `make eco` and `make revb`. Revision A (8.8 ns) is the routed
 block finished by two scripted ECO rounds (`build/vendace_eco2/final`). Revision B (8.5 ns) is one ECO round on a
 copy of revision A's final layout with the clock tree frozen (`build/vendace_revb1/final`), touching 16 instances
-against the 3% budget of 3,311. @SIGNOFF_SENTENCE@
+against the 3% budget of 3,311. Neither is signed off yet. Revision A's full sign-off passed every check that had finished when this README was written (all but DRC, goals, record, levels and faults). Revision B's full sign-off was killed by the machine's memory limit after its first 24 checks, all of which passed, so its DRC, LVS, IR drop, RTL comparison and goals are still to be run.
 
 Both revisions miss two of the project's own targets, listed in `signoff/pending`: the `core_clk` skew (1.014 ns at
 the slow corner and 0.558 ns at the fast corner, against the plan's 0.45 and 0.20 ns) and the lead of three SRAM
@@ -28,17 +28,17 @@ clocks over their read registers. Both belong to the tree builder's tree. A tree
 0.350 and 0.248 ns with every SRAM clock ahead at global route (`runs/cts-designed.rst`), but it has not been routed,
 so it is not yet the flow's tree. The one `make signoff` run from a clean checkout that release 1.0 needs has not
 been made: the figures below come from this build folder's runs of `make eco`, `make revb`, the two sign-off runs and
-the project's checks, made one after another on the committed files of @COMMIT@ (record `runs/release-candidate.rst`).
+the project's checks, made one after another on the committed files of commit `805ff70` (record `runs/signoff-revisions.rst`).
 
 | target (the specification's) | revision A | revision B | run |
 | --- | --- | --- | --- |
-| core clock period | 8.8 ns: setup met at every corner in both modes, WNS +@A_SETUP@ ns at the slow corner | 8.5 ns: met, WNS +@B_SETUP@ ns | sign-off, `runs/signoff.csv` |
-| hold, every corner and mode | met, +@A_HOLD@ ns | met, +@B_HOLD@ ns | sign-off |
+| core clock period | 8.8 ns: setup met at every corner in both modes, WNS +0.280 ns at the slow corner | 8.5 ns: met, WNS +0.032 at the slow corner ns | sign-off, `runs/signoff.csv` |
+| hold, every corner and mode | met, +0.042 at the fast corner ns | met, +0.100 at the fast corner ns | sign-off |
 | slew, capacitance, fanout; clock-pin slew 150 ps at the typical corner | met | met | sign-off's electrical and clocks checks |
-| at most 3% of instances touched by revision B's rounds, with function, macros, pins, grid and tree frozen | | 16 of 110,383 (0.014%); frozen logic, ports, pins, pin order, outline, tree and TopMetal layers hold; Metal1 and Metal5 supply shapes unchanged | sign-off's frozen check and goals, `make supply-check` |
-| DRC, LVS | @A_DRC@ | @B_DRC@ | sign-off |
-| IR drop 3% on each rail, power | @A_IR@ | @B_IR@ | sign-off |
-| final netlist against the RTL | @A_RTL@ | @B_RTL@ | sign-off's rtl check |
+| at most 3% of instances touched by revision B's rounds, with function, macros, pins, grid and tree frozen | | 16 instances (sign-off counts 19 changes, 0.017%) of 110,383; frozen logic, ports, pins, pin order, outline, tree and TopMetal layers hold; Metal1 and Metal5 supply shapes unchanged | sign-off's frozen check and `eco_changed_pct` goal (a partial run), `make supply-check` |
+| DRC, LVS | LVS passes; the kit's DRC deck had not finished when this README was written | not run: revision B's full sign-off was killed by the machine's memory limit before these checks | sign-off |
+| IR drop 3% on each rail, power | 0.09% on each rail (VDD 1.13 mV, VSS 1.09 mV), static at the typical corner; power passes its check | not run (as above); power at 8.5 ns passed its check | sign-off |
+| final netlist against the RTL | pass (74 of 40,832 points rest on 20,000 random cycles, not a proof) | not run (as above); its netlist is proved equal to revision A's synthesized netlist by the equiv check | sign-off's rtl check |
 | equivalence, gate simulation, structure, crossings, antennas, routing | pass | pass | sign-off |
 | about 31,000 cells | 81,503 without buffers and ties at 6 lanes (P-1); 111,975 cells in the final layout besides the macros and fill | 111,986 | `runs/rtl-check.rst`, `tests/measure_layout.tcl` |
 | 1.3:1 outline, 52% starting utilization | core 2,437.44 x 1,874.88 um, die 2,456.64 x 1,890.00 um, 52.1% at the start, 64.0% final | the same outline, 64.0% | `tests/measure_layout.tcl` |
