@@ -86,5 +86,10 @@ Against the plan's targets of 0.45 ns slow and 0.20 ns fast, the slow corner pas
 band's ungated registers, the earliest a 16-register ``u_regs`` bank and lanes 0 and 1. The delay buffer's step of
 about 0.15 ns, the router's own variation of 0.02 to 0.06 ns, and balancing at the slow corner alone limit it. Setup
 after the stage is 0.23 ns worse than with the builder's tree, at ``u_fe_p/out_value[55]``, a path inside the phi
-front end that already misses at placement. The global-route stage's repairs, detailed routing and sign-off have not
-been run on this tree.
+front end that already misses at placement.
+
+The global-route stage (``flow/scripts/global_route.tcl`` with its repairs, 4 threads, ``build/vendace_cts2``) then
+ran on this tree without overflow: setup -0.339 ns (TNS -3.355 ns) at the slow corner, hold +0.008 ns at the fast
+corner, against -0.288 ns (TNS -1.571 ns) and -0.088 ns with the builder's tree. Its detailed routing was stopped
+after an hour, unfinished, to give the memory to the two sign-off runs, so this tree has no routed result and no
+sign-off yet.
