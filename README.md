@@ -33,7 +33,7 @@ the project's checks, made one after another on the committed files of commit `8
 | target (the specification's) | revision A | revision B | run |
 | --- | --- | --- | --- |
 | core clock period | 8.8 ns: setup met at every corner in both modes, WNS +0.280 ns at the slow corner | 8.5 ns: met, WNS +0.032 ns at the slow corner | sign-off's timing reports (`runs/signoff-revisions.rst`); `runs/signoff.csv` is from the earlier layout of `c75f3e3` |
-| hold, every corner and mode | met, +0.042 at the fast corner ns | met, +0.100 at the fast corner ns | sign-off |
+| hold, every corner and mode | met, +0.042 ns at the fast corner | met, +0.100 ns at the fast corner | sign-off |
 | slew, capacitance, fanout; clock-pin slew 150 ps at the typical corner | met | met | sign-off's electrical and clocks checks |
 | at most 3% of instances touched by revision B's rounds, with function, macros, pins, grid and tree frozen | | 16 instances (sign-off counts 19 changes, 0.017%) of 110,383; frozen logic, ports, pins, pin order, outline, tree and TopMetal layers hold; Metal1 and Metal5 supply shapes unchanged | sign-off's frozen check and `eco_changed_pct` goal (a partial run), `make supply-check` |
 | DRC, LVS | LVS passes; the kit's DRC deck had not finished when this README was written | not run: revision B's full sign-off was killed by the machine's memory limit before these checks | sign-off |
