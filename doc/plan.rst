@@ -711,18 +711,30 @@ half of its strip and north through the east half, so it starts and ends near th
 Clock tree
 ~~~~~~~~~~
 
-The trees are built with leaf clusters of 8 sinks at most, the kit's fanout limit, and a trunk buffered every 300 um
-with ``sg13g2_buf_16``, ``buf_8`` and ``buf_4``. At 100 um the paths to the far registers were 16 buffers deep and the
-tree's arrivals spread over 2 ns. The tree builder balances the branches behind the 41 clock gates against the free
-registers with delay buffers. A tree net with more than 8 loads is split over buffers of its driver's type. The SRAM
-clock pins are taken off before the tree is built, so that the builder makes no macro tree, and are hung on the
-register tree afterwards: each from the net three stages above the leaf that clocks most of its read registers (for a
-write-only port, the registers that drive its address), through a buffer at the pin, and only from nets that reach
-``core_clk`` through buffers alone. Each SRAM clock then arrives about two stages ahead of its read registers. Hold is
-repaired after the tree with a margin of 0.1 ns, and setup with the margin of 0.3 ns that the closing plan gives
-revision A. After detailed routing, antennas are repaired in up to five rounds. The final stage reports timing from
-the extraction with the wires' capacitance scaled to the slow and fast corners' maximum and minimum RC (1.12 and
-0.88), which gives sign-off's slack.
+The ``core_clk`` tree is built by the flow's own script from the floorplan, not by the tree builder. A
+``sg13g2_buf_16`` at the ``core_clk`` pin drives three chains of ``buf_16`` repeaters, 400 um apart at most, along the
+pin's row (y = 960 um, which crosses no macro) and then north or south, to one tap for each region: the west channels
+and table column, the centre, and the east column. A region is divided into zones, the stretches of rows that no
+macro or the keep-out divides: the channels between facing tables, the west middle, the centre north of the
+keep-out, the corridor and the slot beside it, the east band and the loader channel. Registers are grouped zone by
+zone into groups of at most 8, the kit's fanout limit, by bisection across the wider spread, with ``buf_8`` leaves and
+``buf_16`` above, so that no leaf net crosses a macro. Each of the 41 clock gates gets a tree in every zone that holds
+its registers, joined by a ``buf_16`` that stands beside the gate, and the gate stands among its own registers, so that
+its enable is timed where its clock arrives. Each SRAM clock pin has a ``buf_8`` in front of its pins, in the channel
+of its read registers, and joins that zone's tree. ``hclk``'s 92 registers beside the east pins are left to the tree
+builder.
+
+A wire into a channel must go round a macro's end, which the placement estimate does not see, so the tree is balanced
+on a global route with the global-route stage's settings. From the deepest node up, each node's children are brought to
+the same mean slow-corner arrival by chains of ``buf_4`` delay buffers (about 0.15 ns each), the route is renewed after
+each level, and a last pass corrects the whole tree. An SRAM clock counts as arriving 0.30 ns later than it does, so
+that it ends about that much ahead of its read registers. Hold is repaired after the tree with a margin of 0.1 ns, and
+setup with the margin of 0.3 ns that the closing plan gives revision A. After detailed routing, antennas are repaired in
+up to five rounds. The final stage reports timing from the extraction with the wires' capacitance scaled to the slow
+and fast corners' maximum and minimum RC (1.12 and 0.88), which gives sign-off's slack.
+
+The tree builder's tree, which the first layouts used, spread the arrivals over 1.3 ns at the slow corner at global
+route, ran leaf nets across macros, and clocked the geometry table after its read registers.
 
 Skew target
 ~~~~~~~~~~~
