@@ -134,10 +134,12 @@ $(BUILD)/final/6_final.gds: $(BUILD)/final/6_final.gds.sha256
 # timing ECO rounds on a routed database
 # A round reads a final database and sign-off's extraction of it, repairs, mends the changed nets and writes a final
 # folder of its own, so the database that it starts from is never overwritten. Each round's edits are a script that
-# eco.tcl sources; without one it runs its default repairs (slew and capacitance, setup, hold).
+# eco.tcl sources; without one it runs its default repairs (slew and capacitance, setup, hold). The round's arguments:
+# its folder, the database and extraction that it starts from, its script, the clock period, and any other file that
+# its script reads.
 define eco_round
 $(1)/final/6_final.sha256: $(2) $(3) FORCE
-	$$(call stamp,$(2) $(3) $(4) flow/scripts/eco.tcl $$(SHARED_SCRIPTS) $$(CONSTRAINTS) $$(FILL_RULES_SOURCE),$$(OPENROAD_VERSION) && echo $(5))
+	$$(call stamp,$(2) $(3) $(4) $(6) flow/scripts/eco.tcl $$(SHARED_SCRIPTS) $$(CONSTRAINTS) $$(FILL_RULES_SOURCE),$$(OPENROAD_VERSION) && echo $(5))
 
 $(1)/final/6_final.odb: $(1)/final/6_final.sha256
 	mkdir -p $(1)/synth $(1)/reports
@@ -159,12 +161,12 @@ $(call EXTRACTED,$(1)) &: $(2)/final/6_final.gds
 	signoff run $$(SIGNOFF_CONFIG) --only parasitics -D build=$(2) --out build/signoff/$(1)
 endef
 
-# Revision A: the first round repairs the routed block, and the second repairs slew and capacitance at the nets that
-# the first round's hold buffers drive, which have an extraction only once the first round is routed. The second
-# round's folder holds revision A's final layout.
+# Revision A: the first round trims the clock tree's delay buffers from the routed block's extraction and repairs it,
+# and the second repairs slew and capacitance at the nets that the first round's hold buffers drive, which have an
+# extraction only once the first round is routed. The second round's folder holds revision A's final layout.
 REVISION_A = build/vendace_eco2
 $(eval $(call extraction,start,$(BUILD)))
-$(eval $(call eco_round,build/vendace_eco,$(BUILD)/final/6_final.odb,$(call EXTRACTED,start),,8.8))
+$(eval $(call eco_round,build/vendace_eco,$(BUILD)/final/6_final.odb,$(call EXTRACTED,start),flow/eco_edits/revision_a_round1.tcl,8.8,flow/util/clock_trim.py))
 $(eval $(call extraction,extract_eco,build/vendace_eco))
 $(eval $(call eco_round,$(REVISION_A),build/vendace_eco/final/6_final.odb,$(call EXTRACTED,extract_eco),flow/eco_edits/revision_a_round2.tcl,8.8))
 
