@@ -186,20 +186,26 @@ picture: eco
 	$(KLAYOUT_PYTHON) flow/util/draw_layout.py $(REVISION_A)/final/6_final.def runs/6_final.png $(GDS_LEFS)
 
 # sign-off of both revisions, through the last stage that has a script
-# The sign-off command and the project's own checks all run on each revision, and any failure fails the target. The
-# two sign-off runs go side by side, since most of each is the DRC deck on one core.
+# The sign-off command and the project's own checks all run on each revision, and any failure fails the target.
+# Revision A's sign-off starts as soon as its layout is built and runs while revision B's rounds are built; most of
+# each sign-off is the kit's DRC deck, whose extra rules take about 100 minutes on this block.
 OWN_CHECKS = scan-check reset-check measure measure-shift tm2-check
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 SIGNED ?= $(REVISION_A)
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
 SIGNOFF_FLAGS ?=
 
-signoff: synth eco revb
+signoff: synth eco
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > build/signoff_vendace.log 2>&1 & first=$$!; \
-	signoff run signoff/vendace_revb.toml $(SIGNOFF_FLAGS) > build/signoff_vendace_revb.log 2>&1 & second=$$!; \
+	$(MAKE) --no-print-directory revb || failed=1; \
+	second=""; \
+	if [ $$failed -eq 0 ]; then \
+	  signoff run signoff/vendace_revb.toml $(SIGNOFF_FLAGS) > build/signoff_vendace_revb.log 2>&1 & second=$$!; \
+	fi; \
 	wait $$first || failed=1; tail -n 60 build/signoff_vendace.log; \
-	wait $$second || failed=1; tail -n 60 build/signoff_vendace_revb.log; \
+	if [ -n "$$second" ]; then wait $$second || failed=1; tail -n 60 build/signoff_vendace_revb.log; \
+	else echo "== revision B was not built, so it was not signed off"; fi; \
 	for folder in $(REVISION_A) $(REVISION_B); do \
 	  for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check SIGNED=$$folder || { echo "== $$check on $$folder failed"; failed=1; }; \

@@ -18,7 +18,14 @@ Revision A
    N/A   rebuilt, frozen
 
 The kit's DRC deck (its extra-rule decks on one core each) had run for 77 minutes when this record was written, and
-the goals, record, levels and faults checks and the verdict come after it.
+the goals, record, levels and faults checks and the verdict come after it. That run was stopped at the end of its
+session. In the next session a copy of the same final folder was judged by
+``signoff run signoff/vendace.toml --only drc -D build=build/builder_a --out build/signoff/drc_builder_a``, beside a
+routing run: ``PASS drc, 3 of 3 items passed, 6208 s`` (the main and extra rules; the SRAMs are the kit's black boxes,
+and density was not checked, as the configuration leaves it). So every check of revision A's sign-off passed on this
+layout, in two runs, but no single run gave it a verdict, and the goals, record, levels and faults checks did not
+run. This layout, with the tree builder's tree, has since been replaced by the designed tree's
+(``runs/revision-a-designed-tree.rst``).
 
 Setup is +0.280 ns at the slow corner and hold +0.042 ns at the fast corner, in the functional mode. The comparison
 with the RTL passed with a note that 74 of 40,832 compare points (``u_fe_p.common_mode`` and others) rest on 20,000
