@@ -3,7 +3,7 @@
 # that round is routed and extracted. repair_design cannot mend them here, since it judges each net by its own
 # estimate and a net with read parasitics has none (EST-0027), so the pins that the extraction shows over a limit are
 # buffered directly: a buf_4 in front of each input over the slew limit, and one beside each driver over the
-# capacitance limit, taking all of its loads. Setup and hold are left alone.
+# capacitance or slew limit, taking all of its loads. Setup and hold are left alone.
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
 set block [ord::get_db_block]
 set edit_count 0
@@ -49,10 +49,18 @@ proc limit_violators {section} {
   return $pins
 }
 
+# A driver's own pin over the slew limit drives too much, and is treated as a capacitance violator.
+set drivers [lsort -unique [limit_violators capacitance]]
 foreach pin_name [limit_violators slew] {
   set iterm [find_iterm $pin_name]
+  if {[$iterm isOutputSignal]} {
+    if {$pin_name ni $drivers} {
+      lappend drivers $pin_name
+    }
+    continue
+  }
   if {![$iterm isInputSignal]} {
-    error "slew violator $pin_name is not an input"
+    error "slew violator $pin_name is neither an input nor an output"
   }
   set box [$iterm getBBox]
   set net [$iterm getNet]
@@ -60,7 +68,7 @@ foreach pin_name [limit_violators slew] {
   $iterm connect [new_buffer [$box xMin] [expr {[$box yMin] - 3000}] $net]
   puts "slew: $pin_name behind eco_buf_$edit_count"
 }
-foreach pin_name [limit_violators capacitance] {
+foreach pin_name $drivers {
   set driver [find_iterm $pin_name]
   set net [$driver getNet]
   set loads [lmap iterm [$net getITerms] {
