@@ -5,11 +5,14 @@
 # (design plan, Skew target). Here the arrivals come from sign-off's extraction at each corner, and
 # flow/util/clock_trim.py chooses delay buffers to take out of late branches and to put in front of early ones, aiming
 # below both corners' targets with room for the change that routing the moved branches brings, while each SRAM port's
-# clock keeps its lead over its read registers. The tree is opened for this, which only revision A may do. Slew and
+# clock keeps its lead over its read registers. Only moves whose changed nets span at most 150 um are allowed: a
+# first version with no such limit moved whole branches through the new routes of tap nets, and ended at 0.649 ns at
+# the slow corner for a predicted 0.372 ns. The tree is opened for this, which only revision A may do. Slew and
 # capacitance, setup and hold are then repaired as in a round without a script.
 set trim_slow_aim 0.40
 set trim_fast_aim 0.17
 set trim_lead 0.05
+set trim_span_limit 150
 set trim_python [setting ECO_PYTHON /usr/bin/python3]
 set block [ord::get_db_block]
 
@@ -40,6 +43,15 @@ proc trim_arrivals {iterm} {
     }
   }
   return [format "%.4f\t%.4f" [dict get $arrivals slow] [dict get $arrivals fast]]
+}
+# half perimeter of a net's pins, in um
+proc net_span {net} {
+  set boxes [lmap iterm [$net getITerms] {$iterm getBBox}]
+  set x1 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+  set y1 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+  set x2 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+  set y2 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+  return [format %.1f [expr {double($x2 - $x1 + $y2 - $y1) / [[ord::get_db_block] getDefUnits]}]]
 }
 proc tree_node {inst} {
   return [expr {[string match clkbuf_* [$inst getName]] || [string match sg13g2_*lgcp* [[$inst getMaster] getName]]}]
@@ -90,7 +102,7 @@ while {[llength $pending] > 0} {
     } else {
       continue
     }
-    puts $tree "$kind\t$name\t$parent\t[trim_arrivals $iterm]"
+    puts $tree "$kind\t$name\t$parent\t[trim_arrivals $iterm]\t[net_span $net]"
     dict incr counts $kind
   }
 }
@@ -136,7 +148,7 @@ puts "clock trim: tree of [dict get $counts node] buffers and gates, [dict get $
 # the moves
 set moves_file $reports_dir/clock_trim_moves.tsv
 puts [exec $trim_python [file dirname [info script]]/../util/clock_trim.py $tree_file $moves_file \
-  --slow-aim $trim_slow_aim --fast-aim $trim_fast_aim --lead $trim_lead]
+  --slow-aim $trim_slow_aim --fast-aim $trim_fast_aim --lead $trim_lead --span-limit $trim_span_limit]
 
 set trim_master [[ord::get_db] findMaster sg13g2_buf_4]
 set trimmed 0

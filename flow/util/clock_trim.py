@@ -3,15 +3,21 @@
 
 Reads the tree that flow/eco_edits/revision_a_round1.tcl writes from a routed block's extraction, one line a pin:
 
-    node    INST  PARENT  SLOW  FAST    input of a tree buffer or clock gate, with the arrival there (ns)
-    sink    PIN   PARENT  SLOW  FAST    clock pin of a core_clk register
-    macro   PIN   PARENT  SLOW  FAST    clock pin of an SRAM
-    capture MACRO_PIN REGISTER_PIN      a register that captures that SRAM port's read data
+    node    INST  PARENT  SLOW  FAST  SPAN    input of a tree buffer or clock gate, with the arrival there (ns)
+    sink    PIN   PARENT  SLOW  FAST  SPAN    clock pin of a core_clk register
+    macro   PIN   PARENT  SLOW  FAST  SPAN    clock pin of an SRAM
+    capture MACRO_PIN REGISTER_PIN            a register that captures that SRAM port's read data
 
-PARENT is the instance that drives the pin's net ('-' for the port). Writes one move a line: 'remove PAD' takes a
-delay buffer (clkbuf_pad_*) out of the tree, and 'add INST' puts one sg13g2_buf_4 in front of a tree buffer's or a
-gate's clock input. A move shifts every pin below it by a delay buffer's delay at each corner, which is read from the
-tree's own delay buffers (the arrival below a delay buffer less the arrival at it).
+PARENT is the instance that drives the pin's net ('-' for the port), and SPAN that net's half perimeter (um). Writes
+one move a line: 'remove PAD' takes a delay buffer (clkbuf_pad_*) out of the tree, and 'add INST' puts one
+sg13g2_buf_4 in front of a tree buffer's or a gate's clock input. A move shifts every pin below it by a delay buffer's
+delay at each corner, which is read from the tree's own delay buffers (the arrival below a delay buffer less the
+arrival at it).
+
+A move changes the net above it, which the round then routes again. On a long net of the trunk or a tap the new route
+alone moved whole branches by up to 0.18 ns at the slow corner, so a move is allowed only where every net that it
+changes spans at most the span limit: for an added buffer the net above the input, for a removed one the nets at its
+input and its output, which become one.
 
 The moves are chosen one at a time, each the one that most lowers the cost
     max(slow spread / slow aim, fast spread / fast aim) + 10 x (each SRAM port's shortfall of lead, in ns)
@@ -32,21 +38,25 @@ def main():
     parser.add_argument("--slow-aim", type=float, required=True)
     parser.add_argument("--fast-aim", type=float, required=True)
     parser.add_argument("--lead", type=float, required=True, help="least lead of an SRAM port over its registers (ns)")
+    parser.add_argument("--span-limit", type=float, required=True, help="longest net that a move may change (um)")
     parser.add_argument("--most", type=int, default=40, help="most moves")
     parser.add_argument("--least-gain", type=float, default=0.01, help="least fall of the cost for a move")
     parser.add_argument("--most-added", type=int, default=2, help="most delay buffers added in front of one input")
     args = parser.parse_args()
 
     nodes = {}
+    span = {}
     pins = []
     captures = {}
     with open(args.tree) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.rstrip("\n").split("\t")
-            if fields[0] == "node" and len(fields) == 5:
+            if fields[0] == "node" and len(fields) == 6:
                 nodes[fields[1]] = (fields[2], float(fields[3]), float(fields[4]))
-            elif fields[0] in ("sink", "macro") and len(fields) == 5:
+                span[fields[1]] = float(fields[5])
+            elif fields[0] in ("sink", "macro") and len(fields) == 6:
                 pins.append((fields[0], fields[1], fields[2], float(fields[3]), float(fields[4])))
+                span[fields[1]] = float(fields[5])
             elif fields[0] == "capture" and len(fields) == 3:
                 captures.setdefault(fields[1], []).append(fields[2])
             else:
@@ -80,14 +90,17 @@ def main():
     # a delay buffer's own delay: the arrival at what it drives less the arrival at its input
     driven = {}
     for name, (parent, node_slow, node_fast) in nodes.items():
-        driven.setdefault(parent, []).append((node_slow, node_fast))
+        driven.setdefault(parent, []).append((node_slow, node_fast, name))
     for kind, name, parent, pin_slow, pin_fast in pins:
-        driven.setdefault(parent, []).append((pin_slow, pin_fast))
+        driven.setdefault(parent, []).append((pin_slow, pin_fast, name))
     pad_delay = {}
+    removable = set()
     for name, (parent, node_slow, node_fast) in nodes.items():
         if name.startswith("clkbuf_pad_") and len(driven.get(name, [])) == 1:
-            child_slow, child_fast = driven[name][0]
+            child_slow, child_fast, child = driven[name][0]
             pad_delay[name] = (child_slow - node_slow, child_fast - node_fast)
+            if span[name] <= args.span_limit and span[child] <= args.span_limit:
+                removable.add(name)
     if not pad_delay:
         sys.exit("no delay buffer to measure")
     added_delay = (statistics.median(delay[0] for delay in pad_delay.values()),
@@ -135,9 +148,9 @@ def main():
             for node in above[position]:
                 if node in removed:
                     continue
-                if node.startswith("clkbuf_pad_") and node in pad_delay:
+                if node in removable:
                     candidates.add(("remove", node))
-                if added.get(node, 0) < args.most_added and node != "clkbuf_root":
+                if added.get(node, 0) < args.most_added and node != "clkbuf_root" and span[node] <= args.span_limit:
                     candidates.add(("add", node))
         best = None
         for move in sorted(candidates):
