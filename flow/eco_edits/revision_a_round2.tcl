@@ -3,7 +3,8 @@
 # that round is routed and extracted. repair_design cannot mend them here, since it judges each net by its own
 # estimate and a net with read parasitics has none (EST-0027), so the pins that the extraction shows over a limit are
 # buffered directly: a buf_4 in front of each input over the slew limit, and one beside each driver over the
-# capacitance or slew limit, taking all of its loads. Setup and hold are left alone.
+# capacitance or slew limit, taking all of its loads; a driver over the fanout limit hands its farthest loads to a
+# buffer among them. Setup and hold are left alone.
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
 set block [ord::get_db_block]
 set edit_count 0
@@ -21,7 +22,11 @@ proc find_iterm {pin_name} {
 }
 
 proc new_buffer {x y input_net} {
+  # a name that an earlier round has not taken
   set name eco_buf_[incr ::edit_count]
+  while {[$::block findInst $name] ne "NULL"} {
+    set name eco_buf_[incr ::edit_count]
+  }
   set buffer [odb::dbInst_create $::block $::buffer_master $name]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
@@ -47,6 +52,53 @@ proc limit_violators {section} {
   }
   close $handle
   return $pins
+}
+
+# Drivers over the fanout limit come first: the loads beyond the limit less one, the farthest from the driver, go
+# behind a buffer placed among them, so that the driver keeps the limit. A repair buffer of the first round's stages
+# (fanout41928) drove 9 loads at the end of the trimmed tree's first trial.
+proc fanout_violators {} {
+  set report $::reports_dir/round_fanout.rpt
+  report_check_types -max_fanout -violators > $report
+  set handle [open $report]
+  set found [dict create]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^(\S+)\s+(\d+)\s+(\d+)\s+\(VIOLATED\)} $line - pin limit fanout]} {
+      dict set found $pin $limit
+    }
+  }
+  close $handle
+  return $found
+}
+dict for {pin_name limit} [fanout_violators] {
+  set driver [find_iterm $pin_name]
+  set net [$driver getNet]
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $iterm]
+    }
+  }
+  set count [expr {[llength $loads] - $limit + 1}]
+  if {$count > $limit} {
+    error "fanout violator $pin_name drives [llength $loads] loads, more than one buffer can take"
+  }
+  set far [lrange [lsort -real -decreasing -index 0 $loads] 0 [expr {$count - 1}]]
+  set x 0
+  set y 0
+  foreach load $far {
+    set x [expr {$x + [lindex $load 1]}]
+    set y [expr {$y + [lindex $load 2]}]
+  }
+  set output [new_buffer [expr {$x / $count}] [expr {$y / $count}] $net]
+  foreach load $far {
+    set iterm [lindex $load 3]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  puts "fanout: $count of [llength $loads] loads of $pin_name behind eco_buf_$edit_count"
 }
 
 # A driver's own pin over the slew limit drives too much, and is treated as a capacitance violator.
