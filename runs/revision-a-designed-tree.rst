@@ -87,3 +87,57 @@ than the prediction by 0.28 ns. Reading the arrivals before and after (the same 
   +0.156 / +0.068 ns, as predicted: the net above it is a short one.
 
 So a move is predictable where the nets that it changes are short, and not where it changes a trunk or tap net.
+
+A trial with the limit (outside the flow)
+-----------------------------------------
+
+The same round, with moves allowed only where every net that they change spans at most 150 um (for an added delay
+buffer the net above it, for a removed one the nets at its input and its output), was run from that first round's
+result and its extraction, without the repairs, in a scratch folder at 6 threads. It chose 15 moves (all additions, in
+front of zone and gate roots and of delay buffers inside the channels), predicted 0.343 / 0.138 ns, and measured
+0.390 / 0.149 ns on the routed result with every target of ``tests/measure_layout.tcl`` met (29 of 29); setup was
+-0.019 ns without repair.
+
+ECO round 1 with the limit (the flow's)
+---------------------------------------
+
+``flow/util/clock_trim.py`` and the first round now apply the limit (commit ``2fea4da``), so ``make eco`` ran the first
+round again from the final layout. From the final layout's arrivals (0.417 / 0.318 ns, two SRAM ports behind) it chose
+13 moves, predicted 0.324 / 0.173 ns, and found no allowed move that narrows the fast corner further; the prediction
+was the same for limits of 100 to 300 um. Moves: delay buffers taken out at ``clkbuf_pad_16``, ``_25``, ``_26``,
+``_28``, ``_29``, ``_30``, ``_31`` and ``_100`` (the east channels and the west r channel) and added in front of the
+roots of ``u_cl_r``'s gate, lane 3's gate, two centre-north zone nodes and the east r channel. The round then repaired
+slew and capacitance (25 buffers, 1 resized) and hold (96 buffers): 126 instances added, 8 removed.
+
+.. code-block:: text
+
+   routed, slow: setup wns 0.075 ns, tns 0.000 ns, hold wns 0.271 ns, tns 0.000 ns
+   routed, fast: setup wns 2.848 ns, tns 0.000 ns, hold wns 0.096 ns, tns 0.000 ns
+   routed: slew violations 6, capacitance violations 11
+
+   PASS: core_clk skew at the slow corner 0.298 ns over 12943 registers (at most 0.45 ns)
+   PASS: core_clk skew at the fast corner 0.188 ns over 12943 registers (at most 0.20 ns)
+   measure_layout: PASS (29 targets)
+
+Every SRAM clock leads its read registers, the least by 0.059 ns (``u_ped_r1`` at the fast corner). The fast corner
+keeps 0.012 ns of the target, less than the trial's 0.05 ns: the prediction's error on the trial was +0.047 ns slow and
++0.011 ns fast.
+
+Interim sign-off of the first trim's layout
+-------------------------------------------
+
+Before the limit, the unlimited trim's second round (``build/vendace_eco2`` built at commit ``589196e``) was copied
+to ``build/a_interim`` and judged by ``signoff run signoff/vendace.toml -D build=build/a_interim --out
+build/signoff/a_interim``. Every check that finished passed except electrical:
+
+.. code-block:: text
+
+   PASS  lock, design, size, bench, placement, structure, antenna, crossings, equiv, coverage, grid, mutants, macros,
+         gatesim, parasitics, slack, corners, constrained, power, exceptions, clocks, sdc, routing, ir, rtl, lvs
+   FAIL  electrical   17 of 19 items passed
+   N/A   frozen, rebuilt
+
+The two items: ``u_geom/u_macro/A_DIN[62]`` at 0.606 ns against its 0.595 ns slew limit at the slow corner, and
+``fanout41928/X`` driving 9 loads against 8. The second round now hands a fanout violator's farthest loads to a buffer
+(commit ``18b2f1c``, tried on this layout: 2 of 9 loads moved, and the SRAM input buffered). The run was stopped in
+its DRC deck to free memory for the flow, so DRC, goals, record, levels and faults did not run on this layout.
