@@ -184,11 +184,14 @@ project's own synthesis, placement, layout, sign-off and bench runs.
        spread fell to 0.670 ns slow and 0.295 ns fast. Open. The plan now derives its targets from the hold budget
        of a direct register pair (0.45 ns slow, 0.20 ns fast). Revision A's final layout spreads 1.014 and 0.558 ns,
        with ``u_geom``'s clock 0.483 ns behind its read registers. Moving each gate's clock by its registers' mean
-       arrival reached only 0.707 ns after the tree. A tree designed from the floorplan (a trunk to three region taps,
-       trees within the zones that no macro divides, balanced on a global route) reached 0.350 and 0.248 ns at global
-       route with every SRAM clock ahead, and is still to be routed.
-     - ``tests/measure_layout.tcl`` on the tree and the final database (``runs/route-pass.rst``,
-       ``runs/cts-designed.rst``)
+       arrival reached only 0.707 ns after the tree. Closed on revision A's final layout: the tree stage now builds a
+       tree designed from the floorplan (a trunk to three region taps, trees within the zones that no macro divides,
+       balanced on a global route), which spread 0.417 and 0.318 ns once routed, and revision A's first ECO round trims
+       its delay buffers from the routed extraction, with moves only on nets of at most 150 um. The final layout
+       spreads 0.358 ns at the slow corner and 0.184 ns at the fast corner, and every SRAM clock leads its read
+       registers by 0.059 ns or more. The fast corner keeps only 0.016 ns of its target.
+     - ``tests/measure_layout.tcl`` on the final database (``runs/route-pass.rst``, ``runs/cts-designed.rst``,
+       ``runs/revision-a-designed-tree.rst``)
    * - P-6
      - medium
      - After the tree, global routing overflowed by 971, nearly all of it where the geometry table's read bus and the
@@ -213,14 +216,19 @@ project's own synthesis, placement, layout, sign-off and bench runs.
        gates in ``u_regs``: the gates' clock arrives about 1.1 ns before the launching registers', and the paths pass
        undersized gates with 1.5 to 2.2 ns of slew on long nets. After routing, 117 pins are over the slew limit and
        84 over the capacitance limit, among them hold buffers inserted at global route after the last slew repair.
-     - Closed. The kit's wire RC read long nets a third light; every stage now takes values fitted to the
+     - Closed on the tree builder's layout and open again on the designed tree's (below). The kit's wire RC read long
+       nets a third light; every stage now takes values fitted to the
        extraction, and slew and capacitance are repaired again after hold buffering. The routed block meets setup at
        every corner (+0.267 ns at the slow corner, the gate enables included) with 6 slew and 10 capacitance pins
        over. The first ECO round repairs them and the hold misses, and its delay cells leave one SRAM input and eight
        drivers over a limit, which the second round buffers from the first round's extraction. Sign-off's slack and
-       electrical checks pass on revision A's final layout.
+       electrical checks passed on the tree builder's revision A. Open again on the designed tree's revision A, whose
+       electrical check fails on three pins: two of the second round's buffers drive 12 and 13 pins against the fanout
+       limit of 8, six or seven of them antenna diodes that the round's own antenna repair put on their long nets, and
+       ``u_geom``'s ``A_DIN[62]``, driven by a ``buf_1`` of the placement stage, is at 0.609 ns against its 0.595 ns
+       limit in sign-off's timing, which the flow's own timing reads below the limit.
      - sign-off's slack and electrical checks (``runs/rc-correlation.rst``, ``runs/closure-a.rst``,
-       ``runs/eco-round.rst``, ``runs/revision-a-final.rst``)
+       ``runs/eco-round.rst``, ``runs/revision-a-final.rst``, ``runs/revision-a-designed-tree.rst``)
    * - P-9
      - medium
      - In shift mode the tester drives both clocks from one source, and the ``hclk`` tree arrives about 1.2 ns before
@@ -242,7 +250,7 @@ project's own synthesis, placement, layout, sign-off and bench runs.
        builder ran far from its buffer. Revision A's second ECO round puts a ``buf_8`` among every register whose
        clock pin is over 0.15 ns at the slow corner (9 registers on 7 leaf nets), and sign-off's clocks check passes
        on both revisions. The cause belongs to P-5: in the designed tree no leaf net crosses a macro and the worst
-       clock-pin slew is 0.144 ns at global route.
+       clock-pin slew is 0.144 ns at global route, and sign-off's clocks check passes on its revision A.
      - sign-off's clock check
    * - P-11
      - medium

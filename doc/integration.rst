@@ -61,9 +61,9 @@ edge. The chip connects to them from its own TopMetal2 grid. The block draws not
 chip, and the chip's TopMetal2 lines over the block must meet the kit's spacing rules, TM2.bR included. Block signals
 use Metal2 to Metal5. The grid inside the block is Metal1 rails, horizontal Metal5 straps and the TopMetal1 straps.
 
-The specification's limit on static IR drop is 3% on each rail, and the drops of the block and the chip add. The
-sign-off run of revision A's final layout (``runs/signoff-revisions.rst``) measured the block's own drop from its
-TopMetal1 pins, static at the typical corner with the workload's activity at 8.8 ns:
+The specification's limit on static IR drop is 3% on each rail, and the drops of the block and the chip add. Sign-off's
+ir check on revision A's final layout on the designed clock tree (``runs/revision-a-designed-tree.rst``) measured the
+block's own drop from its TopMetal1 pins, static at the typical corner with the workload's activity at 8.8 ns:
 
 .. list-table::
    :header-rows: 1
@@ -72,11 +72,11 @@ TopMetal1 pins, static at the typical corner with the workload's activity at 8.8
      - drop inside the block
      - left for the chip's grid up to the TopMetal1 pins
    * - ``VDD``
-     - 1.13 mV (0.09%)
-     - 2.91%
+     - 0.68 mV (0.06%)
+     - 2.94%
    * - ``VSS``
-     - 1.09 mV (0.09%)
-     - 2.91%
+     - 0.80 mV (0.07%)
+     - 2.93%
 
 Revision B runs 3.5% faster, so its power and drop will be slightly higher. Its drop has not been measured.
 

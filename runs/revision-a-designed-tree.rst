@@ -141,3 +141,69 @@ The two items: ``u_geom/u_macro/A_DIN[62]`` at 0.606 ns against its 0.595 ns sle
 ``fanout41928/X`` driving 9 loads against 8. The second round now hands a fanout violator's farthest loads to a buffer
 (commit ``18b2f1c``, tried on this layout: 2 of 9 loads moved, and the SRAM input buffered). The run was stopped in
 its DRC deck to free memory for the flow, so DRC, goals, record, levels and faults did not run on this layout.
+
+ECO round 2 and revision A's final layout
+-----------------------------------------
+
+The second round (``flow/eco_edits/revision_a_round2.tcl``, commit ``18b2f1c``) read sign-off's extraction of the
+first round and buffered 16 pins: five inputs over the slew limit (four of them SRAM inputs), and eleven drivers over
+the capacitance limit, each with its loads behind a ``buf_4``. No driver was over the fanout limit and no register
+clock pin over 0.15 ns. 33 instances added, with the antenna repair's diodes.
+
+.. code-block:: text
+
+   routed, slow: setup wns 0.076 ns, tns 0.000 ns, hold wns 0.211 ns, tns 0.000 ns
+   routed, fast: setup wns 2.745 ns, tns 0.000 ns, hold wns 0.019 ns, tns 0.000 ns
+   routed: slew violations 1, capacitance violations 0
+
+The project's checks on ``build/vendace_eco2``, called one by one (the commands of ``make scan-check``, ``reset-check``,
+``measure``, ``measure-shift`` and ``tm2-check``):
+
+.. code-block:: text
+
+   PASS scan: 16 chains, 13035 flops, 927 shift cycles, 166 s
+   PASS reset check, 30 s
+   PASS: core_clk skew at the slow corner 0.358 ns over 12943 registers (at most 0.45 ns)
+   PASS: core_clk skew at the fast corner 0.184 ns over 12943 registers (at most 0.20 ns)
+   measure_layout: PASS (29 targets)
+   measure_layout: PASS (9 targets)            (shift mode)
+   TopMetal2 spacing (TM2.bR): PASS, the layout has no TopMetal2 shapes, so there is no spacing to check
+
+Every SRAM clock leads its read registers, the least by 0.059 ns (``u_ped_r1`` at the fast corner). ``core_clk``
+arrives at its registers between 2.358 and 2.716 ns at the slow corner (mean 2.537 ns) and between 1.033 and 1.217 ns
+at the fast corner (mean 1.114 ns); ``hclk`` between 0.531 and 0.540 ns, and 0.223 and 0.232 ns.
+
+Sign-off
+--------
+
+``signoff run signoff/vendace.toml`` on this layout, started at 16:49 UTC beside ``make revb``:
+
+.. code-block:: text
+
+   PASS  lock, design, size, bench, structure, placement, antenna, grid, crossings, equiv, coverage, mutants, gatesim,
+         parasitics, macros, slack, corners, power, exceptions, constrained, clocks, sdc, routing, ir, rtl, lvs
+   FAIL  electrical
+   N/A   rebuilt, frozen
+
+The DRC deck was still running when this record was written, and the goals, record, levels and faults checks come after
+it, so the run has no verdict. The rtl check passed with 73 of 40,832 compare points resting on 20,000 random cycles.
+IR drop: 0.68 mV (0.06%) on VDD and 0.80 mV (0.07%) on VSS, static at the typical corner.
+
+Electrical fails on three pins, at every corner and in both modes:
+
+.. code-block:: text
+
+   eco_buf_10/X                              8     12     -4 (VIOLATED)
+   eco_buf_8/X                               8     13     -5 (VIOLATED)
+   u_geom/u_macro/A_DIN[62]                0.595200    0.608732   -0.013532 (VIOLATED)   (slow corner)
+
+- ``eco_buf_8`` and ``eco_buf_10`` are the second round's capacitance buffers for ``u_fe_p/out_value[6]`` and
+  ``[90]``. Each drives its six loads over the old long net, and the round's antenna repair put six and seven diodes on
+  that net (``ANTENNA_273`` to ``_279`` on ``eco_buf_8_net``), which the timing counts as loads.
+- ``A_DIN[62]`` is driven by ``u_geom/place35589``, a ``buf_1`` of the placement stage, with the global-route stage's
+  macro diode on the net. The flow's own timing, which the second round reads, puts it under the limit; sign-off's
+  puts it 2.3% over. The first trim's layout had the same pin at 0.606 ns.
+
+Both are the second round's to mend: its buffers for long nets must leave the antenna repair room under the fanout
+limit (or split the loads), and its slew list needs a margin for the difference between the two timings. Neither is
+mended yet.

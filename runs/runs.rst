@@ -351,3 +351,73 @@ endpoints that miss setup against revision B's 8.5 ns clock are counted from the
      - not run
      - 2.826 mm2, 62%
      - cts-designed
+   * - designed tree in the flow (``c76e705`` stages, 8 threads), clock tree
+     - clock tree
+     - -0.453 ns
+     - -1.506 ns
+     - +0.096 ns
+     -
+     -
+     - not run
+     - 2.826 mm2, 62%
+     - revision-a-designed-tree
+   * - the same, global route
+     - global route
+     - -0.339 ns
+     - -3.355 ns
+     - +0.008 ns
+     -
+     - 0
+     - not run
+     - 2.847 mm2, 62%
+     - revision-a-designed-tree
+   * - the same, detailed route with three antenna rounds, fill, final database, GDS
+     - GDS
+     - +0.074 ns
+     - 0
+     - +0.016 ns
+     - 13 endpoints, worst -0.226 ns
+     - 0
+     - 0 after the router's passes; the kit's deck not run
+     - 2.847 mm2, 62%
+     - revision-a-designed-tree
+   * - the same, ECO round 1 with the clock trim unlimited (``22772d7``)
+     - GDS
+     - +0.083 ns
+     - 0
+     - +0.051 ns
+     -
+     -
+     - not run
+     -
+     - revision-a-designed-tree
+   * - trial: clock trim limited to 150 um nets on that round's result, no repairs (scratch folder, 6 threads)
+     - GDS
+     - -0.019 ns
+     - -0.051 ns
+     - +0.066 ns
+     -
+     -
+     - not run
+     -
+     - revision-a-designed-tree
+   * - ECO round 1 with the limited clock trim (``2fea4da``), from the final database
+     - GDS
+     - +0.075 ns
+     - 0
+     - +0.096 ns
+     -
+     -
+     - not run
+     -
+     - revision-a-designed-tree
+   * - ECO round 2 (``18b2f1c``): revision A's final layout
+     - GDS; sign-off without its DRC
+     - +0.076 ns
+     - 0
+     - +0.019 ns
+     - worst -0.224 ns, TNS -2.184 ns
+     -
+     - not run (the run was stopped in its DRC deck)
+     -
+     - revision-a-designed-tree
