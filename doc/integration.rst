@@ -78,7 +78,8 @@ block's own drop from its TopMetal1 pins, static at the typical corner with the 
      - 0.80 mV (0.07%)
      - 2.93%
 
-Revision B runs 3.5% faster, so its power and drop will be slightly higher. Its drop has not been measured.
+Sign-off's ir check on revision B's final layout at 8.5 ns (``runs/revb-round-2.rst``) measured 0.69 mV (0.06%) on
+``VDD`` and 0.83 mV (0.07%) on ``VSS``.
 
 Monitor keep-out
 ----------------

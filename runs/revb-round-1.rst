@@ -1,13 +1,49 @@
 Revision B, round 1
 ===================
 
+The round (``eco/revb_round1.tcl``) ran through ``make revb`` at 8 threads in 22 minutes on a copy of revision A's
+final layout on the designed clock tree (``build/vendace_eco2``, ``runs/revision-a-designed-tree.rst``), from sign-off's
+extraction of it (``build/signoff/extract_eco2``), with ``CORE_PERIOD = 8.5`` and the clock tree held. It repairs slew
+and capacitance, setup with a margin of 0.15 ns, and hold with the flow's 0.1 ns, and writes ``build/vendace_revb1``.
+
+Paths before and after
+----------------------
+
+Slack from sign-off's extraction of the start, and from the round's own extraction after it:
+
+.. code-block:: text
+
+   start, slow: setup wns -0.224 ns, tns -2.184 ns, hold wns 0.211 ns, tns 0.000 ns
+   start, fast: setup wns 2.445 ns, tns 0.000 ns, hold wns 0.019 ns, tns 0.000 ns
+   start: slew violations 1, capacitance violations 0
+   routed, slow: setup wns -0.221 ns, tns -1.985 ns, hold wns 0.257 ns, tns 0.000 ns
+   routed, fast: setup wns 2.480 ns, tns 0.000 ns, hold wns 0.100 ns, tns 0.000 ns
+   routed: slew violations 0, capacitance violations 0
+
+The round mended hold and the slew pin but barely moved setup. The worst path, from ``u_fe_p/neighbour_sum[4][1]`` to
+``u_fe_p/out_value[57]``, spends 1.589 ns in one gate: ``u_fe_p/_14915_``, an ``o21ai_1`` (the kit has no larger
+``o21ai``), drives a long net to ``u_fe_p/place29279`` with a 2.037 ns edge at the slow corner. The setup repair could
+neither upsize it nor buffer it usefully, since a net that it creates has no parasitics in a round that reads an
+extraction (EST-0027). Round 2 takes it (``runs/revb-round-2.rst``).
+
+Instances touched
+-----------------
+
+20 added (15 ``dlygate4sd3_1`` hold cells and 5 ``buf_2``), 26 resized (each to the next drive strength), of which 14
+moved in legalization: 46 instances.
+
+On the tree builder's revision A
+--------------------------------
+
+The first version of this record, on the tree builder's revision A of the previous session's build:
+
 The round (``eco/revb_round1.tcl``) ran through ``make revb`` at 8 threads in 16 minutes on a copy of revision A's
 final layout (``build/vendace_eco2``), from sign-off's extraction of it (``build/signoff/extract_eco2``), with
 ``CORE_PERIOD = 8.5`` and the clock tree held. It repairs slew and capacitance, setup with a margin of 0.15 ns, and
 hold with the flow's 0.1 ns, and writes ``build/vendace_revb1``.
 
 Paths before and after
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 Slack from sign-off's extraction of the start, and from the round's own extraction after it:
 
@@ -25,7 +61,7 @@ One endpoint missed 8.5 ns at the start. After the round the worst setup path ru
 earlier stages. The router rerouted 57 nets (142, 13, 9, then 0 violations), and no antenna repair was needed.
 
 Instances touched
------------------
+~~~~~~~~~~~~~~~~~
 
 Eleven added (nine ``dlygate4sd3_1`` hold cells, eight of them in ``u_regs``, and two ``buf_8`` wire buffers), five
 resized (three gates of ``u_fe_p`` and two buffers, each to the next drive strength), of which three moved in
@@ -37,7 +73,7 @@ pin over a limit. Its script, a ``repair_design``, could not have mended extract
 (``runs/revision-a-final.rst``).
 
 Trial on an earlier layout
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In the run of commit ``928bd4f`` a trial round tried the ECO machinery at revision B's period on the hand-edited
 second round of revision A of that run (``runs/closure-a.rst``), a layout that was not rebuilt since. It was run as
@@ -47,7 +83,7 @@ The round held the clock tree and ran the default repairs (slew and capacitance,
 with 0.1 ns).
 
 Paths before and after
-~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^
 
 Slack from sign-off's extraction of the start, and from the round's own extraction after it, at the slow corner:
 
@@ -77,14 +113,14 @@ The worst path runs inside the phi front end, from ``u_fe_p/xtalk[1]`` to ``u_fe
 paths that carried the chain of rebuffer cells through the earlier stages).
 
 Instances touched
-~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^
 
 Five added (four ``sg13g2_buf_1`` wire buffers of the slew repair and one hold delay cell), one resized
 (``place36501``, ``buf_2`` to ``buf_4``), none moved, and eight pin swaps, against the budget of 3,311 (3% of the
 110,367 instances of revision A's final layout, ``tests/count_instances.tcl``).
 
 Sign-off
-~~~~~~~~
+^^^^^^^^
 
 ``signoff run signoff/vendace_revb.toml -D start=build/vendace_eco2/final/6_final.odb --only
 slack,electrical,frozen,equiv,routing,antenna --out build/signoff/revb1``:
@@ -105,7 +141,7 @@ The frozen logic, ports, pins, pin order, outline, clock tree and TopMetal layer
 equivalent. The round's own slack equals sign-off's to within 1 ps.
 
 What failed or went unchecked
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Setup misses by 6.6 ps at three endpoints, and the slew repair's ``sg13g2_buf_1`` wire buffers left two inputs of
 ``u_ped_p1`` over the SRAM slew limit. A next round should keep the weakest buffers out of the slew repair and give

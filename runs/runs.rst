@@ -421,3 +421,23 @@ endpoints that miss setup against revision B's 8.5 ns clock are counted from the
      - not run (the run was stopped in its DRC deck)
      -
      - revision-a-designed-tree
+   * - revision B, round 1 at 8.5 ns on that revision A (``520dfdd``)
+     - GDS
+     - -0.221 ns (8.5 ns)
+     - -1.985 ns
+     - +0.100 ns
+     - 
+     -
+     - not run
+     -
+     - revb-round-1
+   * - revision B, round 2: one buffer after a weak driver of a long net
+     - GDS; sign-off without its DRC
+     - +0.160 ns (8.5 ns)
+     - 0
+     - +0.100 ns
+     - none
+     -
+     - not run
+     -
+     - revb-round-2
