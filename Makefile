@@ -193,6 +193,7 @@ OWN_CHECKS = scan-check reset-check measure measure-shift tm2-check
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 SIGNED ?= $(REVISION_A)
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
+# The recipe calls make for revision B, so even 'make -n signoff' runs it: make never dry-runs a recipe that calls make.
 SIGNOFF_FLAGS ?=
 
 signoff: synth eco

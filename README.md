@@ -81,7 +81,7 @@ test, and a record in `runs/`. The outline is fixed with it: core 2,437.44 x 1,8
 | --- | --- |
 | `rtl/` | the SystemVerilog RTL, one module a file; `vendace_pkg.sv` holds `LANES` |
 | `tb/` | the reference model (`vendace_model_pkg.sv`) and the self-checking top-level testbench |
-| `flow/` | ORFS synthesis settings (`config.mk`, with `synth_memories.tcl`), constraints by mode (`constraints/`), the physical stages (`cts.tcl` builds the designed `core_clk` tree), the ECO round and the hand-off views (`scripts/`, with the fitted wire RC in `layer_rc.tcl`), revision A's second ECO round (`eco_edits/`), `util/scale_spef.py`, which scales an extraction's capacitance to a corner's max or min RC, and `util/draw_layout.py`, which draws the layout picture |
+| `flow/` | ORFS synthesis settings (`config.mk`, with `synth_memories.tcl`), constraints by mode (`constraints/`), the physical stages (`cts.tcl` builds the designed `core_clk` tree), the ECO round and the hand-off views (`scripts/`, with the fitted wire RC in `layer_rc.tcl`), revision A's two ECO rounds (`eco_edits/`), `util/clock_trim.py`, which chooses the first round's clock-tree moves, `util/scale_spef.py`, which scales an extraction's capacitance to a corner's max or min RC, and `util/draw_layout.py`, which draws the layout picture |
 | `eco/` | revision B's ECO rounds, one script each, run in order on a copy of revision A's final layout |
 | `signoff/` | the sign-off configurations of revision A (`vendace.toml`) and revision B (`vendace_revb.toml`), the locked limits and the pending list |
 | `doc/` | the interface specification, the design plan, the review table and the integration notes |
