@@ -188,7 +188,8 @@ picture: eco
 # sign-off of both revisions, through the last stage that has a script
 # The sign-off command and the project's own checks all run on each revision, and any failure fails the target.
 # Revision A's sign-off starts as soon as its layout is built and runs while revision B's rounds are built; most of
-# each sign-off is the kit's DRC deck, whose extra rules take about 100 minutes on this block.
+# each sign-off is the kit's DRC deck, whose extra rules take about 100 minutes on this block. The project's own checks
+# run on both revisions while revision B's sign-off runs.
 OWN_CHECKS = scan-check reset-check measure measure-shift tm2-check
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 SIGNED ?= $(REVISION_A)
@@ -204,15 +205,15 @@ signoff: synth eco
 	if [ $$failed -eq 0 ]; then \
 	  signoff run signoff/vendace_revb.toml $(SIGNOFF_FLAGS) > build/signoff_vendace_revb.log 2>&1 & second=$$!; \
 	fi; \
-	wait $$first || failed=1; tail -n 60 build/signoff_vendace.log; \
-	if [ -n "$$second" ]; then wait $$second || failed=1; tail -n 60 build/signoff_vendace_revb.log; \
-	else echo "== revision B was not built, so it was not signed off"; fi; \
 	for folder in $(REVISION_A) $(REVISION_B); do \
 	  for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check SIGNED=$$folder || { echo "== $$check on $$folder failed"; failed=1; }; \
 	  done; \
 	done; \
 	$(MAKE) --no-print-directory supply-check || { echo "== supply-check failed"; failed=1; }; \
+	wait $$first || failed=1; tail -n 60 build/signoff_vendace.log; \
+	if [ -n "$$second" ]; then wait $$second || failed=1; tail -n 60 build/signoff_vendace_revb.log; \
+	else echo "== revision B was not built, so it was not signed off"; fi; \
 	test $$failed -eq 0
 
 scan-check: $(SIGNED)/final/6_final.gds

@@ -2,9 +2,9 @@
 # The first round's delay cells drive long nets to SRAM inputs and other far loads, which have parasitics only once
 # that round is routed and extracted. repair_design cannot mend them here, since it judges each net by its own
 # estimate and a net with read parasitics has none (EST-0027), so the pins that the extraction shows over a limit are
-# buffered directly: a buf_4 in front of each input over the slew limit, and one beside each driver over the
-# capacitance or slew limit, taking all of its loads; a driver over the fanout limit hands its farthest loads to a
-# buffer among them. Setup and hold are left alone.
+# buffered directly: a buf_4 in front of each input over the slew limit or, at an SRAM, over three quarters of it, and
+# one beside each driver over the capacitance or slew limit, taking all of its loads; a driver over the fanout limit
+# hands its farthest loads to a buffer among them. Setup and hold are left alone.
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
 set block [ord::get_db_block]
 set edit_count 0
@@ -120,6 +120,45 @@ foreach pin_name [limit_violators slew] {
   $iterm connect [new_buffer [$box xMin] [expr {[$box yMin] - 3000}] $net]
   puts "slew: $pin_name behind eco_buf_$edit_count"
 }
+
+# SRAM inputs near their slew limit
+# Each antenna pass of a round routes every net that ends on an SRAM pin again from its guide (flow/scripts/eco.tcl,
+# antennas), so such a net's slew changes with the round even where its driver does not. On the designed tree's
+# revision A this round took u_geom A_DIN[62], driven by a buf_1 from the placement stage's repair, from 0.468 ns at
+# its start to 0.609 ns in sign-off's extraction of its result, against the SRAMs' limit of 0.5952 ns (their Liberty
+# views give it to every input). So each SRAM input whose slew is over three quarters of that limit at the start of
+# the round gets a buf_4 in front of it as well, close to the pin, and a new route of its long net then loads only
+# that buffer's input, whose limit is the cells' 2.5 ns.
+set sram_slew_limit 0.5952
+set sram_slew_share 0.75
+set sram_pins 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
+      continue
+    }
+    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq ""} {
+      error "no timing pin [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew <= $sram_slew_share * $sram_slew_limit} {
+      continue
+    }
+    set net [$iterm getNet]
+    set box [$iterm getBBox]
+    $iterm disconnect
+    $iterm connect [new_buffer [$box xMin] [expr {[$box yMin] - 3000}] $net]
+    incr sram_pins
+    puts [format "SRAM input %s/%s at %.3f ns behind eco_buf_%d" [$inst getName] [[$iterm getMTerm] getName] $slew \
+      $edit_count]
+  }
+}
+puts "SRAM inputs over [expr {$sram_slew_share * $sram_slew_limit}] ns buffered: $sram_pins"
+
 foreach pin_name $drivers {
   set driver [find_iterm $pin_name]
   set net [$driver getNet]
