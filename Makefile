@@ -12,10 +12,11 @@ all: place
 
 # Each stage keeps the sha256 of its inputs beside its result. The stamp is rewritten only when that content changes,
 # so a stage is redone after an edit and not after a fresh checkout or a touch.
+# The temporary file carries the shell's process number, so that two make processes that judge the same stage at once
+# (make signoff builds revision B beside revision A's stream) never share it.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1) && $(2); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(1) && $(2); } > $@.new.$$$$ && if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -155,9 +156,10 @@ $(1)/final/6_final.gds: $(1)/final/6_final.odb
 endef
 
 # sign-off's extraction of a final folder's layout, for the next round to start from
+# It reads the database alone, so a round starts without waiting for the stream of the GDS before it.
 EXTRACTED = $(foreach corner,slow_1p08V_125C fast_1p32V_m40C,build/signoff/$(1)/parasitics/$(corner).spef)
 define extraction
-$(call EXTRACTED,$(1)) &: $(2)/final/6_final.gds
+$(call EXTRACTED,$(1)) &: $(2)/final/6_final.odb
 	signoff run $$(SIGNOFF_CONFIG) --only parasitics -D build=$(2) --out build/signoff/$(1)
 endef
 
@@ -187,33 +189,48 @@ picture: eco
 
 # sign-off of both revisions, through the last stage that has a script
 # The sign-off command and the project's own checks all run on each revision, and any failure fails the target.
-# Revision A's sign-off starts as soon as its layout is built and runs while revision B's rounds are built; most of
-# each sign-off is the kit's DRC deck, whose extra rules take about 100 minutes on this block. The project's own checks
-# run on both revisions while revision B's sign-off runs.
+# Revision B's rounds start as soon as revision A's database is written, beside the stream of revision A's GDS (their
+# log is build/make_revb.log), and revision A's sign-off starts once that GDS is written; most of each sign-off is the
+# kit's DRC deck, whose extra rules take about 100 minutes on this block. The project's own checks run at 4 threads on
+# revision A beside its sign-off and B's rounds, and on revision B once A's sign-off has ended, since two sign-offs
+# together hold about 40 GB at their peak.
 OWN_CHECKS = scan-check reset-check measure measure-shift tm2-check
+OWN_CHECK_THREADS = 4
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 SIGNED ?= $(REVISION_A)
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
 # The recipe calls make for revision B, so even 'make -n signoff' runs it: make never dry-runs a recipe that calls make.
 SIGNOFF_FLAGS ?=
 
-signoff: synth eco
+signoff: synth
 	@failed=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > build/signoff_vendace.log 2>&1 & first=$$!; \
-	$(MAKE) --no-print-directory revb || failed=1; \
-	second=""; \
-	if [ $$failed -eq 0 ]; then \
-	  signoff run signoff/vendace_revb.toml $(SIGNOFF_FLAGS) > build/signoff_vendace_revb.log 2>&1 & second=$$!; \
-	fi; \
-	for folder in $(REVISION_A) $(REVISION_B); do \
+	own_checks() { \
+	  local result=0; \
 	  for check in $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check SIGNED=$$folder || { echo "== $$check on $$folder failed"; failed=1; }; \
+	    $(MAKE) --no-print-directory $$check SIGNED=$$1 THREADS=$(OWN_CHECK_THREADS) \
+	      || { echo "== $$check on $$1 failed"; result=1; }; \
 	  done; \
-	done; \
-	$(MAKE) --no-print-directory supply-check || { echo "== supply-check failed"; failed=1; }; \
+	  return $$result; \
+	}; \
+	$(MAKE) --no-print-directory $(REVISION_A)/final/6_final.odb || exit 1; \
+	$(MAKE) --no-print-directory revb > build/make_revb.log 2>&1 & builder=$$!; \
+	$(MAKE) --no-print-directory eco || { kill $$builder; wait; exit 1; }; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > build/signoff_vendace.log 2>&1 & first=$$!; \
+	own_checks $(REVISION_A) || failed=1; \
+	second=""; \
+	if wait $$builder; then \
+	  signoff run signoff/vendace_revb.toml $(SIGNOFF_FLAGS) > build/signoff_vendace_revb.log 2>&1 & second=$$!; \
+	else \
+	  failed=1; tail -n 30 build/make_revb.log; \
+	fi; \
 	wait $$first || failed=1; tail -n 60 build/signoff_vendace.log; \
-	if [ -n "$$second" ]; then wait $$second || failed=1; tail -n 60 build/signoff_vendace_revb.log; \
-	else echo "== revision B was not built, so it was not signed off"; fi; \
+	if [ -n "$$second" ]; then \
+	  own_checks $(REVISION_B) || failed=1; \
+	  $(MAKE) --no-print-directory supply-check || { echo "== supply-check failed"; failed=1; }; \
+	  wait $$second || failed=1; tail -n 60 build/signoff_vendace_revb.log; \
+	else \
+	  echo "== revision B was not built, so it was neither signed off nor checked"; \
+	fi; \
 	test $$failed -eq 0
 
 scan-check: $(SIGNED)/final/6_final.gds

@@ -95,9 +95,9 @@ figure = "period_core_clk_ns"
 max = 8.5
 
 # The rounds together may resize, buffer or move at most 3% of instances. The base is revision A's final netlist with its
-# nine SRAMs and without fill and antenna diodes (109,222 instances in the layout of its second ECO round on the
-# designed clock tree, tests/count_instances.tcl), so 3,276 at most.
+# nine SRAMs and without fill and antenna diodes (109,241 instances in the layout of its second ECO round on the
+# designed clock tree, tests/count_instances.tcl), so 3,277 at most.
 [[goal]]
 figure = "eco_changed_pct"
-value = "100.0 * (cells_added + cells_resized + cells_moved) / 109222"
+value = "100.0 * (cells_added + cells_resized + cells_moved) / 109241"
 max = 3.0
