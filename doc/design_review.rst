@@ -216,19 +216,20 @@ project's own synthesis, placement, layout, sign-off and bench runs.
        gates in ``u_regs``: the gates' clock arrives about 1.1 ns before the launching registers', and the paths pass
        undersized gates with 1.5 to 2.2 ns of slew on long nets. After routing, 117 pins are over the slew limit and
        84 over the capacitance limit, among them hold buffers inserted at global route after the last slew repair.
-     - Closed on the tree builder's layout and open again on the designed tree's (below). The kit's wire RC read long
-       nets a third light; every stage now takes values fitted to the
+     - Closed. The kit's wire RC read long nets a third light; every stage now takes values fitted to the
        extraction, and slew and capacitance are repaired again after hold buffering. The routed block meets setup at
        every corner (+0.267 ns at the slow corner, the gate enables included) with 6 slew and 10 capacitance pins
        over. The first ECO round repairs them and the hold misses, and its delay cells leave one SRAM input and eight
-       drivers over a limit, which the second round buffers from the first round's extraction. Sign-off's slack and
-       electrical checks passed on the tree builder's revision A. Open again on the designed tree's revision A, whose
-       electrical check fails on three pins: two of the second round's buffers drive 12 and 13 pins against the fanout
-       limit of 8, six or seven of them antenna diodes that the round's own antenna repair put on their long nets, and
-       ``u_geom``'s ``A_DIN[62]``, driven by a ``buf_1`` of the placement stage, is at 0.609 ns against its 0.595 ns
-       limit in sign-off's timing, which the flow's own timing reads below the limit.
+       drivers over a limit, which the second round buffers from the first round's extraction. On the designed tree's
+       revision A the second round first left ``u_geom``'s ``A_DIN[62]``, driven by a ``buf_1`` of the placement
+       stage, at 0.609 ns against its 0.5952 ns limit: the round's antenna pass had routed every SRAM net again and
+       moved it from 0.468 ns. (Its electrical check was first reported here as failing on two fanout pins as well;
+       sign-off counts antenna diodes as capacitance, not fanout, and had passed them.) The second round now also
+       buffers each SRAM input over three quarters of the limit at its start, and sign-off's electrical check passes
+       on revision A (19 of 19 items, ``runs/signoff-designed-tree.rst``).
      - sign-off's slack and electrical checks (``runs/rc-correlation.rst``, ``runs/closure-a.rst``,
-       ``runs/eco-round.rst``, ``runs/revision-a-final.rst``, ``runs/revision-a-designed-tree.rst``)
+       ``runs/eco-round.rst``, ``runs/revision-a-final.rst``, ``runs/revision-a-designed-tree.rst``,
+       ``runs/signoff-designed-tree.rst``)
    * - P-9
      - medium
      - In shift mode the tester drives both clocks from one source, and the ``hclk`` tree arrives about 1.2 ns before

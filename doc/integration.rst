@@ -62,7 +62,7 @@ chip, and the chip's TopMetal2 lines over the block must meet the kit's spacing 
 use Metal2 to Metal5. The grid inside the block is Metal1 rails, horizontal Metal5 straps and the TopMetal1 straps.
 
 The specification's limit on static IR drop is 3% on each rail, and the drops of the block and the chip add. Sign-off's
-ir check on revision A's final layout on the designed clock tree (``runs/revision-a-designed-tree.rst``) measured the
+ir check on revision A's final layout on the designed clock tree (``runs/signoff-designed-tree.rst``) measured the
 block's own drop from its TopMetal1 pins, static at the typical corner with the workload's activity at 8.8 ns:
 
 .. list-table::
@@ -78,8 +78,8 @@ block's own drop from its TopMetal1 pins, static at the typical corner with the 
      - 0.80 mV (0.07%)
      - 2.93%
 
-Sign-off's ir check on revision B's final layout at 8.5 ns (``runs/revb-round-2.rst``) measured 0.69 mV (0.06%) on
-``VDD`` and 0.83 mV (0.07%) on ``VSS``.
+Sign-off's ir check on revision B's final layout at 8.5 ns (``runs/signoff-designed-tree.rst``) measured 0.69 mV (0.06%)
+on ``VDD`` and 0.83 mV (0.07%) on ``VSS``.
 
 Monitor keep-out
 ----------------

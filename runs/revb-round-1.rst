@@ -1,13 +1,70 @@
 Revision B, round 1
 ===================
 
+The round (``eco/revb_round1.tcl``, commit of this record) ran through ``make revb`` at 8 threads on a copy of revision
+A's final layout with the second round's SRAM-input margin (commit ``01b08f3``, ``runs/revision-a-designed-tree.rst``),
+from sign-off's extraction of it, with ``CORE_PERIOD = 8.5`` and the clock tree held. It repairs slew and capacitance,
+setup with a margin of 0.15 ns, and hold with the flow's 0.1 ns, and writes ``build/vendace_revb1``.
+
+The resizer's rebuffering stopped the round
+-------------------------------------------
+
+The first run of the round on this start stopped in its setup repair, in the first pass:
+
+.. code-block:: text
+
+   [WARNING RSZ-0075] makeBufferedNet failed for driver u_fe_p/place29279/X      (18 such warnings first)
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_fe_p/_14862_/Y' and net 'u_fe_p/_06439_'
+   at grid (464400, 435600): found route to 1 pins, expected 2
+
+The resizer's buffering move builds the buffered net from the incremental global route, and on this routed block that
+route does not reach every pin of some nets. On the previous designed-tree start (below) the same round had warned 339
+times (RSZ-0075, ``build/logs/make_revb_s6.log`` of this build folder) and its setup repair had inserted no buffer at
+all (28 cells resized, 46 pin swaps). Here one such net reached the error instead of the warning. The net
+(``u_fe_p/_06439_``, a ``nand3_1`` into two loads at about 465, 435 um) is about 100 um from the nearest of the second
+round's new SRAM buffers; why its route is short was not found.
+
+Since the move has never inserted a buffer in this round, the setup repair now runs with ``-skip_buffering``; sizing,
+pin swaps and cloning stay, and round 2 buffers what they leave.
+
+Paths before and after
+----------------------
+
+Slack from sign-off's extraction of the start, and from the round's own extraction after it:
+
+.. code-block:: text
+
+   start, slow: setup wns -0.224 ns, tns -2.166 ns, hold wns 0.210 ns, tns 0.000 ns
+   start, fast: setup wns 2.445 ns, tns 0.000 ns, hold wns 0.019 ns, tns 0.000 ns
+   start: slew violations 0, capacitance violations 0
+   routed, slow: setup wns -0.203 ns, tns -1.730 ns, hold wns 0.259 ns, tns 0.000 ns
+   routed, fast: setup wns 2.479 ns, tns 0.000 ns, hold wns 0.100 ns, tns 0.000 ns
+   routed: slew violations 0, capacitance violations 0
+
+As before, the setup repair's own estimate (-0.007 ns at its end) is far from the routed result, because the nets of
+resized cells have no parasitics in a round that reads an extraction (EST-0027), and the worst path still runs through
+``u_fe_p/_14915_`` (below). Round 2 takes it.
+
+Instances touched
+-----------------
+
+14 added (``dlygate4sd3_1`` hold cells), 18 resized (the setup repair reports 19 upsizings, and the round's comparison of masters
+finds 18 cells changed: five ``nand2_1``, four ``buf_1``, four ``buf_2``, three ``a21oi_1``, two ``nor2_1``), 11 moved in
+legalization: 32 distinct instances (``build/vendace_revb1/final/6_final_touched.txt``). No net was over the antenna
+ratio after the route.
+
+On the previous designed-tree revision A
+----------------------------------------
+
+The previous version of this record, on revision A before the SRAM-input margin (commit ``520dfdd``):
+
 The round (``eco/revb_round1.tcl``) ran through ``make revb`` at 8 threads in 22 minutes on a copy of revision A's
 final layout on the designed clock tree (``build/vendace_eco2``, ``runs/revision-a-designed-tree.rst``), from sign-off's
 extraction of it (``build/signoff/extract_eco2``), with ``CORE_PERIOD = 8.5`` and the clock tree held. It repairs slew
 and capacitance, setup with a margin of 0.15 ns, and hold with the flow's 0.1 ns, and writes ``build/vendace_revb1``.
 
 Paths before and after
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 Slack from sign-off's extraction of the start, and from the round's own extraction after it:
 
@@ -27,7 +84,7 @@ neither upsize it nor buffer it usefully, since a net that it creates has no par
 extraction (EST-0027). Round 2 takes it (``runs/revb-round-2.rst``).
 
 Instances touched
------------------
+~~~~~~~~~~~~~~~~~
 
 20 added (15 ``dlygate4sd3_1`` hold cells and 5 ``buf_2``), 26 resized (each to the next drive strength), of which 14
 moved in legalization: 46 instances.

@@ -1,6 +1,32 @@
 Revision B, round 2
 ===================
 
+The round (``eco/revb_round2.tcl``) ran through ``make revb`` at 8 threads on round 1's final layout
+(``build/vendace_revb1``, ``runs/revb-round-1.rst``), on the revision A with the second round's SRAM-input margin
+(commit ``01b08f3``), from sign-off's extraction of round 1, with ``CORE_PERIOD = 8.5`` and the clock tree held, and
+wrote ``build/vendace_revb2``, revision B's final layout.
+
+Of the 11 paths that missed 8.5 ns at the slow corner, one driver had an edge over 0.8 ns: ``u_fe_p/_14915_/Y``
+(``o21ai_1``) again, whose one load went behind ``revb2_buf_1``. Two nets were routed again, and no net was over the
+antenna ratio.
+
+.. code-block:: text
+
+   start, slow: setup wns -0.203 ns, tns -1.730 ns, hold wns 0.259 ns, tns 0.000 ns
+   start, fast: setup wns 2.479 ns, tns 0.000 ns, hold wns 0.100 ns, tns 0.000 ns
+   routed, slow: setup wns 0.159 ns, tns 0.000 ns, hold wns 0.259 ns, tns 0.000 ns
+   routed, fast: setup wns 2.479 ns, tns 0.000 ns, hold wns 0.100 ns, tns 0.000 ns
+   routed: slew violations 0, capacitance violations 0
+
+Instances touched: 1 added. With round 1's 32, the rounds touched 33 instances (the round folders'
+``6_final_touched.txt``), 0.030% of the base of 109,241 (``tests/count_instances.tcl`` on revision A's final layout),
+against the budget of 3% (3,277). Sign-off's own count is in the sign-off record (``runs/signoff-revisions.rst``).
+
+On the previous designed-tree revision A
+----------------------------------------
+
+The previous version of this record (revision A of commit ``18b2f1c``):
+
 The round (``eco/revb_round2.tcl``) ran through ``make revb`` at 8 threads in 16 minutes on round 1's final layout
 (``build/vendace_revb1``), from sign-off's extraction of it (``build/signoff/extract_vendace_revb1``), with
 ``CORE_PERIOD = 8.5`` and the clock tree held, and writes ``build/vendace_revb2``, revision B's final layout.
@@ -23,7 +49,7 @@ Instances touched: 1 added. With round 1's 46, the rounds touched 47 instances (
 against the budget of 3% (3,276). Sign-off's own count is in the record below.
 
 Sign-off
---------
+~~~~~~~~
 
 ``signoff run signoff/vendace_revb.toml --only`` with every check but DRC (lock, design, size, bench, structure,
 placement, antenna, grid, crossings, coverage, equiv, macros, gatesim, parasitics, electrical, slack, corners, mutants,

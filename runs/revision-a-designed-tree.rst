@@ -189,21 +189,44 @@ The DRC deck was still running when this record was written, and the goals, reco
 it, so the run has no verdict. The rtl check passed with 73 of 40,832 compare points resting on 20,000 random cycles.
 IR drop: 0.68 mV (0.06%) on VDD and 0.80 mV (0.07%) on VSS, static at the typical corner.
 
-Electrical fails on three pins, at every corner and in both modes:
+Electrical fails on one pin, at the slow corner in both modes (the check's items ``slew/func/slow_1p08V_125C`` and
+``slew/shift/slow_1p08V_125C``; 17 of 19 items passed):
 
 .. code-block:: text
 
-   eco_buf_10/X                              8     12     -4 (VIOLATED)
-   eco_buf_8/X                               8     13     -5 (VIOLATED)
    u_geom/u_macro/A_DIN[62]                0.595200    0.608732   -0.013532 (VIOLATED)   (slow corner)
 
-- ``eco_buf_8`` and ``eco_buf_10`` are the second round's capacitance buffers for ``u_fe_p/out_value[6]`` and
-  ``[90]``. Each drives its six loads over the old long net, and the round's antenna repair put six and seven diodes on
-  that net (``ANTENNA_273`` to ``_279`` on ``eco_buf_8_net``), which the timing counts as loads.
-- ``A_DIN[62]`` is driven by ``u_geom/place35589``, a ``buf_1`` of the placement stage, with the global-route stage's
-  macro diode on the net. The flow's own timing, which the second round reads, puts it under the limit; sign-off's
-  puts it 2.3% over. The first trim's layout had the same pin at 0.606 ns.
+Correction: an earlier version of this record, and the README of commit ``471e50d``, also gave ``eco_buf_8/X`` and
+``eco_buf_10/X`` (13 and 12 pins against the fanout limit of 8) as failures. Those lines are in the timing tool's own
+fanout report in the run's folder, which counts the antenna diodes that the round put on those nets (``ANTENNA_273`` to
+``_279`` on ``eco_buf_8_net``), but sign-off's electrical check counts a diode as capacitance and not as fanout (its
+note), and passed its fanout items. The record also said that the flow's timing put ``A_DIN[62]`` under its limit: the
+round's own extraction after routing shows it over (``routed: slew violations 1``, ``reports/eco_electrical.rpt``).
 
-Both are the second round's to mend: its buffers for long nets must leave the antenna repair room under the fanout
-limit (or split the loads), and its slew list needs a margin for the difference between the two timings. Neither is
-mended yet.
+``A_DIN[62]`` is driven by ``u_geom/place35589``, a ``buf_1`` of the placement stage. At the round's start, in
+sign-off's extraction of the first round, it was at 0.468 ns; the round did not touch its net, but its antenna pass
+found nets over the ratio, and that pass routes every net that ends on an SRAM pin or a port again from its guide
+(``flow/scripts/eco.tcl``, antennas). The new route took the pin to 0.609 ns. Over all SRAM inputs, 26 were over
+0.446 ns (three quarters of the limit) at the round's start and 18 after it, and ``u_ped_p0``'s ``A_DIN[9]`` was at
+0.589 ns at the start (read by a scratch script, not part of the flow, from both databases and their extractions).
+
+ECO round 2 with a margin on SRAM inputs
+----------------------------------------
+
+Commit ``01b08f3`` adds one step to the second round: each SRAM input whose slew is over three quarters of the SRAMs'
+0.5952 ns limit at the round's start gets a ``buf_4`` in front of it, close to the pin, so that the long net then
+loads only that buffer's input, whose limit is the cells' 2.5 ns. ``make eco`` in this build folder at 8 threads reran
+only the second round (round 1 and both extractions were unchanged) in 16 minutes, plus 15 minutes of GDS stream.
+
+It buffered 19 SRAM inputs from 0.447 to 0.577 ns (the round reads them after its first five buffers are in, and its
+figures differ from the scratch script's by up to 0.012 ns, which is why it found 19 and not 26) (12 of them ``u_ped_p0`` data inputs, and ``u_geom`` ``A_DIN[62]``
+and ``A_MEN``), besides the same five slew inputs and eleven capacitance drivers as before: 35 instances added. No net
+was over the antenna ratio after the first route, so the antenna pass did not run and no SRAM net was routed again.
+
+.. code-block:: text
+
+   routed, slow: setup wns 0.076 ns, tns 0.000 ns, hold wns 0.210 ns, tns 0.000 ns
+   routed, fast: setup wns 2.745 ns, tns 0.000 ns, hold wns 0.019 ns, tns 0.000 ns
+   routed: slew violations 0, capacitance violations 0
+
+Revision A's final layout now has 109,241 instances in the base of revision B's budget (``tests/count_instances.tcl``).

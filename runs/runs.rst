@@ -441,3 +441,33 @@ endpoints that miss setup against revision B's 8.5 ns clock are counted from the
      - not run
      -
      - revb-round-2
+   * - ECO round 2 with the SRAM-input margin (``01b08f3``): revision A's final layout
+     - GDS; full sign-off
+     - +0.077 ns (sign-off)
+     - 0
+     - +0.071 ns (sign-off)
+     - worst -0.224 ns, TNS -2.166 ns (sign-off's extraction, read by revision B's round 1)
+     -
+     - pass, 0 markers (with the extra rules)
+     - 1.724 mm2 of cells, 62.4%
+     - signoff-designed-tree
+   * - revision B, round 1 without rebuffering (``6fe76d8``)
+     - GDS
+     - -0.203 ns (8.5 ns, the round's own extraction)
+     - -1.730 ns
+     - +0.100 ns
+     -
+     -
+     - not run
+     -
+     - revb-round-1
+   * - revision B, round 2 (``6fe76d8``): revision B's final layout
+     - GDS; full sign-off
+     - +0.213 ns (8.5 ns, sign-off)
+     - 0
+     - +0.100 ns (sign-off)
+     - none
+     -
+     - pass, 0 markers (with the extra rules)
+     -
+     - signoff-designed-tree

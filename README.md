@@ -19,52 +19,52 @@ the TopMetal1 supply straps in blue.
 
 Both revisions are built from the committed files by `make eco` and `make revb`. Revision A (8.8 ns) is the routed
 block on the designed `core_clk` tree, finished by two scripted ECO rounds (`build/vendace_eco2/final`): the first
-trims the tree's delay buffers from the routed block's extraction and repairs it, the second buffers the pins that
-the first round's extraction shows over a limit. Revision B (8.5 ns) is two ECO rounds on a copy of revision A's final
-layout with the clock tree frozen (`build/vendace_revb2/final`): default repairs, then a buffer after the one weak
+trims the tree's delay buffers from the routed block's extraction and repairs it; the second buffers the pins that
+the first round's extraction shows over a limit, and every SRAM input over three quarters of its slew limit. Revision B
+(8.5 ns) is two ECO rounds on a copy of revision A's final layout with the clock tree frozen
+(`build/vendace_revb2/final`): default repairs (setup repair without rebuffering), then a buffer after the one weak
 driver of a long net that the repairs could not mend.
 
-**Neither revision is signed off.** This layout of revision A had not finished a full sign-off run when this README
-was written: sign-off's run on it (`runs/revision-a-designed-tree.rst`) passed every check that ran except electrical, which fails on three pins (two of the second round's buffers with 12 and 13 loads against the fanout limit of 8, most of them antenna diodes, and one SRAM input 0.014 ns over its slew limit), and it was stopped in its DRC deck, which takes about 100 minutes, before the session ended. An earlier layout on the same tree (before the trim's span limit) passed every sign-off check
-that ran except electrical (the same SRAM input's slew, one fanout of 9); its DRC did not run. The tree builder's layout that these replace passed every check, DRC included, but in two runs, so it never
-had a verdict (`runs/signoff-revisions.rst`). Revision B: `signoff run signoff/vendace_revb.toml` with every check but DRC (`--only`, `runs/revb-round-2.rst`) passed all 29 of them, frozen and the goals included; its DRC has not run, so it has no verdict. The one `make signoff` run from a clean
-checkout that release 1.0 needs has not been made; at 8 threads it takes about 6 hours (4 to build both revisions,
-the rest the kit's DRC deck with its extra rules, about 100 minutes).
+**Neither revision is signed off: sign-off has not yet given SIGNOFF PASS for either.** A full `signoff run` of each
+layout, in this build folder, passed every check of the design, the kit's DRC deck with its extra rules included, and
+failed only the record check (`runs/signoff-designed-tree.rst`). That check holds a run's figures to
+`runs/signoff.csv`, which is still the record of an older revision A (commit `c75f3e3`, the tree builder's tree) and
+has no row for revision B; it is renewed only by a run with `--record`. The one `make signoff SIGNOFF_FLAGS=--record` run from a clean
+checkout that release 1.0 needs, and that would renew the record, has not been made; it takes about 6 hours at 8
+threads (about 3 to build revision A, 1 for revision B's rounds beside revision A's sign-off, and 2 for revision B's
+sign-off, most of each sign-off the DRC deck).
 
-The figures below come from this build folder's runs at 8 threads of the committed files of commit `18b2f1c` (revision A) and `520dfdd` (revision B) (`make eco`,
-`make revb`, the project's checks called one by one, and the partial sign-off runs named in the table); records
-`runs/revision-a-designed-tree.rst`, `runs/revb-round-1.rst` and `runs/revb-round-2.rst`.
+The figures below come from this build folder's runs at 8 threads of the committed files of commit `01b08f3`
+(revision A) and `6fe76d8` (revision B), and from the full sign-off runs and the project's checks on them; records
+`runs/revision-a-designed-tree.rst`, `runs/revb-round-1.rst`, `runs/revb-round-2.rst` and
+`runs/signoff-designed-tree.rst`.
 
 | target (the specification's) | revision A | revision B | run |
 | --- | --- | --- | --- |
-| core clock period | 8.8 ns: met, +0.076 ns at the slow corner (the round's own extraction) | 8.5 ns: met, +0.160 ns at the slow corner (the round's own extraction), +0.177 ns in sign-off's slack check | `build/vendace_eco2/eco.log`, `build/vendace_revb2/eco.log`; sign-off's slack check passed on both |
-| hold, every corner and mode | +0.019 ns at the fast corner (the round's own extraction) | +0.100 ns at the fast corner (the round's own extraction) | same |
-| slew, capacitance, fanout; clock-pin slew 150 ps at the typical corner | fails: `eco_buf_8/X` and `eco_buf_10/X` drive 13 and 12 pins against 8, and `u_geom/u_macro/A_DIN[62]` is at 0.609 ns against 0.595 ns (slow corner); clock-pin slew passes (clocks check) | met | sign-off's electrical and clocks checks |
-| at most 3% of instances touched by revision B's rounds, with function, macros, pins, grid and tree frozen | | 47 instances touched by the two rounds (`6_final_touched.txt`); sign-off counts `eco_changed_pct` = 0.056% of the 109,222 base; frozen logic, ports, pins, pin order, outline, tree and TopMetal layers hold; Metal1, Metal5 and TopMetal1 supply shapes equal to revision A's | sign-off's frozen check and `eco_changed_pct` goal (partial run), `tests/check_supply_shapes.py` |
-| DRC, LVS | LVS passes; DRC not finished (stopped) | LVS passes; DRC not run | sign-off |
-| IR drop 3% on each rail | 0.06% on VDD (0.68 mV), 0.07% on VSS (0.80 mV), static at the typical corner | 0.06% on VDD (0.69 mV), 0.07% on VSS (0.83 mV) | sign-off's ir check |
+| core clock period | 8.8 ns: met, +0.077 ns setup slack at the slow corner | 8.5 ns: met, +0.213 ns setup slack at the slow corner | sign-off's slack check |
+| hold, every corner and mode | +0.071 ns at the fast corner | +0.100 ns at the fast corner | sign-off's slack check |
+| slew, capacitance, fanout; clock-pin slew 150 ps at the typical corner | met (19 of 19 items); clock slew 85.7 ps | met; clock slew 85.7 ps | sign-off's electrical and clocks checks |
+| at most 3% of instances touched by revision B's rounds, with function, macros, pins, grid and tree frozen | | 44 cells counted by sign-off as added (15), resized (18) or moved (11): `eco_changed_pct` 0.040% of the 109,241 base (33 distinct instances in the rounds' `6_final_touched.txt`); frozen logic, ports, pins, pin order, outline, tree and TopMetal layers hold (10 of 10 items); Metal1, Metal5 and TopMetal1 supply shapes equal to revision A's | sign-off's frozen check and `eco_changed_pct` goal, `tests/check_supply_shapes.py` |
+| DRC, LVS | both pass (DRC with the extra rules, 0 markers) | both pass (DRC with the extra rules, 0 markers) | sign-off |
+| IR drop 3% on each rail | 0.07% (0.80 mV) on the worse rail, static at the typical corner | 0.07% (0.83 mV) on the worse rail | sign-off's ir check |
 | final netlist against the RTL, equivalence, gate simulation, structure, crossings, antennas, routing | all pass (the RTL comparison with 73 of 40,832 points resting on 20,000 random cycles, not a proof) | all pass (the RTL comparison with the same note) | sign-off |
-| about 31,000 cells | 81,503 without buffers and ties at 6 lanes (P-1); 109,222 instances with the SRAMs in the final layout, without fill and diodes | | `runs/rtl-check.rst`, `tests/count_instances.tcl` |
+| about 31,000 cells | 81,493 logic cells without buffers and ties at 6 lanes (P-1); 109,241 instances with the SRAMs in the final layout, without fill and diodes | | sign-off's figures, `tests/count_instances.tcl` |
 | 1.3:1 outline, 52% starting utilization | core 2,437.44 x 1,874.88 um, die 2,456.64 x 1,890.00 um, 52.1% at the start | the same outline | `tests/measure_layout.tcl` |
 | keep-out of about 6%, lower half, off centre | 335.04 x 831.60 um, 6.00%, centre 125.76 um west of the die's centre line with a 372.16 um corridor to the east column, nothing inside | the same | same |
 | global routing without overflow | 0 after the tree and after every repair | | `runs/revision-a-designed-tree.rst` |
 | scan chains | 16 chains (15 of 861 to 863 flops on `core_clk`, 92 on `hclk`); shift through every chain and the reset check pass | the same chains; shift and reset checks pass | `tests/scan/check_scan.py`, `tests/xcheck/check_reset.py` |
-| clock skew (the plan's 0.45 ns slow, 0.20 ns fast) | 0.358 ns slow, 0.184 ns fast over 12,943 registers: met | 0.358 ns slow, 0.184 ns fast (revision A's tree, held): met | `tests/measure_layout.tcl` |
+| clock skew (the plan's 0.45 ns slow, 0.20 ns fast) | 0.358 ns slow, 0.184 ns fast over 12,943 registers: met | the same (revision A's tree, held): met | `tests/measure_layout.tcl` |
 | each SRAM clock ahead of its read registers | every one, the least by 0.059 ns (`u_ped_r1`, fast corner) | every one, the least by 0.059 ns | same |
-| TopMetal2 spacing (TM2.bR) | the GDS has no TopMetal2 shape | {B_TM2} | `tests/check_tm2.py` |
+| TopMetal2 spacing (TM2.bR) | the GDS has no TopMetal2 shape | the same | `tests/check_tm2.py` |
 | one event every 256 cycles; 1,536 pair tests per event at 6 lanes | 256 cycles; 1,536 | the same RTL | sign-off's bench |
 | testbench, coverage, mutants | 16 of 16 items; coverage passes; mutants pass with one survivor (P-12) | the same RTL | sign-off |
 
 The open items, each with its record in `runs/` or its row in `doc/design_review.rst`:
 
-- Revision A's electrical check (P-8): two of its second round's buffers carry the antenna repair's diodes over
-  the fanout limit, and one SRAM input is 0.014 ns over its slew limit in sign-off's timing though under it in the
-  flow's. The second round is to leave room for the diodes and keep a margin on the slew list.
-- DRC of both revisions on the designed tree: not yet run to its end (the tree builder's layout passed it).
-- Sign-off of both revisions in one `make signoff` run from a clean checkout, whose figures the release README must
-  carry, and `runs/signoff.csv` renewed by it (it is still the layout of `c75f3e3`).
+- SIGNOFF PASS for both revisions in one `make signoff SIGNOFF_FLAGS=--record` run from a clean checkout, whose
+  figures the release README must carry, with `runs/signoff.csv` renewed by it.
 - The fast corner's skew keeps 0.016 ns of its 0.20 ns target, and the clock trim's prediction erred by +0.011 ns
-  there on its trial: a rebuild that differs could miss (P-5).
+  there on its trial: a rebuild that differs could miss (P-5). The base stages have so far rebuilt byte for byte.
 - A burst of kept pairs stalls issue until the lanes' queues drain (R2-2); no storage for such a burst is built.
 - The block is 2.6 times the planned cell count (P-1); sign-off's size check passes.
 - One mutant survives: the multi-seed flag of a cluster record, which no port shows (P-12).
@@ -100,12 +100,12 @@ the project's sign-off. `build/` may be a link to a cache folder; every result i
 | `make synth` | ORFS synthesis to `build/vendace/synth/1_synth.v` |
 | `make floorplan`, `make global_place`, `make place`, `make cts`, `make global_route`, `make route`, `make final` | the project's own stages, each writing a database under `build/vendace/` |
 | `make gds` | the GDS of the routed block by KLayout |
-| `make eco` | sign-off's extraction of the routed block and two timing ECO rounds (`flow/scripts/eco.tcl`): the first (`flow/eco_edits/revision_a_round1.tcl`, with `flow/util/clock_trim.py`) trims the clock tree's delay buffers from the extraction and repairs slew, capacitance, setup and hold, in `build/vendace_eco`; the second (`flow/eco_edits/revision_a_round2.tcl`) buffers the pins that the first round's extraction shows over a fanout, slew or capacitance limit, in `build/vendace_eco2`, whose `final/` folder (database, netlist, extraction, GDS) is revision A's final layout |
+| `make eco` | sign-off's extraction of the routed block and two timing ECO rounds (`flow/scripts/eco.tcl`): the first (`flow/eco_edits/revision_a_round1.tcl`, with `flow/util/clock_trim.py`) trims the clock tree's delay buffers from the extraction and repairs slew, capacitance, setup and hold, in `build/vendace_eco`; the second (`flow/eco_edits/revision_a_round2.tcl`) buffers the pins that the first round's extraction shows over a fanout, slew or capacitance limit, and every SRAM input over three quarters of its slew limit, in `build/vendace_eco2`, whose `final/` folder (database, netlist, extraction, GDS) is revision A's final layout |
 | `make revb` | revision B: the rounds of `eco/` in order at 8.5 ns, each from sign-off's extraction of the one before, the first on revision A's final layout; the last round's folder (`build/vendace_revb2`, two rounds) is revision B's final layout |
 | `make handoff` | for both revisions, under `build/handoff/revision_a` and `revision_b`: GDS, netlist, abstract LEF, a Liberty view and SPEF at the slow, typical and fast corners, and the SDC of each mode |
 | `make picture` | the layout picture `runs/6_final.png` |
 | `make bench` | the testbench on the RTL through `signoff run --only design,bench` |
-| `make signoff` | rebuilds both revisions, runs `signoff run` on `signoff/vendace.toml` as soon as revision A is built and on `signoff/vendace_revb.toml` once revision B is, the project's own checks on both (scan shift, reset unknowns, layout measurements in both modes, TopMetal2 spacing) and the supply-shape comparison of revision B with revision A; any failure fails it. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | rebuilds both revisions (revision B's rounds beside the stream of revision A's GDS, logged in `build/make_revb.log`), runs `signoff run` on `signoff/vendace.toml` as soon as revision A is built and on `signoff/vendace_revb.toml` once revision B is, the project's own checks on both (scan shift, reset unknowns, layout measurements in both modes, TopMetal2 spacing) and the supply-shape comparison of revision B with revision A; any failure fails it. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make ci` | the continuous-integration checks |
 
 Each stage is redone when the content of its inputs changes (a sha256 stamp beside each result), not their dates.
