@@ -30,9 +30,10 @@ layout, in this build folder, passed every check of the design, the kit's DRC de
 failed only the record check (`runs/signoff-designed-tree.rst`). That check holds a run's figures to
 `runs/signoff.csv`, which is still the record of an older revision A (commit `c75f3e3`, the tree builder's tree) and
 has no row for revision B; it is renewed only by a run with `--record`. The one `make signoff SIGNOFF_FLAGS=--record` run from a clean
-checkout that release 1.0 needs, and that would renew the record, has not been made; it takes about 6 hours at 8
-threads (about 3 to build revision A, 1 for revision B's rounds beside revision A's sign-off, and 2 for revision B's
-sign-off, most of each sign-off the DRC deck).
+checkout that release 1.0 needs, and that would renew the record, has not been made. From this session's stage times
+it takes about 6 to 6.5 hours at 8 threads: about 2.5 hours for the base stages (a clean build of them, with other runs
+beside it), 1 for revision A's two rounds, 1 for revision B's rounds beside revision A's sign-off, and 2 for revision
+B's sign-off, most of each sign-off the DRC deck.
 
 The figures below come from this build folder's runs at 8 threads of the committed files of commit `01b08f3`
 (revision A) and `6fe76d8` (revision B), and from the full sign-off runs and the project's checks on them; records
