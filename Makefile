@@ -190,15 +190,17 @@ picture: eco
 # sign-off of both revisions, through the last stage that has a script
 # The sign-off command and the project's own checks all run on each revision, and any failure fails the target.
 # Revision B's rounds start as soon as revision A's database is written, beside the stream of revision A's GDS (their
-# log is build/make_revb.log), and revision A's sign-off starts once that GDS is written; most of each sign-off is the
-# kit's DRC deck, whose extra rules take about 100 minutes on this block. The project's own checks run at 4 threads on
-# revision A beside its sign-off and B's rounds, and on revision B once A's sign-off has ended, since two sign-offs
-# together hold about 40 GB at their peak.
+# log is build/make_revb.log), and revision A's sign-off starts once that GDS is written. Revision B's sign-off starts
+# only when revision A's has ended: two sign-offs side by side held 46.7 GiB, and the kernel killed one of them on this
+# 47 GiB machine. The project's own checks run at 4 threads beside each revision's sign-off.
+# Without --release most of each sign-off is the kit's DRC deck with its extra rules (about 2 h 15 min on this block);
+# a --release run leaves the extra rules out at this size and compares every figure with runs/signoff.csv.
 OWN_CHECKS = scan-check reset-check measure measure-shift tm2-check
 OWN_CHECK_THREADS = 4
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 SIGNED ?= $(REVISION_A)
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run; SIGNOFF_FLAGS=--release makes the release run, which
+# compares with the committed runs/signoff.csv (signoff refuses the two flags together)
 # The recipe calls make for revision B, so even 'make -n signoff' runs it: make never dry-runs a recipe that calls make.
 SIGNOFF_FLAGS ?=
 
@@ -217,14 +219,11 @@ signoff: synth
 	$(MAKE) --no-print-directory eco || { kill $$builder; wait; exit 1; }; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > build/signoff_vendace.log 2>&1 & first=$$!; \
 	own_checks $(REVISION_A) || failed=1; \
-	second=""; \
-	if wait $$builder; then \
-	  signoff run signoff/vendace_revb.toml $(SIGNOFF_FLAGS) > build/signoff_vendace_revb.log 2>&1 & second=$$!; \
-	else \
-	  failed=1; tail -n 30 build/make_revb.log; \
-	fi; \
+	built_b=1; \
+	wait $$builder || { built_b=0; failed=1; tail -n 30 build/make_revb.log; }; \
 	wait $$first || failed=1; tail -n 60 build/signoff_vendace.log; \
-	if [ -n "$$second" ]; then \
+	if [ $$built_b -eq 1 ]; then \
+	  signoff run signoff/vendace_revb.toml $(SIGNOFF_FLAGS) > build/signoff_vendace_revb.log 2>&1 & second=$$!; \
 	  own_checks $(REVISION_B) || failed=1; \
 	  $(MAKE) --no-print-directory supply-check || { echo "== supply-check failed"; failed=1; }; \
 	  wait $$second || failed=1; tail -n 60 build/signoff_vendace_revb.log; \

@@ -471,3 +471,23 @@ endpoints that miss setup against revision B's 8.5 ns clock are counted from the
      - pass, 0 markers (with the extra rules)
      -
      - signoff-designed-tree
+   * - first release run (``506063a``, clean checkout, ``make signoff SIGNOFF_FLAGS=--record``): revision A
+     - GDS; full sign-off, SIGNOFF PASS
+     - +0.077 ns (sign-off)
+     - 0
+     - +0.071 ns (sign-off)
+     - worst -0.224 ns, TNS -2.166 ns (the run's revision B round 1, at its start)
+     -
+     - pass, 0 markers (with the extra rules)
+     - 1.724 mm2 of cells, 62.4%
+     - release-run-1
+   * - first release run: revision B
+     - GDS; sign-off killed for memory after 22 minutes
+     -
+     -
+     -
+     - none
+     -
+     - not run
+     -
+     - release-run-1

@@ -25,20 +25,23 @@ the first round's extraction shows over a limit, and every SRAM input over three
 (`build/vendace_revb2/final`): default repairs (setup repair without rebuffering), then a buffer after the one weak
 driver of a long net that the repairs could not mend.
 
-**Neither revision is signed off: sign-off has not yet given SIGNOFF PASS for either.** A full `signoff run` of each
-layout, in this build folder, passed every check of the design, the kit's DRC deck with its extra rules included, and
-failed only the record check (`runs/signoff-designed-tree.rst`). That check holds a run's figures to
-`runs/signoff.csv`, which is still the record of an older revision A (commit `c75f3e3`, the tree builder's tree) and
-has no row for revision B; it is renewed only by a run with `--record`. The one `make signoff SIGNOFF_FLAGS=--record` run from a clean
-checkout that release 1.0 needs, and that would renew the record, has not been made. From this session's stage times
-it takes about 6 to 6.5 hours at 8 threads: about 2.5 hours for the base stages (a clean build of them, with other runs
-beside it), 1 for revision A's two rounds, 1 for revision B's rounds beside revision A's sign-off, and 2 for revision
-B's sign-off, most of each sign-off the DRC deck.
+**Revision A is signed off; revision B is not.** One `make signoff SIGNOFF_FLAGS=--record` run at 8 threads, from a
+clean checkout of commit `506063a` with an empty build folder, gave SIGNOFF PASS for revision A (`vendace`), with the
+kit's DRC deck and its extra rules, and the project's own checks passed on both revisions (`runs/release-run-1.rst`).
+Its `--record` wrote revision A's row of `runs/signoff.csv`. In the same run, revision B's sign-off was killed by the
+kernel for want of memory while revision A's ran beside it, so revision B has no verdict from that run and the target
+failed. Revision B's final database from that run is byte for byte the one whose full sign-off in the build folder
+passed every check of the design, frozen and the 3% goal included, and failed only the record check, which had no row
+for it (`runs/signoff-designed-tree.rst`). `make signoff` now starts revision B's sign-off only after revision A's.
 
-The figures below come from this build folder's runs at 8 threads of the committed files of commit `01b08f3`
-(revision A) and `6fe76d8` (revision B), and from the full sign-off runs and the project's checks on them; records
-`runs/revision-a-designed-tree.rst`, `runs/revb-round-1.rst`, `runs/revb-round-2.rst` and
-`runs/signoff-designed-tree.rst`.
+Release 1.0 has not been made. A release run (`make signoff SIGNOFF_FLAGS=--release`) compares every figure with the
+committed `runs/signoff.csv`, so it needs revision B's row there first; without the extra DRC rules, which a release
+leaves out at this size, it should take about 5 hours. Revision B's row is recorded as `runs/release-run-1.rst` says.
+
+The figures below are revision A's from the run of commit `506063a` (`runs/release-run-1.rst`), and revision B's from
+its full sign-off in the build folder (commit `6fe76d8`, `runs/signoff-designed-tree.rst`), whose database that run
+rebuilt unchanged; records `runs/revision-a-designed-tree.rst`, `runs/revb-round-1.rst` and `runs/revb-round-2.rst`
+give the rounds.
 
 | target (the specification's) | revision A | revision B | run |
 | --- | --- | --- | --- |
@@ -62,8 +65,8 @@ The figures below come from this build folder's runs at 8 threads of the committ
 
 The open items, each with its record in `runs/` or its row in `doc/design_review.rst`:
 
-- SIGNOFF PASS for both revisions in one `make signoff SIGNOFF_FLAGS=--record` run from a clean checkout, whose
-  figures the release README must carry, with `runs/signoff.csv` renewed by it.
+- SIGNOFF PASS for revision B, and both revisions in one release run (`make signoff SIGNOFF_FLAGS=--release`) from a
+  clean checkout, whose figures the release README must carry.
 - The fast corner's skew keeps 0.016 ns of its 0.20 ns target, and the clock trim's prediction erred by +0.011 ns
   there on its trial: a rebuild that differs could miss (P-5). The base stages have so far rebuilt byte for byte.
 - A burst of kept pairs stalls issue until the lanes' queues drain (R2-2); no storage for such a burst is built.
@@ -106,7 +109,7 @@ the project's sign-off. `build/` may be a link to a cache folder; every result i
 | `make handoff` | for both revisions, under `build/handoff/revision_a` and `revision_b`: GDS, netlist, abstract LEF, a Liberty view and SPEF at the slow, typical and fast corners, and the SDC of each mode |
 | `make picture` | the layout picture `runs/6_final.png` |
 | `make bench` | the testbench on the RTL through `signoff run --only design,bench` |
-| `make signoff` | rebuilds both revisions (revision B's rounds beside the stream of revision A's GDS, logged in `build/make_revb.log`), runs `signoff run` on `signoff/vendace.toml` as soon as revision A is built and on `signoff/vendace_revb.toml` once revision B is, the project's own checks on both (scan shift, reset unknowns, layout measurements in both modes, TopMetal2 spacing) and the supply-shape comparison of revision B with revision A; any failure fails it. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | rebuilds both revisions (revision B's rounds beside the stream of revision A's GDS, logged in `build/make_revb.log`), runs `signoff run` on `signoff/vendace.toml` as soon as revision A is built and on `signoff/vendace_revb.toml` once revision A's sign-off has ended (two side by side run out of memory), the project's own checks on both (scan shift, reset unknowns, layout measurements in both modes, TopMetal2 spacing) and the supply-shape comparison of revision B with revision A; any failure fails it. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; `SIGNOFF_FLAGS=--release` is the release run, which compares with it |
 | `make ci` | the continuous-integration checks |
 
 Each stage is redone when the content of its inputs changes (a sha256 stamp beside each result), not their dates.
