@@ -103,6 +103,25 @@ verdict. The ``make`` target waited for revision A's sign-off and the project's 
 revision B's sign-off ended by a signal and failed (05:04). The DRC processes of the killed run were left running and
 were stopped by hand.
 
+Revision B's record
+-------------------
+
+A release run compares with the record and refuses ``--record``, so revision B's row was written after the run, in the
+same clone, by ``signoff run signoff/vendace_revb.toml --record --only`` with the checks that give the recorded
+figures (its own output folder, 05:07 to 05:18 UTC):
+
+.. code-block:: text
+
+   PASS  lock, design, size, bench, structure, placement, frozen, parasitics, electrical, slack, corners, power,
+         exceptions, constrained, clocks, sdc, routing, goals
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PARTIAL vendace_revb (not signed off): 18 passed; not applicable: record; not run: coverage, mutants,
+         gatesim, equiv, rtl, crossings, macros, grid, antenna, ir, drc, lvs, rebuilt, levels, faults
+
+Its figures equal the full sign-off's in ``runs/signoff-designed-tree.rst``: setup slack +0.213 ns at 8.5 ns, hold
++0.100 ns, power 44.2 mW, ``eco_changed_pct`` 0.040. It is a partial run and no verdict; revision A's row was left as
+the release run wrote it. ``runs/signoff.csv`` now has both rows.
+
 Hand-off views
 --------------
 

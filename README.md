@@ -36,7 +36,8 @@ for it (`runs/signoff-designed-tree.rst`). `make signoff` now starts revision B'
 
 Release 1.0 has not been made. A release run (`make signoff SIGNOFF_FLAGS=--release`) compares every figure with the
 committed `runs/signoff.csv`, so it needs revision B's row there first; without the extra DRC rules, which a release
-leaves out at this size, it should take about 5 hours. Revision B's row is recorded as `runs/release-run-1.rst` says.
+leaves out at this size, it should take about 5 hours. Revision B's row was written after that run by a partial run
+with `--record` on the same database (`runs/release-run-1.rst`), so `runs/signoff.csv` now has both rows.
 
 The figures below are revision A's from the run of commit `506063a` (`runs/release-run-1.rst`), and revision B's from
 its full sign-off in the build folder (commit `6fe76d8`, `runs/signoff-designed-tree.rst`), whose database that run
