@@ -253,7 +253,8 @@ supply-check: eco revb
 	$(PYTHON) tests/check_supply_shapes.py $(REVISION_A)/final/6_final.odb $(REVISION_B)/final/6_final.odb
 
 # hand-off views of both revisions: GDS, netlist, abstract LEF, a Liberty view and SPEF at each corner, the SDC of
-# each mode
+# each mode; the Liberty views are then compared, each corner's delays against the others'
+# (tests/check_views.py)
 HANDOFF_VIEWS = build/handoff
 define handoff_views
 	mkdir -p $(HANDOFF_VIEWS)/$(2)
@@ -263,6 +264,8 @@ define handoff_views
 	done
 	CORE_PERIOD=$(3) VIEW_CORNER=slow VIEW_MODE=shift VIEW_DIR=$(HANDOFF_VIEWS)/$(2) FINAL_DB=$(1)/final/6_final.odb REPORTS_DIR=$(1)/reports \
 	  openroad -threads $(THREADS) -exit flow/scripts/handoff.tcl 2>&1 | tee $(HANDOFF_VIEWS)/$(2)/handoff_shift.log
+	$(PYTHON) tests/check_views.py $(foreach corner,slow typ fast,$(HANDOFF_VIEWS)/$(2)/vendace_$(corner).lib) \
+	  2>&1 | tee $(HANDOFF_VIEWS)/$(2)/check_views.log
 endef
 
 handoff: eco revb

@@ -217,6 +217,9 @@ Hand-off views
 constraints read with ``NO_PORT_DRIVERS`` set, so the ports carry no driving cell and the chip adds its own drivers'
 delay. The test inputs are held as in sign-off's modes. Each corner and each mode is written in an OpenROAD session of
 its own, so that no view mixes the delays of two corners, and the build stops if a driving cell is still on a port.
+``tests/check_views.py`` then reads the three Liberty views back and fails unless they have the same pins and arcs and
+every delay in them (clock insertion at the clock ports, clock-to-output at the outputs) is longer at the slow corner
+than at the typical one and longer there than at the fast one.
 
 .. list-table::
    :header-rows: 1

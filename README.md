@@ -91,7 +91,7 @@ test, and a record in `runs/`. The outline is fixed with it: core 2,437.44 x 1,8
 | `signoff/` | the sign-off configurations of revision A (`vendace.toml`) and revision B (`vendace_revb.toml`), the locked limits and the pending list |
 | `doc/` | the interface specification, the design plan, the review table and the integration notes |
 | `runs/` | the runs table, a record of each run that decided something, and the layout picture |
-| `tests/` | the floorplan check that CI runs on the placed database, the scan shift and reset simulations (`scan/`, `xcheck/`), the layout measurements (with `keepout_wires.py`, which reads routed wires in the keep-out), the TopMetal2 check, the supply-shape comparison between two layouts (`check_supply_shapes.py`), the instance count for revision B's budget, the wire RC correlation (`rc_correlation.*`), and in `cases/` the generators of the bad inputs they were seen to fail on |
+| `tests/` | the floorplan check that CI runs on the placed database, the scan shift and reset simulations (`scan/`, `xcheck/`), the layout measurements (with `keepout_wires.py`, which reads routed wires in the keep-out), the TopMetal2 check, the supply-shape comparison between two layouts (`check_supply_shapes.py`), the corner check of the hand-off's Liberty views (`check_views.py`), the instance count for revision B's budget, the wire RC correlation (`rc_correlation.*`), and in `cases/` the generators of the bad inputs they were seen to fail on (`views_mixed.py` for the views) |
 
 ## Building
 
@@ -107,7 +107,7 @@ the project's sign-off. `build/` may be a link to a cache folder; every result i
 | `make gds` | the GDS of the routed block by KLayout |
 | `make eco` | sign-off's extraction of the routed block and two timing ECO rounds (`flow/scripts/eco.tcl`): the first (`flow/eco_edits/revision_a_round1.tcl`, with `flow/util/clock_trim.py`) trims the clock tree's delay buffers from the extraction and repairs slew, capacitance, setup and hold, in `build/vendace_eco`; the second (`flow/eco_edits/revision_a_round2.tcl`) buffers the pins that the first round's extraction shows over a fanout, slew or capacitance limit, and every SRAM input over three quarters of its slew limit, in `build/vendace_eco2`, whose `final/` folder (database, netlist, extraction, GDS) is revision A's final layout |
 | `make revb` | revision B: the rounds of `eco/` in order at 8.5 ns, each from sign-off's extraction of the one before, the first on revision A's final layout; the last round's folder (`build/vendace_revb2`, two rounds) is revision B's final layout |
-| `make handoff` | for both revisions, under `build/handoff/revision_a` and `revision_b`: GDS, netlist, abstract LEF, a Liberty view and SPEF at the slow, typical and fast corners, and the SDC of each mode |
+| `make handoff` | for both revisions, under `build/handoff/revision_a` and `revision_b`: GDS, netlist, abstract LEF, a Liberty view and SPEF at the slow, typical and fast corners, and the SDC of each mode; then `tests/check_views.py` compares the three Liberty views of each revision (same arcs, every delay slow > typical > fast) |
 | `make picture` | the layout picture `runs/6_final.png` |
 | `make bench` | the testbench on the RTL through `signoff run --only design,bench` |
 | `make signoff` | rebuilds both revisions (revision B's rounds beside the stream of revision A's GDS, logged in `build/make_revb.log`), runs `signoff run` on `signoff/vendace.toml` as soon as revision A is built and on `signoff/vendace_revb.toml` once revision A's sign-off has ended (two side by side run out of memory), the project's own checks on both (scan shift, reset unknowns, layout measurements in both modes, TopMetal2 spacing) and the supply-shape comparison of revision B with revision A; any failure fails it. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; `SIGNOFF_FLAGS=--release` is the release run, which compares with it |
