@@ -62,7 +62,8 @@ chip, and the chip's TopMetal2 lines over the block must meet the kit's spacing 
 use Metal2 to Metal5. The grid inside the block is Metal1 rails, horizontal Metal5 straps and the TopMetal1 straps.
 
 The specification's limit on static IR drop is 3% on each rail, and the drops of the block and the chip add. Sign-off's
-ir check on revision A's final layout on the designed clock tree (``runs/signoff-designed-tree.rst``) measured the
+ir check on revision A's final layout on the designed clock tree (``runs/signoff-designed-tree.rst``, and the same in
+release 1.0's run, ``runs/release-1.0.rst``) measured the
 block's own drop from its TopMetal1 pins, static at the typical corner with the workload's activity at 8.8 ns:
 
 .. list-table::
@@ -78,8 +79,8 @@ block's own drop from its TopMetal1 pins, static at the typical corner with the 
      - 0.80 mV (0.07%)
      - 2.93%
 
-Sign-off's ir check on revision B's final layout at 8.5 ns (``runs/signoff-designed-tree.rst``) measured 0.69 mV (0.06%)
-on ``VDD`` and 0.83 mV (0.07%) on ``VSS``.
+Sign-off's ir check on revision B's final layout at 8.5 ns (``runs/signoff-designed-tree.rst`` and
+``runs/release-1.0.rst``) measured 0.69 mV (0.06%) on ``VDD`` and 0.83 mV (0.07%) on ``VSS``.
 
 Monitor keep-out
 ----------------
@@ -208,6 +209,18 @@ Known limits
 - The output passes at most one space point a cycle, so an event that keeps more than 256 pairs takes longer than
   256 cycles. A burst of kept pairs stalls issue until the lanes' queues drain, and no storage for such a burst is
   built (Vendace-SPB design review, row R2-2). Nothing is lost in the stall.
+
+Metal density
+-------------
+
+The block carries metal fill on Metal1 to Metal5 outside the keep-out, but sign-off did not check the kit's density
+rules, and a probe with them on revision A's release GDS found the block below the kit's minimum densities: over the
+die, Activ 30.6%, Metal1 30.2%, Metal2 20.1%, Metal3 23.8%, Metal4 27.6% and Metal5 29.3% against 35%, and 2 to 18
+windows of 800 x 800 um a layer below 25%, the lowest on the south edge beside the keep-out (``runs/release-1.0.rst``).
+The checked layout held little of the SRAMs' interior, so these figures are low by an amount that was not
+measured. The abstract obstructs Metal1 to TopMetal1 over the block
+outside the keep-out, so a chip's fill cannot raise these layers there; TopMetal2 density over the block is the chip's.
+This stays open.
 
 Hand-off views
 --------------

@@ -491,3 +491,23 @@ endpoints that miss setup against revision B's 8.5 ns clock are counted from the
      - not run
      -
      - release-run-1
+   * - release 1.0 (``fde19f3``, clean checkout, ``make signoff SIGNOFF_FLAGS=--release``): revision A
+     - GDS; full sign-off, SIGNOFF PASS
+     - +0.077 ns (sign-off)
+     - 0
+     - +0.071 ns (sign-off)
+     - worst -0.224 ns, 15 endpoints (revision B's round 1, at its start)
+     -
+     - pass, 0 markers (main deck; a release leaves out the extra rules)
+     - 1.724 mm2 of cells, 62.4%
+     - release-1.0
+   * - release 1.0: revision B
+     - GDS; full sign-off, SIGNOFF PASS
+     - +0.213 ns (8.5 ns, sign-off)
+     - 0
+     - +0.100 ns (sign-off)
+     - none
+     -
+     - pass, 0 markers (main deck)
+     - 1.725 mm2 of cells, 62.4%
+     - release-1.0

@@ -25,24 +25,18 @@ the first round's extraction shows over a limit, and every SRAM input over three
 (`build/vendace_revb2/final`): default repairs (setup repair without rebuffering), then a buffer after the one weak
 driver of a long net that the repairs could not mend.
 
-**Revision A is signed off; revision B is not.** One `make signoff SIGNOFF_FLAGS=--record` run at 8 threads, from a
-clean checkout of commit `506063a` with an empty build folder, gave SIGNOFF PASS for revision A (`vendace`), with the
-kit's DRC deck and its extra rules, and the project's own checks passed on both revisions (`runs/release-run-1.rst`).
-Its `--record` wrote revision A's row of `runs/signoff.csv`. In the same run, revision B's sign-off was killed by the
-kernel for want of memory while revision A's ran beside it, so revision B has no verdict from that run and the target
-failed. Revision B's final database from that run is byte for byte the one whose full sign-off in the build folder
-passed every check of the design, frozen and the 3% goal included, and failed only the record check, which had no row
-for it (`runs/signoff-designed-tree.rst`). `make signoff` now starts revision B's sign-off only after revision A's.
+**Release 1.0: both revisions are signed off.** One `make signoff SIGNOFF_FLAGS=--release THREADS=8` run, from a
+clean checkout of commit `fde19f3` with an empty build folder, rebuilt both revisions from the committed files and
+gave SIGNOFF PASS for revision A (`vendace`, 8.8 ns, 30 checks passed) and for revision B (`vendace_revb`, 8.5 ns, 31
+checks passed, the frozen check and the 3% goal included); every recorded figure equalled `runs/signoff.csv`, the
+locked limits compared, and the project's own checks passed on both revisions (`runs/release-1.0.rst`, 4 h 47 min).
+As a release of over 10,000 cells, its DRC ran the kit's main deck (590 rules) and left out the extra rules; those ran
+with 0 markers on the same databases in the full sign-offs of `runs/signoff-designed-tree.rst` (both revisions) and
+`runs/release-run-1.rst` (revision A). The hand-off views of both revisions were built in the same clone
+(`runs/release-1.0.rst`). `signoff/pending` is empty.
 
-Release 1.0 has not been made. A release run (`make signoff SIGNOFF_FLAGS=--release`) compares every figure with the
-committed `runs/signoff.csv`, so it needs revision B's row there first; without the extra DRC rules, which a release
-leaves out at this size, it should take about 5 hours. Revision B's row was written after that run by a partial run
-with `--record` on the same database (`runs/release-run-1.rst`), so `runs/signoff.csv` now has both rows.
-
-The figures below are revision A's from the run of commit `506063a` (`runs/release-run-1.rst`), and revision B's from
-its full sign-off in the build folder (commit `6fe76d8`, `runs/signoff-designed-tree.rst`), whose database that run
-rebuilt unchanged; records `runs/revision-a-designed-tree.rst`, `runs/revb-round-1.rst` and `runs/revb-round-2.rst`
-give the rounds.
+Every figure below is from that run (`runs/release-1.0.rst`) unless its row names another; records
+`runs/revision-a-designed-tree.rst`, `runs/revb-round-1.rst` and `runs/revb-round-2.rst` give the rounds.
 
 | target (the specification's) | revision A | revision B | run |
 | --- | --- | --- | --- |
@@ -50,9 +44,9 @@ give the rounds.
 | hold, every corner and mode | +0.071 ns at the fast corner | +0.100 ns at the fast corner | sign-off's slack check |
 | slew, capacitance, fanout; clock-pin slew 150 ps at the typical corner | met (19 of 19 items); clock slew 85.7 ps | met; clock slew 85.7 ps | sign-off's electrical and clocks checks |
 | at most 3% of instances touched by revision B's rounds, with function, macros, pins, grid and tree frozen | | 44 cells counted by sign-off as added (15), resized (18) or moved (11): `eco_changed_pct` 0.040% of the 109,241 base (33 distinct instances in the rounds' `6_final_touched.txt`); frozen logic, ports, pins, pin order, outline, tree and TopMetal layers hold (10 of 10 items); Metal1, Metal5 and TopMetal1 supply shapes equal to revision A's | sign-off's frozen check and `eco_changed_pct` goal, `tests/check_supply_shapes.py` |
-| DRC, LVS | both pass (DRC with the extra rules, 0 markers) | both pass (DRC with the extra rules, 0 markers) | sign-off |
+| DRC, LVS | both pass: the kit's main deck (590 rules), 0 markers; the extra rules, left out by a release at this size, 0 markers in `runs/release-run-1.rst` and `runs/signoff-designed-tree.rst`; density not checked by sign-off, and a probe with the density rules fails the minimum densities (see the open items) | both pass: the main deck, 0 markers; the extra rules 0 markers in `runs/signoff-designed-tree.rst`; density not checked | sign-off |
 | IR drop 3% on each rail | 0.07% (0.80 mV) on the worse rail, static at the typical corner | 0.07% (0.83 mV) on the worse rail | sign-off's ir check |
-| final netlist against the RTL, equivalence, gate simulation, structure, crossings, antennas, routing | all pass (the RTL comparison with 73 of 40,832 points resting on 20,000 random cycles, not a proof) | all pass (the RTL comparison with the same note) | sign-off |
+| final netlist against the RTL, equivalence, gate simulation, structure, crossings, antennas, routing | all pass (the RTL comparison with 73 of 40,832 points resting on 20,000 random cycles, not a proof) | all pass (the RTL comparison with 89 of 40,832 points resting on 20,000 random cycles) | sign-off |
 | about 31,000 cells | 81,493 logic cells without buffers and ties at 6 lanes (P-1); 109,241 instances with the SRAMs in the final layout, without fill and diodes | | sign-off's figures, `tests/count_instances.tcl` |
 | 1.3:1 outline, 52% starting utilization | core 2,437.44 x 1,874.88 um, die 2,456.64 x 1,890.00 um, 52.1% at the start | the same outline | `tests/measure_layout.tcl` |
 | keep-out of about 6%, lower half, off centre | 335.04 x 831.60 um, 6.00%, centre 125.76 um west of the die's centre line with a 372.16 um corridor to the east column, nothing inside | the same | same |
@@ -66,8 +60,13 @@ give the rounds.
 
 The open items, each with its record in `runs/` or its row in `doc/design_review.rst`:
 
-- SIGNOFF PASS for revision B, and both revisions in one release run (`make signoff SIGNOFF_FLAGS=--release`) from a
-  clean checkout, whose figures the release README must carry.
+- Metal density: sign-off's configuration does not ask for the kit's density rules, so both sign-offs note "density
+  was not checked". A probe with the density rules on revision A's release GDS failed them: over the die, Metal2 20.1%,
+  Metal3 23.8%, Metal4 27.6%, Metal5 29.3%, Metal1 30.2% and Activ 30.6% against the kit's 35%, and 2 to 18 windows of
+  800 x 800 um a layer below 25% (`runs/release-1.0.rst`). The checked GDS holds little of the SRAMs' interior, so
+  these figures are low by an amount not measured; the chip cannot fill Metal1 to Metal5 inside the abstract.
+- The RTL comparison rests 73 (revision A) and 89 (revision B) of 40,832 compare points on 20,000 random cycles, not
+  a proof; equivalence is compared with `scan_en` = 0 only, and scan capture mode is not timed.
 - The fast corner's skew keeps 0.016 ns of its 0.20 ns target, and the clock trim's prediction erred by +0.011 ns
   there on its trial: a rebuild that differs could miss (P-5). The base stages have so far rebuilt byte for byte.
 - A burst of kept pairs stalls issue until the lanes' queues drain (R2-2); no storage for such a burst is built.
