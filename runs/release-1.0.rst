@@ -129,6 +129,9 @@ longer at the slow corner than at the typical and longer there than at the fast.
 view given as the fast one (1,619 failures), a fast view with one output's clock-to-output table taken from the slow
 view (``tests/cases/views_mixed.py``, 7 failures), a truncated view, and a missing file.
 
+``make handoff THREADS=4`` at ``b5e2bb7``, which runs the check in its recipe, rebuilt the views in the working build
+folder from 11:16 to 11:24 UTC without rebuilding any stage, and the check passed there on both revisions.
+
 Density probe after the release
 -------------------------------
 
