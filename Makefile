@@ -5,7 +5,7 @@ SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 SIGNOFF_CONFIG = signoff/vendace.toml
 
-.PHONY: all synth floorplan global_place place cts global_route route final gds eco revb handoff picture signoff density scan-check reset-check measure measure-shift tm2-check supply-check bench ci clean FORCE
+.PHONY: all synth floorplan global_place place cts global_route route final gds eco revb handoff picture signoff signoff-a signoff-b density fill-coupling scan-check reset-check measure measure-shift tm2-check supply-check bench ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -194,7 +194,7 @@ picture: eco
 # 47 GiB machine. The project's own checks run at 4 threads beside each revision's sign-off.
 # Without --release most of each sign-off is the kit's DRC deck with its extra rules (about 2 h 15 min on this block);
 # a --release run leaves the extra rules out at this size and compares every figure with runs/signoff.csv.
-OWN_CHECKS = scan-check reset-check measure measure-shift tm2-check
+OWN_CHECKS = scan-check reset-check measure measure-shift tm2-check fill-coupling
 OWN_CHECK_THREADS = 4
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 SIGNED ?= $(REVISION_A)
@@ -205,32 +205,44 @@ SIGNOFF_FLAGS ?=
 
 signoff: synth
 	@failed=0; \
-	own_checks() { \
-	  local result=0; \
-	  for check in $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check SIGNED=$$1 THREADS=$(OWN_CHECK_THREADS) \
-	      || { echo "== $$check on $$1 failed"; result=1; }; \
-	  done; \
-	  return $$result; \
-	}; \
 	$(MAKE) --no-print-directory $(REVISION_A)/final/6_final.odb || exit 1; \
 	$(MAKE) --no-print-directory revb > build/make_revb.log 2>&1 & builder=$$!; \
-	$(MAKE) --no-print-directory eco || { kill $$builder; wait; exit 1; }; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > build/signoff_vendace.log 2>&1 & first=$$!; \
-	own_checks $(REVISION_A) || failed=1; \
-	wait $$first || failed=1; tail -n 60 build/signoff_vendace.log; \
-	$(call density_run,vendace) || failed=1; \
-	built_b=1; \
-	wait $$builder || { built_b=0; failed=1; tail -n 30 build/make_revb.log; }; \
-	if [ $$built_b -eq 1 ]; then \
-	  signoff run signoff/vendace_revb.toml $(SIGNOFF_FLAGS) > build/signoff_vendace_revb.log 2>&1 & second=$$!; \
-	  own_checks $(REVISION_B) || failed=1; \
-	  $(MAKE) --no-print-directory supply-check || { echo "== supply-check failed"; failed=1; }; \
-	  wait $$second || failed=1; tail -n 60 build/signoff_vendace_revb.log; \
-	  $(call density_run,vendace_revb) || failed=1; \
+	$(MAKE) --no-print-directory signoff-a || failed=1; \
+	if wait $$builder; then \
+	  $(MAKE) --no-print-directory signoff-b || failed=1; \
 	else \
+	  failed=1; tail -n 30 build/make_revb.log; \
 	  echo "== revision B was not built, so it was neither signed off nor checked"; \
 	fi; \
+	test $$failed -eq 0
+
+# the sign-off of one revision, with its own checks and its density rules
+# make signoff runs both; run one at a time, they split a release run that does not fit in one session: make route,
+# then make signoff-a, then make signoff-b, each with the same SIGNOFF_FLAGS and THREADS.
+define own_checks
+for check in $(OWN_CHECKS); do \
+  $(MAKE) --no-print-directory $$check SIGNED=$(1) THREADS=$(OWN_CHECK_THREADS) \
+    || { echo "== $$check on $(1) failed"; failed=1; }; \
+done
+endef
+
+signoff-a: synth
+	@failed=0; \
+	$(MAKE) --no-print-directory eco || exit 1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > build/signoff_vendace.log 2>&1 & first=$$!; \
+	$(call own_checks,$(REVISION_A)); \
+	wait $$first || failed=1; tail -n 60 build/signoff_vendace.log; \
+	$(call density_run,vendace) || failed=1; \
+	test $$failed -eq 0
+
+signoff-b: synth
+	@failed=0; \
+	$(MAKE) --no-print-directory revb || exit 1; \
+	signoff run signoff/vendace_revb.toml $(SIGNOFF_FLAGS) > build/signoff_vendace_revb.log 2>&1 & second=$$!; \
+	$(call own_checks,$(REVISION_B)); \
+	$(MAKE) --no-print-directory supply-check || { echo "== supply-check failed"; failed=1; }; \
+	wait $$second || failed=1; tail -n 60 build/signoff_vendace_revb.log; \
+	$(call density_run,vendace_revb) || failed=1; \
 	test $$failed -eq 0
 
 # the kit's density rules, by sign-off's DRC from a configuration that adds them to the revision's own
@@ -258,6 +270,19 @@ measure: $(SIGNED)/final/6_final.gds
 
 measure-shift: $(SIGNED)/final/6_final.gds
 	MEASURE_DB=$(SIGNED)/final/6_final.odb MEASURE_MODE=shift openroad -threads $(THREADS) -exit tests/measure_layout.tcl
+
+# fill's coupling at the slow corner (setup) and the fast corner (hold), by an extraction that counts the fill as
+# grounded metal, which sign-off's extraction leaves out; it fails on a negative slack with the fill
+SIGNED_PERIOD = $(if $(filter $(REVISION_A),$(SIGNED)),8.8,8.5)
+fill-coupling: $(SIGNED)/final/6_final.gds
+	mkdir -p build/fill_coupling/$(notdir $(SIGNED))
+	for corner in slow fast; do \
+	  CORE_PERIOD=$(SIGNED_PERIOD) FILL_DB=$(SIGNED)/final/6_final.odb FILL_SDC=$(SIGNED)/final/6_final.sdc \
+	    FILL_CORNER=$$corner FILL_OUT=build/fill_coupling/$(notdir $(SIGNED))/$$corner.txt \
+	    openroad -threads $(THREADS) -exit tests/fill_coupling.tcl \
+	    > build/fill_coupling/$(notdir $(SIGNED))/$$corner.log 2>&1 || { tail -n 5 build/fill_coupling/$(notdir $(SIGNED))/$$corner.log; exit 1; }; \
+	  tail -n 1 build/fill_coupling/$(notdir $(SIGNED))/$$corner.log; \
+	done
 
 tm2-check: $(SIGNED)/final/6_final.gds
 	test -n "$(KLAYOUT_PYTHON)"
@@ -324,4 +349,4 @@ ci-floorplan: place
 	CHECK_DB=$(BUILD)/3_place.odb NETLIST=$(SYNTH_DIR)/1_synth.v openroad -threads $(THREADS) -exit tests/check_floorplan.tcl
 
 clean:
-	rm -rf $(BUILD) build/vendace_eco build/vendace_eco2 build/vendace_revb* build/handoff build/scan build/ci build/signoff
+	rm -rf $(BUILD) build/vendace_eco build/vendace_eco2 build/vendace_revb* build/handoff build/scan build/ci build/signoff build/fill_coupling

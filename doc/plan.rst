@@ -785,11 +785,20 @@ other fill, the kit's minimums (MFil.c, MFil.b), because Metal2 reaches 35% over
 about 32%. Metal5 tiles stand 0.6 um apart, since Metal5 is free over the macros and would pass the 60% maximum.
 TopMetal1 keeps the kit's fill rules.
 
-Fill at 0.42 um adds coupling to every wire beside it. The nets of the five worst setup paths to each endpoint within
-0.3 ns of the period get a further 4 um on their own layer and on the layers above and below, drawn as special wires
-of a scratch net that the fill reads and that is removed afterwards. An ECO round chooses these nets from sign-off's
-extraction of its start. The final stage has only the placement estimate, which misses long nets, but the first round
-takes that fill off. TopMetal1 gets no extra gap, so that its fill is the same in every revision.
+Fill at 0.42 um adds coupling to every wire beside it. Every signal net whose driver has less than 0.6 ns of setup
+slack at the period gets a further 4 um on its own layer, where the fill beside a wire adds the most capacitance, and
+1 um on the layers above and below, where only fill over the wire and just beside it adds much. The slack of a driver
+is that of the worst path through its net, so every net of every path within 0.6 ns is chosen, whatever its start
+point and endpoint. The gap is drawn as special wires of a scratch net that the fill reads and that is removed
+afterwards. An ECO round chooses the nets from sign-off's extraction of its start. The final stage has only the
+placement estimate, which misses long nets, but the first round takes that fill off. TopMetal1 gets no extra gap, so
+that its fill is the same in every revision. Clock nets get no extra gap: the tree's skew margins cover them, and the
+fill coupling check below measures them with the rest.
+
+Sign-off's extraction leaves fill out, so ``tests/fill_coupling.tcl`` (``make fill-coupling``, one of the project's
+own checks in every sign-off) extracts each revision with its metal fill added to the ground net, an upper bound for
+floating fill, and fails when the worst setup slack at the slow corner or the worst hold slack at the fast corner is
+negative with the fill.
 
 Activ cannot be filled over a cell, and the database holds no Activ, so Activ fill is added to the streamed GDS in the
 block's top cell by ``flow/util/fill_front_end.py``, which make runs after every stream. It finds the die, the keep-out

@@ -31,32 +31,74 @@ proc net_wire_boxes {net} {
   return $boxes
 }
 
-# nets that fill keeps a wider gap from: those of the five worst setup paths to each endpoint with less slack than the
-# given figure at the loaded period
-proc fill_critical_nets {slack} {
+# nets that fill keeps a wider gap from, as a dictionary of net and gap in um
+# Each tier is {slack gap}: a signal net whose driver has less setup slack than the tier's figure at the loaded
+# period gets the tier's gap, and the first tier that a net falls under is taken, so the tiers go from the least slack
+# up. The slack of a driver is that of the worst path through its net, so every net of every path within a tier's
+# slack is chosen, whichever start point or endpoint the path has. Clock nets are left to the tree's own margins.
+proc fill_critical_nets {tiers} {
   set block [ord::get_db_block]
-  set nets [dict create]
-  set ends [find_timing_paths -path_delay max -slack_max $slack -group_path_count 5000 -endpoint_path_count 5 \
-    -unique_paths_to_endpoint]
-  foreach path_end $ends {
-    foreach pin [[$path_end path] pins] {
-      set sta_net [$pin net]
-      if {$sta_net eq "NULL" || $sta_net eq ""} {
+  set chosen [dict create]
+  set counts [dict create]
+  set limit_top [tcl::mathfunc::max {*}[lmap tier $tiers {lindex $tier 0}]]
+  # the driving cell pins and the input ports, each with its slack and a command that finds its net when needed
+  set drivers {}
+  foreach pin [get_pins -hierarchical -quiet -filter "direction == output" *] {
+    lappend drivers [list $pin pin]
+  }
+  foreach port [all_inputs] {
+    lappend drivers [list $port port]
+  }
+  if {[llength $drivers] == 0} {
+    error "no driver pin to take the slack of"
+  }
+  set timed 0
+  foreach driver $drivers {
+    lassign $driver object kind
+    set value [get_property $object slack_max]
+    if {![string is double -strict $value]} {
+      continue
+    }
+    incr timed
+    if {$value >= $limit_top} {
+      continue
+    }
+    if {$kind eq "pin"} {
+      set sta_net [get_nets -quiet -of_objects $object]
+      if {$sta_net eq ""} {
         continue
       }
       set net [sta::sta_to_db_net $sta_net]
-      if {$net eq "NULL" || $net eq ""} {
-        error "no net [get_full_name $sta_net] in the database"
+    } else {
+      set bterm [$block findBTerm [get_full_name $object]]
+      set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+    }
+    if {$net eq "NULL" || $net eq ""} {
+      error "no net in the database for the driver [get_full_name $object]"
+    }
+    if {[$net getSigType] ne "SIGNAL" || [dict exists $chosen $net]} {
+      continue
+    }
+    foreach tier $tiers {
+      lassign $tier limit gap
+      if {$value < $limit} {
+        dict set chosen $net $gap
+        dict incr counts $limit
+        break
       }
-      dict set nets [$net getName] $net
     }
   }
-  puts [format "fill keeps its wider gap from %d nets on %d setup paths under %.3f ns" [dict size $nets] \
-    [llength $ends] $slack]
-  dict values $nets
+  if {$timed == 0} {
+    error "no driver pin has a setup slack, so the timing is not loaded"
+  }
+  foreach tier $tiers {
+    lassign $tier limit gap
+    puts [format "fill keeps %.2f um from %d nets whose setup slack is under %.2f ns" $gap       [expr {[dict exists $counts $limit] ? [dict get $counts $limit] : 0}] $limit]
+  }
+  return $chosen
 }
 
-proc fill_metal {rules critical_nets critical_gap} {
+proc fill_metal {rules critical_nets} {
   set block [ord::get_db_block]
   set units [$block getDefUnits]
   set die [$block getDieArea]
@@ -69,33 +111,36 @@ proc fill_metal {rules critical_nets critical_gap} {
   # wider gap at the critical nets
   # density_fill reads no obstruction, so their wires are covered, widened by the extra gap, by the special wires of
   # a scratch net while the fill is drawn.
-  set reach [expr {round($critical_gap * $units)}]
   set scratch [odb::dbNet_create $block fill_keep_away]
   $scratch setSpecial
   set cover [odb::dbSWire_create $scratch ROUTED]
   set tech [ord::get_db_tech]
   set covered 0
-  foreach net $critical_nets {
+  set side_reach [expr {round($::fill_critical_side_gap * $units)}]
+  dict for {net critical_gap} $critical_nets {
+    set reach [expr {round($critical_gap * $units)}]
     foreach box [net_wire_boxes $net] {
       lassign $box layer x1 y1 x2 y2
       set level [$layer getRoutingLevel]
       if {$level < 1 || $level > 5} {
         continue
       }
-      # the wire's own layer and the layers above and below it, since fill there adds its area capacitance
+      # the gap on the wire's own layer, and a narrower one on the layers above and below it, where only fill over
+      # the wire and just beside it adds much capacitance
       # TopMetal1 is left out, so that its fill stays the same in every revision (the frozen check compares it).
       foreach near [list [expr {$level - 1}] $level [expr {$level + 1}]] {
         if {$near < 1 || $near > 5} {
           continue
         }
+        set extra [expr {$near == $level ? $reach : $side_reach}]
         set cover_layer [$tech findRoutingLayer $near]
-        odb::dbSBox_create $cover $cover_layer [expr {$x1 - $reach}] [expr {$y1 - $reach}] [expr {$x2 + $reach}] \
-          [expr {$y2 + $reach}] NONE
+        odb::dbSBox_create $cover $cover_layer [expr {$x1 - $extra}] [expr {$y1 - $extra}] [expr {$x2 + $extra}] \
+          [expr {$y2 + $extra}] NONE
         incr covered
       }
     }
   }
-  puts "fill gap widened by $critical_gap um over $covered shapes of [llength $critical_nets] nets"
+  puts "fill gap widened over $covered shapes of [dict size $critical_nets] nets"
 
   # three areas around the keep-out
   # The area above the keep-out stays 1 um clear of the other two, since fill drawn up to a shared edge from both
@@ -159,19 +204,20 @@ proc fill_metal {rules critical_nets critical_gap} {
 
 # fill of the loaded block, with its rules written into the given folder
 # Fill stands at the kit's minimum of 0.42 um from every wire and pin, and from other fill but on Metal5, which is free
-# over the macros and would pass the kit's maximum density. The nets of setup paths within 0.3 ns of the loaded
-# period get a further 4 um on their own layer and on the layers above and below it, so that fill adds little to
-# the paths that the closing margins are set for. An ECO round chooses them from sign-off's extraction of its start;
-# the final stage has only the placement estimate, which misses long nets, but the first round takes its fill off.
+# over the macros and would pass the kit's maximum density. Every signal net with less than 0.6 ns of setup slack at
+# the loaded period gets a further 4 um on its own layer and 1 um on the layers above and below it, so that fill adds
+# little to the paths that the closing margins are set for. An ECO round chooses them from sign-off's extraction of
+# its start; the final stage has only the placement estimate, which misses long nets, but the first round takes its
+# fill off.
 set fill_folder [file dirname [info script]]
 set fill_space_to_wires 0.42
 set fill_space_to_fill {Metal1=0.42 Metal2=0.42 Metal3=0.42 Metal4=0.42 Metal5=0.6}
-set fill_critical_slack 0.3
-set fill_critical_gap 4.0
+set fill_critical_tiers {{0.6 4.0}}
+set fill_critical_side_gap 1.0
 
 proc fill_block {folder} {
   set rules $folder/fill.json
   exec python3 $::fill_folder/util/fill_rules.py $::platform_dir/fill.json $rules \
     --space-to-wires $::fill_space_to_wires --space-to-fill {*}$::fill_space_to_fill
-  fill_metal $rules [fill_critical_nets $::fill_critical_slack] $::fill_critical_gap
+  fill_metal $rules [fill_critical_nets $::fill_critical_tiers]
 }

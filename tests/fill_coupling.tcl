@@ -1,3 +1,8 @@
+# the fill's coupling: setup at the slow corner or hold at the fast corner of a filled final database, extracted
+# without and with its metal fill, on the 20 worst endpoints
+# Sign-off's extraction leaves fill out, so this check times the block with it. It fails on a negative slack with
+# the fill, and on anything that stops it from judging.
+# env: FILL_DB, FILL_SDC, FILL_CORNER (slow or fast), FILL_OUT (the report), CORE_PERIOD (read by the SDC)
 proc fail {message} {
   puts "fill_coupling: FAIL, $message"
   exit 1
@@ -226,5 +231,16 @@ foreach end $filled_endpoints {
 }
 set summary [format "fill coupling: %s worst change %.3f ns over %d endpoints" $check $worst_change [llength $endpoints]]
 puts $report $summary
+# The block must keep its margin with the fill: a negative slack with the fill fails, whatever it was without.
+if {$filled_worst < 0} {
+  set verdict [format "FAIL, worst %s slack with the fill %.3f ns (%.3f ns without)" $check $filled_worst $plain_worst]
+} else {
+  set verdict [format "PASS, worst %s slack with the fill %.3f ns (%.3f ns without)" $check $filled_worst $plain_worst]
+}
+puts $report "fill_coupling: $verdict"
 close $report
 puts $summary
+puts "fill_coupling: $verdict"
+if {$filled_worst < 0} {
+  exit 1
+}
