@@ -276,13 +276,15 @@ measure-shift: $(SIGNED)/final/6_final.gds
 SIGNED_PERIOD = $(if $(filter $(REVISION_A),$(SIGNED)),8.8,8.5)
 fill-coupling: $(SIGNED)/final/6_final.gds
 	mkdir -p build/fill_coupling/$(notdir $(SIGNED))
+	@failed=0; \
 	for corner in slow fast; do \
 	  CORE_PERIOD=$(SIGNED_PERIOD) FILL_DB=$(SIGNED)/final/6_final.odb FILL_SDC=$(SIGNED)/final/6_final.sdc \
 	    FILL_CORNER=$$corner FILL_OUT=build/fill_coupling/$(notdir $(SIGNED))/$$corner.txt \
 	    openroad -threads $(THREADS) -exit tests/fill_coupling.tcl \
-	    > build/fill_coupling/$(notdir $(SIGNED))/$$corner.log 2>&1 || { tail -n 5 build/fill_coupling/$(notdir $(SIGNED))/$$corner.log; exit 1; }; \
-	  tail -n 1 build/fill_coupling/$(notdir $(SIGNED))/$$corner.log; \
-	done
+	    > build/fill_coupling/$(notdir $(SIGNED))/$$corner.log 2>&1 || failed=1; \
+	  tail -n 2 build/fill_coupling/$(notdir $(SIGNED))/$$corner.log; \
+	done; \
+	test $$failed -eq 0
 
 tm2-check: $(SIGNED)/final/6_final.gds
 	test -n "$(KLAYOUT_PYTHON)"

@@ -785,11 +785,13 @@ other fill, the kit's minimums (MFil.c, MFil.b), because Metal2 reaches 35% over
 about 32%. Metal5 tiles stand 0.6 um apart, since Metal5 is free over the macros and would pass the 60% maximum.
 TopMetal1 keeps the kit's fill rules.
 
-Fill at 0.42 um adds coupling to every wire beside it. Every signal net whose driver has less than 0.6 ns of setup
+Fill at 0.42 um adds coupling to every wire beside it. Every signal net whose driver has less than 0.3 ns of setup
 slack at the period gets a further 4 um on its own layer, where the fill beside a wire adds the most capacitance, and
 1 um on the layers above and below, where only fill over the wire and just beside it adds much. The slack of a driver
-is that of the worst path through its net, so every net of every path within 0.6 ns is chosen, whatever its start
-point and endpoint. The gap is drawn as special wires of a scratch net that the fill reads and that is removed
+is that of the worst path through its net, so every net of every path within 0.3 ns is chosen, whatever its start
+point and endpoint. The worst paths cross the 800 um density window over the keep-out, where the rest of the window
+must carry its 25% minimum: with the gap within 0.6 ns, Metal2 there fell to 24.6%, and the worst slack with fill was
+no better than within 0.3 ns. The gap is drawn as special wires of a scratch net that the fill reads and that is removed
 afterwards. An ECO round chooses the nets from sign-off's extraction of its start. The final stage has only the
 placement estimate, which misses long nets, but the first round takes that fill off. TopMetal1 gets no extra gap, so
 that its fill is the same in every revision. Clock nets get no extra gap: the tree's skew margins cover them, and the

@@ -204,15 +204,16 @@ proc fill_metal {rules critical_nets} {
 
 # fill of the loaded block, with its rules written into the given folder
 # Fill stands at the kit's minimum of 0.42 um from every wire and pin, and from other fill but on Metal5, which is free
-# over the macros and would pass the kit's maximum density. Every signal net with less than 0.6 ns of setup slack at
+# over the macros and would pass the kit's maximum density. Every signal net with less than 0.3 ns of setup slack at
 # the loaded period gets a further 4 um on its own layer and 1 um on the layers above and below it, so that fill adds
-# little to the paths that the closing margins are set for. An ECO round chooses them from sign-off's extraction of
-# its start; the final stage has only the placement estimate, which misses long nets, but the first round takes its
-# fill off.
+# little to the paths that the closing margins are set for. Within 0.6 ns the worst slack with fill was the same, and
+# Metal2 fell under its 25% minimum in the density window over the keep-out, which the worst paths cross. An ECO
+# round chooses the nets from sign-off's extraction of its start; the final stage has only the placement estimate,
+# which misses long nets, but the first round takes its fill off.
 set fill_folder [file dirname [info script]]
 set fill_space_to_wires 0.42
 set fill_space_to_fill {Metal1=0.42 Metal2=0.42 Metal3=0.42 Metal4=0.42 Metal5=0.6}
-set fill_critical_tiers {{0.6 4.0}}
+set fill_critical_tiers {{0.3 4.0}}
 set fill_critical_side_gap 1.0
 
 proc fill_block {folder} {

@@ -212,6 +212,117 @@ remain: a wider set (the paths within 0.6 ns held 1,045 nets on the routed block
 Metal2 and Metal4 in the keep-out window, which then fell under 25% in v6), a wider gap at the worst paths, and an
 extraction that models floating fill. None of them was run on revision A in this session.
 
+Gap by net slack (commit ``781e5f0``)
+-------------------------------------
+
+The five worst paths to each endpoint left the nets of other paths within the figure with no gap. From ``781e5f0``
+``fill_critical_nets`` takes every signal net whose driver has less setup slack than a tier's figure (the slack of a
+driver is that of the worst path through its net, so every net of every path within the figure is chosen), and the
+gap is drawn at its own width on the net's layer and at a narrower width on the layers above and below. Clock nets
+are left out. At ``781e5f0`` the flow took one tier, 4 um within 0.6 ns, and 1 um on the layers above and below.
+
+Run: the stages up to detailed routing from an empty build folder in a clean clone at ``64f7bb8`` (``make route``,
+00:36 to 03:44 UTC on 28 December, 8 threads), whose stamps equal those of ``a3f4b57`` and ``781e5f0``; the routed
+database's sha256 is again ``9cedeaec...ca0ec587``, byte for byte the build of ``a3f4b57``. Then ``make signoff
+SIGNOFF_FLAGS=--release THREADS=8`` in the same clone at ``781e5f0`` from 03:44: the final stage (03:51), sign-off's
+extraction of it, round 1 (850 nets chosen, 126 instances added, 1 resized, 8 removed), round 2 (885 nets chosen, 35
+added) and revision A's GDS (05:05); revision A's sign-off and own checks then ran beside revision B's rounds.
+
+Trials on the final stage of that run, each its fill taken off and drawn again by ``flow/metal_fill.tcl`` with the
+nets chosen from sign-off's slow extraction of the final stage (worst setup slack +0.074 ns at 8.8 ns), streamed as
+the Makefile streams and measured by the quick estimate described above; setup at the slow corner by
+``tests/fill_coupling.tcl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - gap
+     - nets
+     - Metal2 over the die, keep-out window
+     - Metal3, Metal4 keep-out window
+     - worst slack with grounded fill
+     - total negative slack
+   * - fN
+     - none
+     - 0
+     - 38.3%, 25.4%
+     - 27.4%, 26.1%
+     - -0.458 ns
+     - -5.401 ns
+   * - fT3
+     - 4 um within 0.3 ns, 1 um above and below
+     - 546
+     - 37.9%, 25.1%
+     - 27.0%, 25.9%
+     - -0.078 ns
+     - -0.494 ns
+   * - fG (the flow's setting)
+     - 4 um within 0.6 ns, 1 um above and below
+     - 941
+     - 37.7%, 24.6%
+     - 26.2%, 25.4%
+     - -0.077 ns
+     - -0.304 ns
+   * - fGC
+     - as fG, and 4 um at the 527 clock nets that drive no register or macro
+     - 1,468
+     - 35.1%, 23.3%
+     - 24.0%, 23.8%
+     - -0.026 ns
+     - -0.084 ns
+   * - fGR
+     - as fG, but no wider gap inside the window (800, 0) to (1600, 800) um
+     - 941
+     - 37.8%, 25.4%
+     - 27.3%, 26.1%
+     - -0.287 ns
+     - -2.939 ns
+
+Revision A of the run (round 2, 885 nets, the flow's setting) read Metal2 37.7% over the die and 24.6% in the keep-out
+window by the same estimate, Metal3 26.2% and Metal4 25.4% there: under the kit's 25% window minimum on Metal2.
+
+Where the bound's loss comes from, on fG with the fill grounded (path reports of the three worst endpoints without and
+with the fill): on ``u_regs/g_window[7].u_gate/u_cell/GATE`` (-0.251 ns) the launch clock, on the east branch, came
+0.149 ns later and the capture clock, on the west branch, 0.039 ns later, so 0.11 ns is skew from the fill beside the
+clock tree's long nets (``clknet_tap_east`` 0.759 to 0.888 pF); the data path took 0.14 ns more although its nets
+have the wider gap, from cap rises of 2% to 4% on nets driven with slews of 0.5 to 1.3 ns. On
+``u_fe_p/out_value[57]`` (-0.121 ns) the skew took 0.06 ns and ``u_fe_p/_14915_`` (``o21ai_1``, 0.136 to 0.141 pF,
+slew 2.04 to 2.11 ns) 0.056 ns; on ``u_bridge/h_rdata[28]`` (-0.172 ns) ``u_geom/rdata[60]`` (``sdfrbpq_1`` driving
+0.448 pF at a 2.8 ns slew) took 0.058 ns. Widening the set from 0.3 to 0.6 ns kept the worst slack (fT3, fG) and
+mended the endpoints between (``u_regs/read_data[0]`` -0.016 to +0.155 ns); the clock nets' gap (fGC) gained 0.05 ns
+at a cost of 1.3 points of Metal2 over the keep-out window. With the fill counted as grounded metal no trial keeps
+revision A's setup slack positive and its Metal2 window over 25%: the fill's room and the density minimum over the
+keep-out conflict under this bound. fGR shows why: the ``out_value`` paths, the worst, cross the window over the
+keep-out, and without their gap there they lose 0.36 ns. The bound counts each tile as ground; a floating tile adds less, but no
+extraction here models floating fill, so the project's check stays with the bound.
+
+The fill coupling check was seen to fail on its bad input: ``tests/cases/fill_coupling_bad.tcl`` drew the final
+stage's fill again with no wider gap (892,236 tiles replaced by 959,000), and ``tests/fill_coupling.tcl`` failed it
+at the slow corner (worst setup slack +0.074 ns without fill, -0.458 ns with it, exit status 1).
+
+Revision A of the run, with the fill coupling check at the slow corner (the first of the own checks to fail; the
+recipe then stopped before the fast corner, and now runs both corners before it fails):
+
+.. code-block:: text
+
+   slow corner, setup                        without fill    with fill   change
+   u_fe_p/out_value[57]$_SDFF_PN1_/D                0.077       -0.045   -0.121
+   u_regs/g_window[7].u_gate/u_cell/GATE            0.320        0.068   -0.253
+   u_regs/read_data[0]$_DFF_PN0_/D                  0.529        0.306   -0.223
+   worst slack                                      0.077       -0.045   -0.121
+   total negative                                   0.000       -0.221   -0.221
+   fill_coupling: FAIL, worst setup slack with the fill -0.045 ns (0.077 ns without)
+
+against -0.214 ns with the five-path gap of ``7b11089``.
+
+Since no setting passes both, the flow now takes the setting that passed the density estimate with the same worst
+slack as 0.6 ns: 4 um within 0.3 ns (fT3), whose Metal2 in the keep-out window, 25.1% by the estimate, is the
+thinnest margin and has not been read by the kit's deck. The fill coupling check fails on it as on every trial, and
+stays open: under the grounded bound no gap alone closes it. What remains to decide is outside the fill's room: an
+extraction that models floating fill (the bound's tiles are ground), or a margin for fill in the ECO rounds, which
+would change revision A's repairs from release 1.0's.
+
 What ran and what did not
 -------------------------
 
@@ -226,3 +337,22 @@ All runs were at 8 threads unless noted, in a clean clone of the repository with
 - ``tests/fill_coupling.tcl`` on revision A's round 1 (both corners) and on revision A (slow corner): on revision A at the slow corner the worst slack went from +0.077 ns (sign-off's figure of release 1.0) to -0.214 ns, a worst change of -0.534 ns over the 20 endpoints, much as on round 1.
 - Not run: revision B with the fill, sign-off's DRC with the density rules (``make density``) on either revision,
   the hand-off views of the filled revisions, and the kit's extra rules on the new fill.
+
+Runs of 28 December (commit ``781e5f0`` and the trials), all at 8 threads but the trials and checks at 4:
+
+- ``make route`` from an empty build folder in a clean clone at ``64f7bb8`` (00:36 to 03:44 UTC), the same routed
+  database as the build of ``a3f4b57``.
+- ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` at ``781e5f0`` in that clone from 03:44: the final stage, revision
+  A's two rounds and its GDS (05:05); revision A's release sign-off from 05:05: ASIG; the own checks on revision A:
+  scan shift, reset, the layout measurements in both modes and TopMetal2 passed, the fill coupling check failed at the
+  slow corner as above. Revision B's round 1 ended and round 2 was running when the session's runs were stopped;
+  revision A's density run, revision B's sign-off and density run, and the hand-off views did not run.
+- Trials fN, fT3, fG, fGC and fGR: a script outside the repository took the final stage's fill off, chose the nets
+  with ``fill_critical_nets`` from sign-off's slow extraction of the final stage, drew the fill with ``fill_metal``
+  (fGR from a copy of ``flow/metal_fill.tcl`` that clipped the gap to outside the window), wrote the DEF, and streamed
+  it as the Makefile streams; the densities are the quick estimate; setup by ``tests/fill_coupling.tcl`` at the slow
+  corner. The hold at the fast corner was not run on the trials. A trial fGRC (fGR with the clock nets' gap) was
+  stopped before it reported.
+- ``tests/cases/fill_coupling_bad.tcl`` on the final stage and ``tests/fill_coupling.tcl`` on its output, as above.
+- Not run: the setting now in the flow (4 um within 0.3 ns) in an ECO round, sign-off's DRC with the density rules on
+  any layout of this session, and the kit's density deck on revision A of ``781e5f0``.

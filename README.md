@@ -38,11 +38,18 @@ kit's minimum densities, which its sign-off configurations leave out.
 **Release 1.1, the block filled to the kit's density rules, is open.** Since commit `c003868` the final stage and
 every ECO round draw a new metal fill (`flow/metal_fill.tcl`) and every stream adds Activ fill
 (`flow/util/fill_front_end.py`), and `make signoff` also runs sign-off's DRC with the density rules on each revision
-(`signoff/vendace_density.toml`, `signoff/vendace_revb_density.toml`). The RTL, netlist, placement, tree and routing
-are release 1.0's. In this state neither revision has been signed off. In this session a release sign-off of the filled revision A (commit `7b11089`) passed 25 checks, timing, electrical, power, equivalence, the RTL comparison, routing and IR drop among them, with the same slack as release 1.0 (+0.077 ns), and was stopped with the session before DRC, LVS, the goals and the record comparison had reported; the kit's density deck, run by KLayout on that GDS, found only the two listed items; revision B was not rebuilt. The fill's figures and the trials that
-chose it are in `runs/density-fill.rst`. Sign-off's extraction does not count fill, so the sign-off figures of release
-1.0 should hold, but an extraction that counts the fill as grounded metal (an upper bound) takes revision A's setup
-slack below zero (+0.077 ns without fill, -0.214 ns with it, `runs/density-fill.rst`).
+(`signoff/vendace_density.toml`, `signoff/vendace_revb_density.toml`) and, among the project's own checks, the fill
+coupling check (`tests/fill_coupling.tcl`), which fails when a revision's worst setup slack at the slow corner or hold
+slack at the fast corner is negative with its fill extracted as grounded metal. The RTL, netlist, placement, tree and
+routing are release 1.0's. In this state neither revision has been signed off with its fill.
+
+The release run of commit `781e5f0` (the stages to detailed routing rebuilt from an empty build folder, then `make
+signoff SIGNOFF_FLAGS=--release THREADS=8`; `runs/density-fill.rst`) gave revision A's sign-off: ASIGNOFF. On that
+revision A the quick density estimate read Metal2 24.6% in the 800 um window over the keep-out, under the kit's 25%,
+and the fill coupling check failed (FCHECK). Trials on the run's final stage found no gap at the critical nets that
+keeps both: with the fill counted as grounded metal, the wider gap that holds the Metal2 window leaves revision A's
+setup slack at about -0.08 ns, and the clock tree's long nets and slow-slewing data nets lose slack even with a gap.
+The fill's figures and the trials are in `runs/density-fill.rst`.
 
 Every figure below is from the release 1.0 run (`runs/release-1.0.rst`, commit `fde19f3`) unless its row names another; records
 `runs/revision-a-designed-tree.rst`, `runs/revb-round-1.rst` and `runs/revb-round-2.rst` give the rounds.
@@ -69,13 +76,17 @@ Every figure below is from the release 1.0 run (`runs/release-1.0.rst`, commit `
 
 The open items, each with its record in `runs/` or its row in `doc/design_review.rst`:
 
-- Release 1.1: the filled revisions are not yet signed off. Revision A's release sign-off ran in part (DRC, LVS and the record comparison did not report), revision B was not rebuilt with the fill, sign-off's DRC with the density rules has run on neither, and the hand-off views were not rebuilt. One release run with the density runs takes about 6 h.
+- Release 1.1: the filled revisions are not yet signed off. The run of commit `781e5f0` reached revision A's sign-off
+  (ASIGNOFF_SHORT); revision B's rounds, its sign-off, the density runs and the hand-off views did not finish in it.
+  The release can be run in parts, `make route`, `make signoff-a` and `make signoff-b` with the same flags (about 3 h,
+  1 h 40 min and 2 h 30 min here).
 - Density items that the block cannot meet, listed in `signoff/pending` under the density configurations: TopMetal2,
   which is the chip's (0%), and Activ in the two 800 um windows over the keep-out (18.4% and 24.2% against 25%),
   since Activ fill may not lie over a cell and the keep-out stays empty.
-- Fill coupling: sign-off's extraction skips fill. With the fill extracted as grounded metal, an upper bound for
-  floating fill, revision A's worst setup slack at 8.8 ns falls below zero (+0.077 ns without fill, -0.214 ns with it, `runs/density-fill.rst`), so the flow does not
-  yet keep a margin as large as that bound; no extraction of floating fill has been made (`runs/density-fill.rst`).
+- Fill and timing conflict: sign-off's extraction skips fill. With the fill extracted as grounded metal, an upper
+  bound for floating fill, no gap at the critical nets tried kept revision A's worst setup slack at 8.8 ns positive
+  and Metal2 over 25% in the window over the keep-out (`runs/density-fill.rst`); the flow's setting (4 um within 0.6 ns)
+  fails both on revision A. No extraction of floating fill has been made.
 - The RTL comparison rests 73 (revision A) and 89 (revision B) of 40,832 compare points on 20,000 random cycles, not
   a proof; equivalence is compared with `scan_en` = 0 only, and scan capture mode is not timed.
 - The fast corner's skew keeps 0.016 ns of its 0.20 ns target, and the clock trim's prediction erred by +0.011 ns
@@ -101,7 +112,7 @@ test, and a record in `runs/`. The outline is fixed with it: core 2,437.44 x 1,8
 | `signoff/` | the sign-off configurations of revision A (`vendace.toml`) and revision B (`vendace_revb.toml`), the configurations that add the kit's density rules to each (`vendace_density.toml`, `vendace_revb_density.toml`), the locked limits and the pending list |
 | `doc/` | the interface specification, the design plan, the review table and the integration notes |
 | `runs/` | the runs table, a record of each run that decided something, and the layout picture |
-| `tests/` | the floorplan check that CI runs on the placed database, the scan shift and reset simulations (`scan/`, `xcheck/`), the layout measurements (with `keepout_wires.py`, which reads routed wires in the keep-out), the TopMetal2 check, the supply-shape comparison between two layouts (`check_supply_shapes.py`), the corner check of the hand-off's Liberty views (`check_views.py`), the instance count for revision B's budget, the fill's effect on the worst endpoints with the fill extracted as grounded metal (`fill_coupling.tcl`), the wire RC correlation (`rc_correlation.*`), and in `cases/` the generators of the bad inputs they were seen to fail on (`views_mixed.py` for the views) |
+| `tests/` | the floorplan check that CI runs on the placed database, the scan shift and reset simulations (`scan/`, `xcheck/`), the layout measurements (with `keepout_wires.py`, which reads routed wires in the keep-out), the TopMetal2 check, the supply-shape comparison between two layouts (`check_supply_shapes.py`), the corner check of the hand-off's Liberty views (`check_views.py`), the instance count for revision B's budget, the fill's effect on the worst endpoints with the fill extracted as grounded metal (`fill_coupling.tcl`, whose bad input `cases/fill_coupling_bad.tcl` draws), the wire RC correlation (`rc_correlation.*`), and in `cases/` the generators of the bad inputs they were seen to fail on (`views_mixed.py` for the views) |
 
 ## Building
 
@@ -121,7 +132,9 @@ the project's sign-off. `build/` may be a link to a cache folder; every result i
 | `make density` | sign-off's DRC with the kit's density rules (`signoff run --only drc` on the density configurations) on both revisions, one after the other |
 | `make picture` | the layout picture `runs/6_final.png` |
 | `make bench` | the testbench on the RTL through `signoff run --only design,bench` |
-| `make signoff` | rebuilds both revisions (revision B's rounds beside the stream of revision A's GDS, logged in `build/make_revb.log`), runs `signoff run` on `signoff/vendace.toml` as soon as revision A is built and on `signoff/vendace_revb.toml` once revision A's sign-off has ended (two side by side run out of memory), the project's own checks on both (scan shift, reset unknowns, layout measurements in both modes, TopMetal2 spacing) and the supply-shape comparison of revision B with revision A; after each revision's sign-off, sign-off's DRC with the density rules on that revision, alone, since two DRC decks side by side run out of memory; any failure fails it. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; `SIGNOFF_FLAGS=--release` is the release run, which compares with it |
+| `make signoff` | rebuilds both revisions (revision B's rounds beside the stream of revision A's GDS, logged in `build/make_revb.log`), runs `signoff run` on `signoff/vendace.toml` as soon as revision A is built and on `signoff/vendace_revb.toml` once revision A's sign-off has ended (two side by side run out of memory), the project's own checks on both (scan shift, reset unknowns, layout measurements in both modes, TopMetal2 spacing, fill coupling at the slow and fast corners) and the supply-shape comparison of revision B with revision A; after each revision's sign-off, sign-off's DRC with the density rules on that revision, alone, since two DRC decks side by side run out of memory; any failure fails it. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; `SIGNOFF_FLAGS=--release` is the release run, which compares with it |
+| `make signoff-a`, `make signoff-b` | one revision each: its layout, sign-off, own checks and density rules (revision B's with the supply-shape comparison); together with `make route` they split a release run that does not fit in one sitting |
+| `make fill-coupling` | the fill coupling check on the revision that `SIGNED` names (revision A by default) |
 | `make ci` | the continuous-integration checks |
 
 Each stage is redone when the content of its inputs changes (a sha256 stamp beside each result), not their dates.
