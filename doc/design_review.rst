@@ -283,9 +283,11 @@ project's own synthesis, placement, layout, sign-off and bench runs.
        The fill drew the kit's 2 x 5 um tiles 1.0 um from wires, which fit only in the halos and the die margin, and no
        Activ fill.
      - One metal fill procedure for the final stage and every ECO round, with tiles down to 1 um wide at the kit's
-       0.42 um, and a gap of 4.42 um at the nets of setup paths within 0.3 ns; Activ fill in the streamed GDS outside
-       every cell and the keep-out. TopMetal2 stays the chip's, and the Activ windows over the keep-out cannot be met
-       without Activ over cells: both are listed open.
-     - sign-off's DRC with the density rules on each revision (``make signoff`` and ``make density``); the fill's
-       coupling is bounded by ``tests/fill_coupling.tcl`` (``runs/density-fill.rst``). Open until a release run passes
-       both.
+       0.42 um, and a gap of 4.42 um on its layer (1.42 um above and below) at every signal net whose driver has less
+       than 0.3 ns of setup slack; Activ fill in the streamed GDS outside every cell and the keep-out. TopMetal2 stays
+       the chip's, and the Activ windows over the keep-out cannot be met without Activ over cells: both are listed
+       open. With the fill extracted as grounded metal no gap tried kept revision A's setup slack positive and Metal2
+       over 25% in the window over the keep-out, which the worst paths cross: open.
+     - sign-off's DRC with the density rules on each revision (``make signoff`` and ``make density``); the fill
+       coupling check (``tests/fill_coupling.tcl``, one of the own checks), which failed on revision A of ``781e5f0``
+       (``runs/density-fill.rst``). Open until a release run passes both.

@@ -227,7 +227,10 @@ Metal2 20.1%, Metal3 23.8%, Metal4 27.6% and Metal5 29.3% against 35% (``runs/re
 the SRAMs' own layout, ``runs/density-fill.rst``).
 
 Sign-off's extraction does not count fill, so the signed-off timing holds the fill's coupling only as margin. An
-extraction that counts the fill as grounded metal, an upper bound, is recorded in ``runs/density-fill.rst``.
+extraction that counts the fill as grounded metal, an upper bound, takes revision A's worst setup slack at 8.8 ns from
++0.077 ns to -0.045 ns in the last layout built (``runs/density-fill.rst``), and the project's fill coupling check
+fails on it. Until that item closes, a chip that times the block with its fill extracted as ground should expect up
+to about 0.12 ns less setup slack on the block's worst paths at the slow corner.
 
 Hand-off views
 --------------

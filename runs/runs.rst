@@ -551,3 +551,23 @@ endpoints that miss setup against revision B's 8.5 ns clock are counted from the
      - the kit's density deck: AFil.g2 (2 windows), TM2.c; sign-off's DRC did not report
      - 35 instances added by round 2, as in release 1.0
      - density-fill
+   * - fill trials fN, fT3, fG, fGC, fGR on the final stage of ``781e5f0``: no gap, and gaps by net slack
+     - fill and GDS (not signed off)
+     - +0.074 ns without fill; -0.458 (no gap) to -0.026 ns (fGC) with grounded fill
+     - -5.401 to -0.084 ns with grounded fill
+     -
+     -
+     -
+     - density by a quick estimate: Metal2 in the keep-out window 23.3% (fGC) to 25.4% (fN, fGR)
+     - 1.724 mm2 of cells
+     - density-fill
+   * - revision A with the gap within 0.6 ns (commit ``781e5f0``)
+     - release sign-off
+     - +0.077 ns without fill; -0.045 ns with grounded fill
+     - 0; -0.221 ns with grounded fill
+     -
+     -
+     -
+     - ASIGROW; Metal2 24.6% in the keep-out window by the quick estimate
+     - 126 instances added by round 1, 35 by round 2
+     - density-fill

@@ -46,9 +46,12 @@ routing are release 1.0's. In this state neither revision has been signed off wi
 The release run of commit `781e5f0` (the stages to detailed routing rebuilt from an empty build folder, then `make
 signoff SIGNOFF_FLAGS=--release THREADS=8`; `runs/density-fill.rst`) gave revision A's sign-off: ASIGNOFF. On that
 revision A the quick density estimate read Metal2 24.6% in the 800 um window over the keep-out, under the kit's 25%,
-and the fill coupling check failed (FCHECK). Trials on the run's final stage found no gap at the critical nets that
-keeps both: with the fill counted as grounded metal, the wider gap that holds the Metal2 window leaves revision A's
-setup slack at about -0.08 ns, and the clock tree's long nets and slow-slewing data nets lose slack even with a gap.
+and the fill coupling check failed (worst setup slack at the slow corner +0.077 ns without the fill, -0.045 ns with it).
+Trials on the run's final stage found no gap at the critical nets that keeps both: with the fill counted as grounded
+metal, the gaps that hold the Metal2 window leave revision A's setup slack at about -0.08 ns, since the worst paths
+cross that window, and the clock tree's long nets and slow-slewing data nets lose slack even with a gap. The flow now
+takes the gap within 0.3 ns (commit `aba7091`), the trial setting with the same worst slack whose Metal2 window passed
+the estimate (25.1%); no ECO round has run with it.
 The fill's figures and the trials are in `runs/density-fill.rst`.
 
 Every figure below is from the release 1.0 run (`runs/release-1.0.rst`, commit `fde19f3`) unless its row names another; records
@@ -86,7 +89,7 @@ The open items, each with its record in `runs/` or its row in `doc/design_review
 - Fill and timing conflict: sign-off's extraction skips fill. With the fill extracted as grounded metal, an upper
   bound for floating fill, no gap at the critical nets tried kept revision A's worst setup slack at 8.8 ns positive
   and Metal2 over 25% in the window over the keep-out (`runs/density-fill.rst`); the flow's setting (4 um within 0.6 ns)
-  fails both on revision A. No extraction of floating fill has been made.
+  failed both on revision A of commit `781e5f0`. No extraction of floating fill has been made.
 - The RTL comparison rests 73 (revision A) and 89 (revision B) of 40,832 compare points on 20,000 random cycles, not
   a proof; equivalence is compared with `scan_en` = 0 only, and scan capture mode is not timed.
 - The fast corner's skew keeps 0.016 ns of its 0.20 ns target, and the clock trim's prediction erred by +0.011 ns
