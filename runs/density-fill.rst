@@ -343,7 +343,8 @@ Runs of 28 December (commit ``781e5f0`` and the trials), all at 8 threads but th
 - ``make route`` from an empty build folder in a clean clone at ``64f7bb8`` (00:36 to 03:44 UTC), the same routed
   database as the build of ``a3f4b57``.
 - ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` at ``781e5f0`` in that clone from 03:44: the final stage, revision
-  A's two rounds and its GDS (05:05); revision A's release sign-off from 05:05: ASIG; the own checks on revision A:
+  A's two rounds and its GDS (05:05); revision A's release sign-off from 05:05 to 05:47: SIGNOFF PASS, 30 checks
+  passed (lock, DRC with the main deck, LVS, slack +0.077 ns, record 20 of 20 among them); the own checks on revision A:
   scan shift, reset, the layout measurements in both modes and TopMetal2 passed, the fill coupling check failed at the
   slow corner as above. Revision B's round 1 ended and round 2 was running when the session's runs were stopped;
   revision A's density run, revision B's sign-off and density run, and the hand-off views did not run.

@@ -568,6 +568,6 @@ endpoints that miss setup against revision B's 8.5 ns clock are counted from the
      -
      -
      -
-     - ASIGROW; Metal2 24.6% in the keep-out window by the quick estimate
+     - SIGNOFF PASS, 30 checks, the main DRC deck passes; Metal2 24.6% in the keep-out window by the quick estimate
      - 126 instances added by round 1, 35 by round 2
      - density-fill

@@ -41,10 +41,13 @@ every ECO round draw a new metal fill (`flow/metal_fill.tcl`) and every stream a
 (`signoff/vendace_density.toml`, `signoff/vendace_revb_density.toml`) and, among the project's own checks, the fill
 coupling check (`tests/fill_coupling.tcl`), which fails when a revision's worst setup slack at the slow corner or hold
 slack at the fast corner is negative with its fill extracted as grounded metal. The RTL, netlist, placement, tree and
-routing are release 1.0's. In this state neither revision has been signed off with its fill.
+routing are release 1.0's. At the current commit neither revision has been signed off with its fill, and release 1.1
+is not made: sign-off passed revision A of an earlier commit, whose fill fails the density estimate and the fill
+coupling check (below).
 
 The release run of commit `781e5f0` (the stages to detailed routing rebuilt from an empty build folder, then `make
-signoff SIGNOFF_FLAGS=--release THREADS=8`; `runs/density-fill.rst`) gave revision A's sign-off: ASIGNOFF. On that
+signoff SIGNOFF_FLAGS=--release THREADS=8`; `runs/density-fill.rst`) gave SIGNOFF PASS for revision A with its fill (`vendace`, 8.8 ns, 30 checks passed, DRC and LVS among
+them, every recorded figure equal to `runs/signoff.csv`, setup slack +0.077 ns as in release 1.0). On that
 revision A the quick density estimate read Metal2 24.6% in the 800 um window over the keep-out, under the kit's 25%,
 and the fill coupling check failed (worst setup slack at the slow corner +0.077 ns without the fill, -0.045 ns with it).
 Trials on the run's final stage found no gap at the critical nets that keeps both: with the fill counted as grounded
@@ -80,9 +83,9 @@ Every figure below is from the release 1.0 run (`runs/release-1.0.rst`, commit `
 The open items, each with its record in `runs/` or its row in `doc/design_review.rst`:
 
 - Release 1.1: the filled revisions are not yet signed off. The run of commit `781e5f0` reached revision A's sign-off
-  (ASIGNOFF_SHORT); revision B's rounds, its sign-off, the density runs and the hand-off views did not finish in it.
-  The release can be run in parts, `make route`, `make signoff-a` and `make signoff-b` with the same flags (about 3 h,
-  1 h 40 min and 2 h 30 min here).
+  (SIGNOFF PASS, 30 checks); revision B's rounds, its sign-off, the density runs and the hand-off views did not finish in it.
+  The release can be run in parts, `make route`, `make signoff-a` and `make signoff-b` with the same flags; the
+  route took 3 h 8 min and revision A's layout 1 h 21 min in this run, and each sign-off about 1 h.
 - Density items that the block cannot meet, listed in `signoff/pending` under the density configurations: TopMetal2,
   which is the chip's (0%), and Activ in the two 800 um windows over the keep-out (18.4% and 24.2% against 25%),
   since Activ fill may not lie over a cell and the keep-out stays empty.
