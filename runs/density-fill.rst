@@ -317,8 +317,10 @@ recipe then stopped before the fast corner, and now runs both corners before it 
 against -0.214 ns with the five-path gap of ``7b11089``.
 
 Since no setting passes both, the flow now takes the setting that passed the density estimate with the same worst
-slack as 0.6 ns: 4 um within 0.3 ns (fT3), whose Metal2 in the keep-out window, 25.1% by the estimate, is the
-thinnest margin and has not been read by the kit's deck. The fill coupling check fails on it as on every trial, and
+slack as 0.6 ns: 4 um within 0.3 ns (fT3). Metal2 in the keep-out window, 25.1% by the estimate, is its thinnest
+margin; the kit's density deck, run by KLayout on fT3's GDS as sign-off runs it (deep mode, 4 threads, 27 min), found
+only the listed items, AFil.g2 in the two windows over the keep-out (24.194% and 18.406%) and TM2.c (0.000%), so every
+Metal1 to Metal5, TopMetal1 and GatPoly rule passed. The fill coupling check fails on it as on every trial, and
 stays open: under the grounded bound no gap alone closes it. What remains to decide is outside the fill's room: an
 extraction that models floating fill (the bound's tiles are ground), or a margin for fill in the ECO rounds, which
 would change revision A's repairs from release 1.0's.
@@ -355,5 +357,6 @@ Runs of 28 December (commit ``781e5f0`` and the trials), all at 8 threads but th
   corner. The hold at the fast corner was not run on the trials. A trial fGRC (fGR with the clock nets' gap) was
   stopped before it reported.
 - ``tests/cases/fill_coupling_bad.tcl`` on the final stage and ``tests/fill_coupling.tcl`` on its output, as above.
-- Not run: the setting now in the flow (4 um within 0.3 ns) in an ECO round, sign-off's DRC with the density rules on
-  any layout of this session, and the kit's density deck on revision A of ``781e5f0``.
+- The kit's density deck by KLayout on fT3's GDS, as above.
+- Not run: the setting now in the flow (4 um within 0.3 ns) in an ECO round, and the kit's density deck by KLayout on
+  revision A of ``781e5f0``.

@@ -54,7 +54,8 @@ Trials on the run's final stage found no gap at the critical nets that keeps bot
 metal, the gaps that hold the Metal2 window leave revision A's setup slack at about -0.08 ns, since the worst paths
 cross that window, and the clock tree's long nets and slow-slewing data nets lose slack even with a gap. The flow now
 takes the gap within 0.3 ns (commit `aba7091`), the trial setting with the same worst slack whose Metal2 window passed
-the estimate (25.1%); no ECO round has run with it.
+the estimate (25.1%) and the kit's density deck on that trial's GDS (only the listed items); no ECO round has run with
+it.
 The fill's figures and the trials are in `runs/density-fill.rst`.
 
 Every figure below is from the release 1.0 run (`runs/release-1.0.rst`, commit `fde19f3`) unless its row names another; records
