@@ -349,7 +349,8 @@ Runs of 28 December (commit ``781e5f0`` and the trials), all at 8 threads but th
   passed (lock, DRC with the main deck, LVS, slack +0.077 ns, record 20 of 20 among them); the own checks on revision A:
   scan shift, reset, the layout measurements in both modes and TopMetal2 passed, the fill coupling check failed at the
   slow corner as above. Revision B's round 1 ended and round 2 was running when the session's runs were stopped;
-  revision A's density run, revision B's sign-off and density run, and the hand-off views did not run.
+  revision A's density run (sign-off's DRC with the density rules) started at 05:47 and had not reported at 06:26,
+  when the runs were stopped; revision B's sign-off and density run and the hand-off views did not run.
 - Trials fN, fT3, fG, fGC and fGR: a script outside the repository took the final stage's fill off, chose the nets
   with ``fill_critical_nets`` from sign-off's slow extraction of the final stage, drew the fill with ``fill_metal``
   (fGR from a copy of ``flow/metal_fill.tcl`` that clipped the gap to outside the window), wrote the DEF, and streamed
