@@ -325,6 +325,104 @@ stays open: under the grounded bound no gap alone closes it. What remains to dec
 extraction that models floating fill (the bound's tiles are ground), or a margin for fill in the ECO rounds, which
 would change revision A's repairs from release 1.0's.
 
+The release run of commit ``c3e49cf`` (gap within 0.3 ns)
+---------------------------------------------------------
+
+Run: ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` at ``c3e49cf`` from 06:50 UTC on 28 December, in the clone
+whose stages up to detailed routing were built from an empty build folder at ``64f7bb8`` (their stamps are unchanged,
+so the run began at the final stage). The wider gap went to 685 nets at the final stage (placement estimate), 520 in
+round 1 and 518 in round 2 (sign-off's extraction of each round's start). Revision A's release sign-off ended at
+09:22: SIGNOFF PASS, 30 checks passed, lock and record (20 of 20) among them, setup slack +0.077 ns and hold +0.071 ns,
+the figures of release 1.0.
+
+The fill coupling check on that revision A, slow corner:
+
+.. code-block:: text
+
+   slow corner, setup                        without fill    with fill   change
+   u_fe_p/out_value[57]$_SDFF_PN1_/D                0.077       -0.063   -0.139
+   u_fe_p/out_value[48]$_SDFF_PN1_/D                0.133       -0.010   -0.142
+   u_regs/g_window[7].u_gate/u_cell/GATE            0.320       -0.191   -0.511
+   u_regs/read_data[0]$_DFF_PN0_/D                  0.529        0.124   -0.404
+   u_regs/framing_p[0]$_DFF_PN0_/D                  0.512        0.130   -0.382
+   worst slack                                      0.077       -0.191   -0.267
+   total negative                                   0.000       -0.593   -0.593
+   fill_coupling: FAIL, worst setup slack with the fill -0.191 ns (0.077 ns without)
+
+   fast corner, hold: PASS, worst hold slack with the fill 0.080 ns (0.071 ns without), worst change -0.008 ns
+
+The rounds raise the clock gate's enable ``u_regs/g_window[7].u_gate/u_cell/GATE`` from +0.174 ns at the final stage
+to +0.320 ns, above the 0.3 ns figure, so on revision A its nets have no wider gap and lose 0.51 ns under the bound,
+against 0.25 ns with the gap (``781e5f0``, 0.6 ns). The ``out_value`` paths keep their gap and still lose 0.14 ns,
+more than their slack.
+
+Sign-off's DRC with the density rules on that revision A (``signoff/vendace_density.toml``, 09:23 to 10:28, the
+density deck alone 2,660 s) failed one item that is not listed, besides the listed ones:
+
+.. code-block:: text
+
+   M2Fil.h  (800.000,0.000) - (1600.000,800.000)  ratio_percent 24.999  limit 25.000 (min)
+   AFil.g2  (400.000,0.000) - (1200.000,800.000)  ratio_percent 24.206  (listed)
+   AFil.g2  (800.000,0.000) - (1600.000,800.000)  ratio_percent 18.411  (listed)
+   TM2.c    ratio_percent 0.000  (listed)
+
+Metal2 in the window over the keep-out misses its minimum by 0.001 points (about 6 um2 of the window's 640,000 um2).
+The quick estimate read 25.0% on the same GDS, against 25.1% on the final-stage trial fT3 whose deck run passed:
+the setting has no margin there once the rounds have drawn their fill.
+
+Revision B's rounds ran on that revision A beside its sign-off (``build/make_revb.log``), and its own checks ran
+after revision A's sign-off. Scan shift, reset, the layout measurements in both modes, TopMetal2 and the supply-shape
+comparison passed; the fill coupling check failed at the slow corner:
+
+.. code-block:: text
+
+   slow corner, setup (8.5 ns)               without fill    with fill   change
+   u_regs/framing_p[0]$_DFF_PN0_/D                  0.213        0.044   -0.169
+   u_regs/read_data[0]$_DFF_PN0_/D                  0.229        0.006   -0.223
+   worst slack                                      0.213       -0.081   -0.294
+   fill_coupling: FAIL, worst setup slack with the fill -0.081 ns (0.213 ns without)
+
+   fast corner, hold: PASS, worst hold slack with the fill 0.090 ns (0.100 ns without), worst change -0.008 ns
+
+Revision B's worst endpoint with the fill, ``u_pair/u_tally/s2_len0[8]``, is not among its 20 worst without it:
+a path above the 0.3 ns figure, so with no wider gap, that lost about 0.3 ns.
+
+An extraction of floating fill
+------------------------------
+
+A floating tile adds to a wire's capacitance only in series with its own capacitance to everything else, and the
+exact figure needs each tile's coupling to its neighbours. The extractor was tried for them: on the fT3 database,
+the 134 fill shapes in a 30 um square around ``u_cl_p/_08391_`` were each made a net of its own (one wire, with a
+non-default width equal to the shape's), the rest of the fill was added to VSS, and the block was extracted as the
+fill coupling check extracts it (165 s at 4 threads). Every coupling that the extractor wrote between such a net and
+a signal net or another tile was 0: the capacitance went to ground on both sides, and the nearby net
+``u_cl_p/_02123_`` read 12.384 fF against 12.44 fF with all the fill grounded. ``-coupling_threshold`` at 0, 0.001 and
+1.0 fF gave the same file. The extractor's rule file has one width a layer, the minimum, so its figures for 1 to 2 um
+tiles are themselves coarse. No extraction here gives the per-tile couplings that a floating model needs, and the
+check stays with the grounded bound. KLayout-PEX, whose 2.5D mode eliminates floating conductors, was not installed or tried.
+
+A setup margin in revision A's first round (trials, not the flow)
+-----------------------------------------------------------------
+
+The rounds repair setup to a margin of 0.05 ns, and revision A's +0.077 ns is what the first round left. Two trials
+in a clone of ``c3e49cf`` (4 threads) measure what a larger margin, which would change revision A's netlist from
+release 1.0's, gives against the fill:
+
+- trialM: ``make eco`` with ``ECO_SETUP_MARGIN=0.25`` from the run's final stage. The first round's setup repair
+  resized 5 instances and swapped pins on 16 (its estimate +0.251 ns); routed, round 1 read +0.149 ns and round 2
+  +0.151 ns at 8.8 ns (sign-off's extraction of each round's start); the gap went to 300 and 457 nets. Metal2 25.1% in
+  the window over the keep-out by the quick estimate. Fill coupling at the slow corner: FAIL, -0.192 ns; the
+  ``out_value`` paths kept +0.048 ns with the fill, and ``u_regs/g_window[7].u_gate/u_cell/GATE`` (+0.318 ns, above the
+  0.3 ns figure) fell to -0.192 ns.
+- mT4: trialM's revision A with its fill drawn again with the gap within 0.4 ns (634 nets), chosen from the check's
+  slow extraction without fill. Fill coupling at the slow corner: PASS, worst +0.056 ns with the fill (0.151 ns
+  without; ``out_value[57]`` -0.095 ns, ``g_window[7]`` +0.318 to +0.065 ns). Metal2 in the window over the keep-out
+  24.7% by the quick estimate: under the minimum.
+
+A margin in the first round and a gap within 0.4 ns keep revision A's slack positive under the bound, but the gap's
+cost leaves Metal2 under 25% over the keep-out; the margin changes revision A's netlist, which the release 1.1 task
+keeps as released. Neither is in the flow.
+
 What ran and what did not
 -------------------------
 
@@ -361,3 +459,15 @@ Runs of 28 December (commit ``781e5f0`` and the trials), all at 8 threads but th
 - The kit's density deck by KLayout on fT3's GDS, as above.
 - Not run: the setting now in the flow (4 um within 0.3 ns) in an ECO round, and the kit's density deck by KLayout on
   revision A of ``781e5f0``.
+
+Runs of 28 December from 06:50 (commit ``c3e49cf``), at 8 threads but the trials and checks at 4:
+
+- ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` in the clone of the earlier ``make route``: the final stage and
+  revision A's rounds and GDS (08:25); revision A's release sign-off, SIGNOFF PASS, 30 checks (09:22); its own checks,
+  all passing but the fill coupling check at the slow corner; its density run, which failed M2Fil.h (10:28); revision
+  B's rounds beside them; revision B's own checks, all passing but the fill coupling check at the slow corner; revision
+  B's release sign-off, SIGNOFF PASS, 31 checks, record 21 of 21, setup +0.213 ns at 8.5 ns, eco_changed_pct 0.040; revision B's density run had not reported when this record was written. The hand-off views did not run.
+- The extractor with fill shapes as nets of their own (three runs, one a coupling threshold).
+- trialM (``make eco`` with ``ECO_SETUP_MARGIN=0.25`` in a clone, 07:14 to 09:56) and its fill coupling check at the
+  slow corner (the fast corner was stopped to free the cores); mT4, its fill drawn again within 0.4 ns, streamed and
+  checked at the slow corner. Their densities are the quick estimate only; the kit's deck did not run on them.

@@ -45,17 +45,7 @@ routing are release 1.0's. At the current commit neither revision has been signe
 is not made: sign-off passed revision A of an earlier commit, whose fill fails the density estimate and the fill
 coupling check (below).
 
-The release run of commit `781e5f0` (the stages to detailed routing rebuilt from an empty build folder, then `make
-signoff SIGNOFF_FLAGS=--release THREADS=8`; `runs/density-fill.rst`) gave SIGNOFF PASS for revision A with its fill (`vendace`, 8.8 ns, 30 checks passed, DRC and LVS among
-them, every recorded figure equal to `runs/signoff.csv`, setup slack +0.077 ns as in release 1.0). On that
-revision A the quick density estimate read Metal2 24.6% in the 800 um window over the keep-out, under the kit's 25%,
-and the fill coupling check failed (worst setup slack at the slow corner +0.077 ns without the fill, -0.045 ns with it).
-Trials on the run's final stage found no gap at the critical nets that keeps both: with the fill counted as grounded
-metal, the gaps that hold the Metal2 window leave revision A's setup slack at about -0.08 ns, since the worst paths
-cross that window, and the clock tree's long nets and slow-slewing data nets lose slack even with a gap. The flow now
-takes the gap within 0.3 ns (commit `aba7091`), the trial setting with the same worst slack whose Metal2 window passed
-the estimate (25.1%) and the kit's density deck on that trial's GDS (only the listed items); no ECO round has run with
-it.
+The release run of commit `c3e49cf` (gap within 0.3 ns; `runs/density-fill.rst`) gave SIGNOFF PASS for revision A (30 checks, +0.077 ns) and revision B (31 checks, +0.213 ns, record 21 of 21) with their fill, but release 1.1 is not made: sign-off's density run failed revision A on M2Fil.h, Metal2 24.999% in the 800 um window over the keep-out against 25%, and the fill coupling check failed both revisions at the slow corner (grounded fill: A -0.191 ns, B -0.081 ns); hold passed on both. Trials show that a setup margin of 0.25 ns in revision A's first round with the gap within 0.4 ns keeps A at +0.056 ns under the bound, but leaves Metal2 at 24.7% there and changes revision A's netlist; neither is in the flow.
 The fill's figures and the trials are in `runs/density-fill.rst`.
 
 Every figure below is from the release 1.0 run (`runs/release-1.0.rst`, commit `fde19f3`) unless its row names another; records
