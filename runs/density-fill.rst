@@ -466,7 +466,7 @@ Runs of 28 December from 06:50 (commit ``c3e49cf``), at 8 threads but the trials
   revision A's rounds and GDS (08:25); revision A's release sign-off, SIGNOFF PASS, 30 checks (09:22); its own checks,
   all passing but the fill coupling check at the slow corner; its density run, which failed M2Fil.h (10:28); revision
   B's rounds beside them; revision B's own checks, all passing but the fill coupling check at the slow corner; revision
-  B's release sign-off, SIGNOFF PASS, 31 checks, record 21 of 21, setup +0.213 ns at 8.5 ns, eco_changed_pct 0.040; revision B's density run had not reported when this record was written. The hand-off views did not run.
+  B's release sign-off, SIGNOFF PASS, 31 checks, record 21 of 21, setup +0.213 ns at 8.5 ns, eco_changed_pct 0.040; revision B's density run failed as revision A's did (M2Fil.h besides the listed AFil.g2 and TM2.c items). The hand-off views did not run.
 - The extractor with fill shapes as nets of their own (three runs, one a coupling threshold).
 - trialM (``make eco`` with ``ECO_SETUP_MARGIN=0.25`` in a clone, 07:14 to 09:56) and its fill coupling check at the
   slow corner (the fast corner was stopped to free the cores); mT4, its fill drawn again within 0.4 ns, streamed and
