@@ -101,7 +101,7 @@ $(BUILD)/5_route.odb: $(BUILD)/5_route.sha256
 
 # metal fill, by the final stage and each ECO round, from the kit's rules without TopMetal2, which the chip keeps
 FILL_RULES_SOURCE = $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json
-FILL_SCRIPTS = flow/metal_fill.tcl flow/util/fill_rules.py
+FILL_SCRIPTS = flow/metal_fill.tcl flow/decap_fill.tcl flow/util/fill_rules.py flow/fill_pass.tcl
 
 $(BUILD)/final/6_final.odb: $(BUILD)/final/6_final.sha256
 	FINAL_PICTURE=$(BUILD)/final/6_final.png $(STAGE) flow/scripts/final.tcl 2>&1 | tee $(BUILD)/final/6_final.log
@@ -137,21 +137,35 @@ $(BUILD)/final/6_final.gds: $(BUILD)/final/6_final.gds.sha256
 # A round reads a final database and sign-off's extraction of it, repairs, mends the changed nets and writes a final
 # folder of its own, so the database that it starts from is never overwritten. Each round's edits are a script that
 # eco.tcl sources; without one it runs its default repairs (slew and capacitance, setup, hold). The round's arguments:
-# its folder, the database and extraction that it starts from, its script, the clock period, and any other file that
-# its script reads.
+# its folder, the database and extraction that it starts from, its script, the clock period, any other file that its
+# script reads, and for a revision's last round the most fill passes that it may take.
+# A last round leaves its metal fill to the passes of flow/fill_pass.tcl, each of which draws the fill, times
+# the result with the fill as grounded metal and widens the room at the nets under its margin; the round fails if the
+# last pass still finds such a net. Each pass's nets and slacks are in the final folder's 6_final_fill_pass_N.txt.
 define eco_round
 $(1)/final/6_final.sha256: $(2) $(3) FORCE
-	$$(call stamp,$(2) $(3) $(4) $(6) flow/scripts/eco.tcl $$(FILL_SCRIPTS) $$(SHARED_SCRIPTS) $$(CONSTRAINTS) $$(FILL_RULES_SOURCE),$$(OPENROAD_VERSION) && echo $(5))
+	$$(call stamp,$(2) $(3) $(4) $(6) flow/scripts/eco.tcl $$(FILL_SCRIPTS) $$(SHARED_SCRIPTS) $$(CONSTRAINTS) $$(FILL_RULES_SOURCE),$$(OPENROAD_VERSION) && echo $(5) $(7))
 
 $(1)/final/6_final.odb: $(1)/final/6_final.sha256
 	mkdir -p $(1)/synth $(1)/reports
 	cp $$(SYNTH_DIR)/1_synth.v $(1)/synth/1_synth.v
 	TEST_INPUTS_FREE=1 CORE_PERIOD=$(5) RESULTS_DIR=$(1) ECO_START_DB=$(2) ECO_DB=$$@ \
-	  ECO_SPEF_DIR=$(dir $(firstword $(3))) ECO_EDITS=$(4) REPORTS_DIR=$(1)/reports \
+	  ECO_SPEF_DIR=$(dir $(firstword $(3))) ECO_EDITS=$(4) REPORTS_DIR=$(1)/reports ECO_FILL_PASSES=$(7) \
 	  openroad -threads $$(THREADS) -exit flow/scripts/eco.tcl 2>&1 | tee $(1)/eco.log
+	$(if $(7),$$(call fill_passes,$(1),$(5),$(7)))
 
 $(1)/final/6_final.gds: $(1)/final/6_final.odb flow/util/fill_front_end.py
 	$$(call stream,$(1)/final)
+endef
+
+define fill_passes
+	rm -f $(1)/final/6_final_fill_pass_*.txt $(1)/final/6_final_fill_room.txt
+	@for pass in $$(seq 1 $(3)); do \
+	  CORE_PERIOD=$(2) FILL_PASS=$$pass FILL_LAST_PASS=$(3) FILL_PASS_DB=$(1)/final/6_final.odb \
+	    openroad -threads $(THREADS) -exit flow/fill_pass.tcl > $(1)/fill_pass_$$pass.log 2>&1; \
+	  status=$$?; tail -n 2 $(1)/fill_pass_$$pass.log; \
+	  if [ $$status -eq 0 ]; then exit 0; elif [ $$status -ne 10 ]; then rm -f $(1)/final/6_final.odb; exit 1; fi; \
+	done; rm -f $(1)/final/6_final.odb; exit 1
 endef
 
 # sign-off's extraction of a final folder's layout, for the next round to start from
@@ -166,17 +180,18 @@ endef
 # and the second repairs slew and capacitance at the nets that the first round's hold buffers drive, which have an
 # extraction only once the first round is routed. The second round's folder holds revision A's final layout.
 REVISION_A = build/vendace_eco2
+FILL_PASSES = 4
 $(eval $(call extraction,start,$(BUILD)))
 $(eval $(call eco_round,build/vendace_eco,$(BUILD)/final/6_final.odb,$(call EXTRACTED,start),flow/eco_edits/revision_a_round1.tcl,8.8,flow/util/clock_trim.py))
 $(eval $(call extraction,extract_eco,build/vendace_eco))
-$(eval $(call eco_round,$(REVISION_A),build/vendace_eco/final/6_final.odb,$(call EXTRACTED,extract_eco),flow/eco_edits/revision_a_round2.tcl,8.8))
+$(eval $(call eco_round,$(REVISION_A),build/vendace_eco/final/6_final.odb,$(call EXTRACTED,extract_eco),flow/eco_edits/revision_a_round2.tcl,8.8,,$(FILL_PASSES)))
 
 # Revision B: rounds at 8.5 ns on a copy of revision A's final layout, one script each in eco/, run in order
 REVB_ROUNDS = $(sort $(wildcard eco/revb_round*.tcl))
 REVB_FOLDERS = $(foreach round,$(REVB_ROUNDS),build/vendace_$(subst _round,,$(basename $(notdir $(round)))))
 REVISION_B = $(lastword $(REVB_FOLDERS))
 $(eval $(call extraction,extract_eco2,$(REVISION_A)))
-$(foreach index,$(shell seq 1 $(words $(REVB_ROUNDS))),$(eval $(call eco_round,$(word $(index),$(REVB_FOLDERS)),$(if $(filter 1,$(index)),$(REVISION_A),$(word $(shell expr $(index) - 1),$(REVB_FOLDERS)))/final/6_final.odb,$(call EXTRACTED,$(if $(filter 1,$(index)),extract_eco2,extract_$(notdir $(word $(shell expr $(index) - 1),$(REVB_FOLDERS))))),$(word $(index),$(REVB_ROUNDS)),8.5)))
+$(foreach index,$(shell seq 1 $(words $(REVB_ROUNDS))),$(eval $(call eco_round,$(word $(index),$(REVB_FOLDERS)),$(if $(filter 1,$(index)),$(REVISION_A),$(word $(shell expr $(index) - 1),$(REVB_FOLDERS)))/final/6_final.odb,$(call EXTRACTED,$(if $(filter 1,$(index)),extract_eco2,extract_$(notdir $(word $(shell expr $(index) - 1),$(REVB_FOLDERS))))),$(word $(index),$(REVB_ROUNDS)),8.5,,$(if $(filter $(words $(REVB_ROUNDS)),$(index)),$(FILL_PASSES)))))
 $(foreach folder,$(filter-out $(REVISION_B),$(REVB_FOLDERS)),$(eval $(call extraction,extract_$(notdir $(folder)),$(folder))))
 
 eco: $(REVISION_A)/final/6_final.gds

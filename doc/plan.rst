@@ -760,10 +760,17 @@ if it changes them, unless its script opens the tree, which only revision A may 
 
 Nets that a round creates have no extraction until the round is routed, so a round cannot judge the slew of the nets
 that its own hold buffers drive. Revision A therefore takes two rounds: the first repairs slew and capacitance, setup
-with 0.05 ns of margin and hold with 0.1 ns, and the second repairs slew and capacitance from the first round's
+with 0.25 ns of margin and hold with 0.1 ns, and the second repairs slew and capacitance from the first round's
 extraction and puts a tree buffer among any registers whose clock pin is over 0.15 ns at the slow corner. Revision B's
 rounds start from revision A's final database at 8.5 ns with the tree frozen, one script each, and together may touch
 at most 3% of its instances.
+
+The first round's setup margin is set for the metal fill. Timed with the fill as grounded metal, the paths that keep
+their room beside the fill lost up to 0.14 ns in the release run of commit ``c3e49cf``, and routing a round's repairs
+gives back about 0.1 ns of the margin that repair estimates. With 0.05 ns the routed block kept +0.077 ns, and the
+bound took it to -0.063 ns on those paths. With 0.25 ns the routed block keeps +0.15 ns, which covers that loss. Revision
+B's rounds keep the default 0.05 ns, since the fill passes below give room to the nets of every path that the fill
+takes under the margin.
 
 
 Fill and density
@@ -785,17 +792,29 @@ other fill, the kit's minimums (MFil.c, MFil.b), because Metal2 reaches 35% over
 about 32%. Metal5 tiles stand 0.6 um apart, since Metal5 is free over the macros and would pass the 60% maximum.
 TopMetal1 keeps the kit's fill rules.
 
-Fill at 0.42 um adds coupling to every wire beside it. Every signal net whose driver has less than 0.3 ns of setup
-slack at the period gets a further 4 um on its own layer, where the fill beside a wire adds the most capacitance, and
-1 um on the layers above and below, where only fill over the wire and just beside it adds much. The slack of a driver
-is that of the worst path through its net, so every net of every path within 0.3 ns is chosen, whatever its start
-point and endpoint. The worst paths cross the 800 um density window over the keep-out, where the rest of the window
-must carry its 25% minimum: with the gap within 0.6 ns, Metal2 there fell to 24.6%, and the worst slack with fill was
-no better than within 0.3 ns. The gap is drawn as special wires of a scratch net that the fill reads and that is removed
-afterwards. An ECO round chooses the nets from sign-off's extraction of its start. The final stage has only the
-placement estimate, which misses long nets, but the first round takes that fill off. TopMetal1 gets no extra gap, so
-that its fill is the same in every revision. Clock nets get no extra gap: the tree's skew margins cover them, and the
-fill coupling check below measures them with the rest.
+Fill at 0.42 um adds coupling to every wire beside it, so some nets are given room. Every signal net whose driver has
+less than 0.3 ns of setup slack at the period gets a further 4 um on its own layer, where the fill beside a wire adds
+the most capacitance, and 1 um on the layers above and below, where only fill over the wire and just beside it adds
+much. The slack of a driver is that of the worst path through its net, so every net of every path within 0.3 ns is
+chosen, whatever its start point and endpoint. The core_clk tree's trunk and tap nets (``clknet_root``,
+``clknet_trunk_*``, ``clknet_tap_*``) get 4 um on their own layer, because fill beside a tap net delays a whole region's
+registers: 0.11 ns of the worst loss in the release run of ``c3e49cf`` was such skew. The leaf nets get no extra gap, since a gap at every clock
+net took Metal2 over the keep-out under its minimum. TopMetal1 gets no extra gap, so that its fill is the same in every
+revision. The gap is drawn as special wires of a scratch net that the fill reads and that is removed afterwards.
+
+The worst paths cross the 800 um density windows over the keep-out, where the keep-out takes 42% of the window at
+(800, 0) and the rest must carry the 25% minimum. Metal2 is the short layer there, so in the four windows that overlap
+the keep-out Metal2 keeps no side gap and only 1 um on its own layer, except at nets whose room has been widened.
+
+An ECO round chooses the nets from sign-off's extraction of its start, and the final stage from the placement
+estimate. That fill is only a start, since the next round takes it off. A revision's last round leaves its metal fill
+to the fill passes (``flow/fill_pass.tcl``), which choose from the database that the fill is drawn on. The
+first pass takes the nets within 0.3 ns from the round's extraction of its routed result. Each pass then draws the
+fill, writes the database, extracts it with the fill as grounded metal at the slow corner, and times it. A net on a
+path under 0.02 ns of setup slack with the fill gets room if it had none, and if it had, its side gap becomes 2 um on
+every layer and the keep-out windows' exceptions no longer apply to it. The passes end when no path is under the
+margin. The round fails if four passes do not get there, or if a pass finds nothing more to widen. Every pass
+writes its nets and slacks beside the database.
 
 Sign-off's extraction leaves fill out, so ``tests/fill_coupling.tcl`` (``make fill-coupling``, one of the project's
 own checks in every sign-off) extracts each revision with its metal fill added to the ground net, an upper bound for

@@ -204,7 +204,11 @@ foreach line [split [string trim [read $channel]] "\n"] {
 close $channel
 global_connect
 
-# the default repairs
+# the default repairs, to a setup margin for the fill
+# Metal fill, timed as grounded metal, took up to 0.14 ns from paths that kept their room (the fill coupling check of
+# the c3e49cf release run), and routing the repairs gives back about 0.1 ns of what repair estimates. Setup is
+# therefore repaired to 0.25 ns here, which left +0.15 ns on the routed block in trial.
+set eco_setup_margin 0.25
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -allow_setup_violations \

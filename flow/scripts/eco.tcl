@@ -322,12 +322,24 @@ foreach inst $held_cells {
 }
 
 # fill cells and metal fill
-# The nets are chosen with the start's extraction, which the changed nets lack.
+# The nets are chosen with the start's extraction, which the changed nets lack. A revision's last round leaves the
+# metal fill to its fill passes (flow/fill_pass.tcl), which choose the nets on the routed result.
 filler_placement $fill_cells
+
+# decaps west of the keep-out
+# The Activ of the density window at (400, 0) um is short of 25% with fill cells alone, and its rows lie west of the
+# keep-out, so decaps take the filler gaps there, in the windows over the keep-out. East of the keep-out the window
+# at (800, 0) stays under 25% with a decap in every gap, and the decaps took its Metal1 under 25%, so none go there.
+source [file dirname [info script]]/../metal_fill.tcl
+source [file dirname [info script]]/../decap_fill.tcl
+set keepout [[lindex [$block getBlockages] 0] getBBox]
+lassign [fill_keepout_windows [$block getDieArea] $keepout [$block getDefUnits]] window_x1 window_y1 - window_y2
+place_decaps [list $window_x1 $window_y1 [$keepout xMin] $window_y2]
 global_connect
 check_placement
-source [file dirname [info script]]/../metal_fill.tcl
-fill_block [file dirname $eco_db]
+if {[setting ECO_FILL_PASSES 0] == 0} {
+  fill_block [file dirname $eco_db]
+}
 global_connect
 foreach net {VDD VSS} {
   check_power_grid -net $net
