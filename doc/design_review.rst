@@ -284,10 +284,13 @@ project's own synthesis, placement, layout, sign-off and bench runs.
        Activ fill.
      - One metal fill procedure for the final stage and every ECO round, with tiles down to 1 um wide at the kit's
        0.42 um, and a gap of 4.42 um on its layer (1.42 um above and below) at every signal net whose driver has less
-       than 0.3 ns of setup slack; Activ fill in the streamed GDS outside every cell and the keep-out. TopMetal2 stays
-       the chip's, and the Activ windows over the keep-out cannot be met without Activ over cells: both are listed
-       open. With the fill extracted as grounded metal no gap tried kept revision A's setup slack positive and Metal2
-       over 25% in the window over the keep-out, which the worst paths cross: open.
-     - sign-off's DRC with the density rules on each revision (``make signoff`` and ``make density``); the fill
-       coupling check (``tests/fill_coupling.tcl``, one of the own checks), which failed on revision A of ``781e5f0``
-       (``runs/density-fill.rst``). Open until a release run passes both.
+       than 0.3 ns of setup slack, and on their own layer at the clock tree's trunk and tap nets; Activ fill in the
+       streamed GDS outside every cell and the keep-out. Revision A's first round repairs setup to 0.25 ns. The last
+       round of each revision draws its fill in passes that time it as grounded metal and give room to every net on a
+       path under 0.02 ns. Metal2 keeps a 1 um gap and no side gap in the windows over the keep-out. Decaps fill the
+       gaps west of the keep-out, which brings the Activ window at (400, 0) over 25%. TopMetal2 stays the chip's and
+       the Activ window at (800, 0) cannot reach 25% without the keep-out's contents: both are listed open.
+     - sign-off's DRC with the density rules on each revision (``make signoff`` and ``make density``) and the fill
+       coupling check (``tests/fill_coupling.tcl``, one of the own checks). On the trials of commit ``9bf5792`` on
+       the ``c3e49cf`` route, revision A passed the fill coupling check at both corners and the kit's density deck
+       failed only the listed items (``runs/density-fill.rst``). Open until a release run passes both.

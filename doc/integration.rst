@@ -219,18 +219,22 @@ keep-out. The abstract obstructs Metal1 to TopMetal1 over the block outside the 
 inside it, and the block's fill must not be changed after sign-off. Two rules are the chip's to meet:
 
 - TopMetal2, which the block leaves free (0% over the block against the kit's global minimum of 25%).
-- Activ in the 800 um windows that cover the keep-out: the block's part of them holds rows of cells, where Activ fill
-  may not lie, and reaches 18.4% and 24.2% against 25% with the keep-out empty. The monitor's own layout adds to them.
+- Activ in the 800 um window from (800, 0) to (1600, 800) um, 42% of which is the keep-out: the block's part of it
+  holds rows of cells, where Activ fill may not lie, and the window reaches 21.5% against 25% with the keep-out empty
+  (trial passC of the current flow, ``runs/density-fill.rst``). The keep-out's contents must add about 22,400 um2 of
+  Activ, 8.3% of the keep-out's 268,032 um2 inside that window. The window at (400, 0) um reaches 29.4% with the
+  decaps that the block places west of the keep-out.
 
 Release 1.0 predates this fill and is below the kit's minimum densities: over the die, Activ 30.6%, Metal1 30.2%,
 Metal2 20.1%, Metal3 23.8%, Metal4 27.6% and Metal5 29.3% against 35% (``runs/release-1.0.rst``; these figures count
 the SRAMs' own layout, ``runs/density-fill.rst``).
 
-Sign-off's extraction does not count fill, so the signed-off timing holds the fill's coupling only as margin. An
-extraction that counts the fill as grounded metal, an upper bound, takes revision A's worst setup slack at 8.8 ns from
-+0.077 ns to -0.045 ns in the last layout built (``runs/density-fill.rst``), and the project's fill coupling check
-fails on it. Until that item closes, a chip that times the block with its fill extracted as ground should expect up
-to about 0.12 ns less setup slack on the block's worst paths at the slow corner.
+Sign-off's extraction does not count fill, so the signed-off timing holds the fill's coupling only as margin. The
+last round of each revision times its own fill as grounded metal, an upper bound for floating fill, and gives room to
+the nets of every path under 0.02 ns, and the project's fill coupling check fails a revision whose worst setup slack
+at the slow corner or hold slack at the fast corner is negative with the fill. In the trial passB of revision A the
+worst setup slack at 8.8 ns went from +0.151 ns to +0.023 ns with the fill, and hold from +0.071 ns to +0.085 ns.
+Release 1.1 is made only once that check passes on both revisions of one release run.
 
 Hand-off views
 --------------

@@ -423,6 +423,106 @@ A margin in the first round and a gap within 0.4 ns keep revision A's slack posi
 cost leaves Metal2 under 25% over the keep-out; the margin changes revision A's netlist, which the release 1.1 task
 keeps as released. Neither is in the flow.
 
+Room by measured effect, a first-round margin and decaps (trials on the c3e49cf route)
+-------------------------------------------------------------------------------------
+
+The flow of commit ``9bf5792`` changes four things. Revision A's first round repairs setup to 0.25 ns. The last
+round of each revision draws its metal fill in passes (``flow/fill_pass.tcl``). Each pass draws the fill, writes the
+database and times it at the slow corner with the fill extracted as grounded metal, as the fill coupling check does.
+Every net on a path under 0.02 ns then gets room, or wider room if it had some. The trunk and tap nets of the core_clk
+tree get 4 um on their own layer. In the four density windows that overlap the keep-out, Metal2 keeps no side gap and
+only 1 um on its own layer at nets whose room was not widened. Finally, decaps (``flow/decap_fill.tcl``) take the
+filler gaps west of the keep-out in those windows.
+
+The trials started from trialM's revision A, whose first round had the same 0.25 ns margin, and its revision B rounds
+(``eco/revb_round1.tcl`` and ``eco/revb_round2.tcl`` of ``c3e49cf`` at 4 threads on trialM's revision A: round 2
+routed +0.159 ns at 8.5 ns). Each trial took the round's fill off and ran the passes, at 8 threads for revision A and 4
+for revision B. The stream was made as the Makefile makes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - pass 1, worst with fill
+     - last pass
+     - fill coupling, slow / fast
+     - Metal2, window (800, 0)
+   * - passA: passes, 4 um Metal2 gap in the windows
+     - -0.174 ns, 13 nets given room, 3 widened
+     - pass 2, +0.028 ns
+     - +0.028 / +0.085 ns, PASS
+     - 25.1% (estimate)
+   * - passB: as passA, 1 um Metal2 gap in the windows
+     - -0.174 ns, 13 given room, 3 widened
+     - pass 2, +0.023 ns
+     - +0.023 / +0.085 ns, PASS
+     - 25.264% (window sum), no M2Fil.h marker from the kit's deck
+   * - passC: as passB, with decaps west of the keep-out
+     - -0.166 ns, 13 given room, 3 widened
+     - pass 2, +0.025 ns
+     - not run
+     - 25.3% (estimate)
+
+Pass 1 chose 443 nets from the round's own extraction of its routed result. The 13 nets that it added are those of
+the path to ``u_regs/g_window[7].u_gate/u_cell/GATE``, which the 0.3 ns figure left out. The 3 that it widened are
+the ports ``htrans[0]``, ``scan_en`` and ``scan_mode``. Their drivers report a slack (-9.552 ns and -5.552 ns) that no
+constrained path has, and they stay listed as already whole in later passes. Passes took 8 to 11 minutes at 8
+threads. Metal2's "window sum" is the area of Metal2 drawing and fill (10/0, 10/22) in the window of the deck's M2Fil.h
+item, computed from the GDS. The kit's density deck ran on a copy of passB's GDS that held only those layers, and it
+reported no M2Fil.h item.
+
+The kit's density deck on passC's whole GDS (KLayout, 4 threads) reported only these items:
+
+.. code-block:: text
+
+   AFil.g2  (800.000,0.000) - (1600.000,800.000)  ratio_percent 21.507
+   TM2.c    ratio_percent 0.000
+
+The quick estimate of the same GDS reads Activ 29.4% in the window at (400, 0) (24.2% without decaps) and 21.5% at
+(800, 0), Metal1 26.7% at (800, 0) and GatPoly 13.7% there.
+
+Decaps. The step places ``sg13g2_decap_8``, then ``sg13g2_decap_4``, in runs of fill cells, and keeps each decap's
+Metal1 between the rails 0.22 um (the kit's M1.e) from every other Metal1 shape: neighbours' pins and obstructions and
+the Metal1 of routed and supply vias. On passC it placed 19,391 and 3,203 decaps in place of 79,327 of 337,672 fill
+cells, and no run lost a decap to a conflict. ``remove_fillers`` at the start of the next round takes decaps out too
+(22,594 before, 0 after, on passC's database). A trial with decaps in every filler gap of the block (71,044 and
+17,799 decaps, on revision A of the ``c3e49cf`` run) gave these kit deck results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - fill cells only
+     - a decap in every gap
+   * - AFil.g2, window (400, 0)
+     - 24.206%
+     - passes (29.4% estimate)
+   * - AFil.g2, window (800, 0)
+     - 18.411%
+     - 24.378%
+   * - M1Fil.h, window (800, 0)
+     - passes (28.7% estimate)
+     - 24.735%, fails
+   * - Activ and GatPoly over the die
+     - 36.29%, 16.32%
+     - 40.85%, 19.88%
+   * - Metal1 over the die
+     - 43.1% (estimate)
+     - 40.23%
+
+A decap in every gap still leaves the window at (800, 0) about 3,970 um2 of Activ short, and its Metal1 takes the room
+of the Metal1 fill (732,122 um2 of Metal1 fill over the die against 249,983 um2). The flow therefore puts decaps only
+west of the keep-out, where the window at (400, 0) needs them, and the window at (800, 0) stays listed. The kit's main
+DRC deck with its extra rules, run on two 150 x 150 um clips of that trial (beside the keep-out and in the centre, 655
+and 619 decaps), found no marker away from the clip edges. ``sg13g2_decap_4`` and ``sg13g2_decap_8`` placed against
+each of the 78 logic cells, on both sides and in both row orientations, gave no marker either. The closest Metal1
+between a decap and a logic cell is 0.235 um. A Via1 pad drawn 0.08 um from a decap's finger gave M1.b and M1.d,
+which shows the deck sees such a fault. Sign-off's LVS passed on that trial (12 of 12 items).
+
+Revision B (passRB, 8.5 ns, 4 threads): pass 1 read -0.067 ns with the fill at ``u_pair/u_tally`` and gave room to 34
+nets and widened 18. The later passes, the fill coupling check and the stream had not finished when this record was
+written.
+
 What ran and what did not
 -------------------------
 

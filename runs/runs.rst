@@ -571,3 +571,33 @@ endpoints that miss setup against revision B's 8.5 ns clock are counted from the
      - SIGNOFF PASS, 30 checks, the main DRC deck passes; Metal2 24.6% in the keep-out window by the quick estimate
      - 126 instances added by round 1, 35 by round 2
      - density-fill
+   * - release run of commit ``c3e49cf``, revision A (gap within 0.3 ns)
+     - release sign-off and density run
+     - +0.077 ns without fill; -0.191 ns with grounded fill
+     - 0; -0.593 ns with grounded fill
+     - +0.071 ns; +0.080 ns with grounded fill
+     -
+     -
+     - SIGNOFF PASS, 30 checks; the density run fails M2Fil.h (24.999%) besides the listed items
+     - as release 1.0
+     - density-fill
+   * - release run of commit ``c3e49cf``, revision B
+     - release sign-off and density run
+     - +0.213 ns at 8.5 ns without fill; -0.081 ns with grounded fill
+     - 0
+     - +0.100 ns; +0.090 ns with grounded fill
+     -
+     -
+     - SIGNOFF PASS, 31 checks, record 21 of 21; the density run fails M2Fil.h besides the listed items
+     - eco_changed_pct 0.040%
+     - density-fill
+   * - trial passC: revision A with the 0.25 ns first-round margin, fill passes and decaps (commit ``9bf5792``)
+     - fill passes, stream, the kit's density deck
+     - +0.151 ns without fill; +0.025 ns with grounded fill (last pass)
+     -
+     - +0.085 ns with grounded fill (passB, the same fill without decaps)
+     -
+     -
+     - density deck: only AFil.g2 at (800, 0), 21.507%, and TM2.c
+     - 22,594 decaps west of the keep-out
+     - density-fill

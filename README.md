@@ -45,7 +45,15 @@ routing are release 1.0's. At the current commit neither revision has been signe
 is not made: sign-off passed revision A of an earlier commit, whose fill fails the density estimate and the fill
 coupling check (below).
 
-The release run of commit `c3e49cf` (gap within 0.3 ns; `runs/density-fill.rst`) gave SIGNOFF PASS for revision A (30 checks, +0.077 ns) and revision B (31 checks, +0.213 ns, record 21 of 21) with their fill, but release 1.1 is not made: sign-off's density run failed revision A on M2Fil.h, Metal2 24.999% in the 800 um window over the keep-out against 25%, and the fill coupling check failed both revisions at the slow corner (grounded fill: A -0.191 ns, B -0.081 ns); hold passed on both. Trials show that a setup margin of 0.25 ns in revision A's first round with the gap within 0.4 ns keeps A at +0.056 ns under the bound, but leaves Metal2 at 24.7% there and changes revision A's netlist; neither is in the flow.
+The release run of commit `c3e49cf` (gap within 0.3 ns; `runs/density-fill.rst`) gave SIGNOFF PASS for revision A (30 checks, +0.077 ns) and revision B (31 checks, +0.213 ns, record 21 of 21) with their fill, but release 1.1 was not made: sign-off's density runs failed M2Fil.h on both revisions (Metal2 24.999% in the 800 um window over the keep-out against 25%), and the fill coupling check failed both revisions at the slow corner (grounded fill: A -0.191 ns, B -0.081 ns); hold passed on both.
+
+Commit `9bf5792` changes the flow for these misses, and no release run has used it yet. Revision A's first round now
+repairs setup to 0.25 ns, which changes revision A's netlist from release 1.0's. The last round of each revision draws
+its fill in passes that time it as grounded metal and give room to the nets of every path under 0.02 ns. The clock
+tree's trunk and tap nets get room. Metal2 keeps a narrower gap in the windows over the keep-out. Decaps fill the gaps
+west of the keep-out. Trials of that flow on the `c3e49cf` route gave these results on revision A (passB, passC).
+The fill coupling check passed at both corners (+0.023 ns setup, +0.085 ns hold). The kit's density deck failed
+only TopMetal2 and the Activ window at (800, 0) (21.5%), both listed, and Metal2 read 25.26% in its window.
 The fill's figures and the trials are in `runs/density-fill.rst`.
 
 Every figure below is from the release 1.0 run (`runs/release-1.0.rst`, commit `fde19f3`) unless its row names another; records
@@ -73,17 +81,18 @@ Every figure below is from the release 1.0 run (`runs/release-1.0.rst`, commit `
 
 The open items, each with its record in `runs/` or its row in `doc/design_review.rst`:
 
-- Release 1.1: the filled revisions are not yet signed off. The run of commit `781e5f0` reached revision A's sign-off
-  (SIGNOFF PASS, 30 checks); revision B's rounds, its sign-off, the density runs and the hand-off views did not finish in it.
-  The release can be run in parts, `make route`, `make signoff-a` and `make signoff-b` with the same flags; the
-  route took 3 h 8 min and revision A's layout 1 h 21 min in this run, and each sign-off about 1 h.
+- Release 1.1: the filled revisions are not signed off with the current flow (commit `9bf5792`). The release run
+  can be made in parts, `make route`, `make signoff-a` and `make signoff-b` with the same flags. On the last run the
+  route took 3 h 8 min, revision A's layout about 1 h 35 min and each revision's sign-off and density run about 2 h;
+  the fill passes add 20 to 40 minutes to each revision's last round.
 - Density items that the block cannot meet, listed in `signoff/pending` under the density configurations: TopMetal2,
-  which is the chip's (0%), and Activ in the two 800 um windows over the keep-out (18.4% and 24.2% against 25%),
-  since Activ fill may not lie over a cell and the keep-out stays empty.
-- Fill and timing conflict: sign-off's extraction skips fill. With the fill extracted as grounded metal, an upper
-  bound for floating fill, no gap at the critical nets tried kept revision A's worst setup slack at 8.8 ns positive
-  and Metal2 over 25% in the window over the keep-out (`runs/density-fill.rst`); the flow's setting (4 um within 0.6 ns)
-  failed both on revision A of commit `781e5f0`. No extraction of floating fill has been made.
+  which is the chip's (0%), and Activ in the 800 um window at (800, 0) um over the keep-out (21.5% against 25% in the
+  trial passC), since the keep-out takes 42% of it and stays empty, Activ fill may not lie over a cell, and with a
+  decap in every gap the window reached only 24.4% while its Metal1 fell under 25%.
+- Fill and timing: sign-off's extraction skips fill, so the project's fill coupling check times each revision with
+  its fill as grounded metal, an upper bound for floating fill. It failed both revisions of `c3e49cf` and passed
+  revision A in the trial of the current flow. Revision B's trial had not ended when these figures were written.
+  No extraction of floating fill has been made.
 - The RTL comparison rests 73 (revision A) and 89 (revision B) of 40,832 compare points on 20,000 random cycles, not
   a proof; equivalence is compared with `scan_en` = 0 only, and scan capture mode is not timed.
 - The fast corner's skew keeps 0.016 ns of its 0.20 ns target, and the clock trim's prediction erred by +0.011 ns
