@@ -519,9 +519,23 @@ each of the 78 logic cells, on both sides and in both row orientations, gave no 
 between a decap and a logic cell is 0.235 um. A Via1 pad drawn 0.08 um from a decap's finger gave M1.b and M1.d,
 which shows the deck sees such a fault. Sign-off's LVS passed on that trial (12 of 12 items).
 
-Revision B (passRB, 8.5 ns, 4 threads): pass 1 read -0.067 ns with the fill at ``u_pair/u_tally`` and gave room to 34
-nets and widened 18. The later passes, the fill coupling check and the stream had not finished when this record was
-written.
+Revision B (passRB, 8.5 ns, 4 threads, with decaps as in passC): pass 1 chose 85 nets from the round's extraction,
+read -0.067 ns with the fill at ``u_pair/u_tally``, gave room to 34 nets and widened 18. Pass 2 read +0.023 ns and
+ended the passes. The fill coupling check passed at both corners:
+
+.. code-block:: text
+
+   fill_coupling: PASS, worst setup slack with the fill 0.023 ns (0.200 ns without)
+   fill_coupling: PASS, worst hold slack with the fill 0.093 ns (0.100 ns without)
+
+The passes were seen to fail once on a bad input. The Makefile's loop, run with one pass allowed on trialM's
+revision A, which needs two, stopped with an error and a failing status:
+
+.. code-block:: text
+
+   fill pass 1: worst setup slack with fill -0.174 ns at the slow corner, 16 nets under 0.02 ns: 13 given room, ...
+   Error: fill_pass.tcl, 157 the fill's room has not converged after 1 passes
+   loop: failed, status 1
 
 What ran and what did not
 -------------------------

@@ -53,7 +53,8 @@ its fill in passes that time it as grounded metal and give room to the nets of e
 tree's trunk and tap nets get room. Metal2 keeps a narrower gap in the windows over the keep-out. Decaps fill the gaps
 west of the keep-out. Trials of that flow on the `c3e49cf` route gave these results on revision A (passB, passC).
 The fill coupling check passed at both corners (+0.023 ns setup, +0.085 ns hold). The kit's density deck failed
-only TopMetal2 and the Activ window at (800, 0) (21.5%), both listed, and Metal2 read 25.26% in its window.
+only TopMetal2 and the Activ window at (800, 0) (21.5%), both listed, and Metal2 read 25.26% in its window. On
+revision B of the same trials (passRB) the check passed too (+0.023 ns setup at 8.5 ns, +0.093 ns hold).
 The fill's figures and the trials are in `runs/density-fill.rst`.
 
 Every figure below is from the release 1.0 run (`runs/release-1.0.rst`, commit `fde19f3`) unless its row names another; records
@@ -91,7 +92,7 @@ The open items, each with its record in `runs/` or its row in `doc/design_review
   decap in every gap the window reached only 24.4% while its Metal1 fell under 25%.
 - Fill and timing: sign-off's extraction skips fill, so the project's fill coupling check times each revision with
   its fill as grounded metal, an upper bound for floating fill. It failed both revisions of `c3e49cf` and passed
-  revision A in the trial of the current flow. Revision B's trial had not ended when these figures were written.
+  both in the trials of the current flow (revision A +0.023 ns, revision B +0.023 ns at 8.5 ns; `runs/density-fill.rst`).
   No extraction of floating fill has been made.
 - The RTL comparison rests 73 (revision A) and 89 (revision B) of 40,832 compare points on 20,000 random cycles, not
   a proof; equivalence is compared with `scan_en` = 0 only, and scan capture mode is not timed.
