@@ -528,6 +528,9 @@ ended the passes. The fill coupling check passed at both corners:
    fill_coupling: PASS, worst setup slack with the fill 0.023 ns (0.200 ns without)
    fill_coupling: PASS, worst hold slack with the fill 0.093 ns (0.100 ns without)
 
+Its stream read Metal2 25.296% in the window at (800, 0) by the window sum, and Activ 21.5% there and 29.4% at
+(400, 0) by the quick estimate; the kit's deck did not run on it.
+
 The passes were seen to fail once on a bad input. The Makefile's loop, run with one pass allowed on trialM's
 revision A, which needs two, stopped with an error and a failing status:
 
