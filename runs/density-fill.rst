@@ -540,6 +540,45 @@ revision A, which needs two, stopped with an error and a failing status:
    Error: fill_pass.tcl, 157 the fill's room has not converged after 1 passes
    loop: failed, status 1
 
+The flow of commit ``9bf5792`` on the c3e49cf route (revision A)
+-------------------------------------------------------------
+
+Run: ``make eco THREADS=8`` at ``9bf5792`` in the clone of the earlier ``make route`` (18:10 to 19:57 UTC on 28
+December; the stages up to detailed routing were up to date), then, at ``2c0eecf``, ``signoff run
+signoff/vendace.toml --release`` and ``make fill-coupling`` on revision A. The rounds rebuilt trialM's figures exactly:
+round 1 added 128 instances, resized 6, moved 4 and removed 8 and routed at +0.149 ns; round 2 added 36 and routed at
++0.151 ns. The decap step placed 19,405 and 3,200 decaps in place of 79,373 fill cells. The fill passes ended after
+two passes (pass 1 -0.166 ns with 13 nets given room and 3 widened, pass 2 +0.025 ns), as on passC.
+
+.. code-block:: text
+
+   fill_coupling: PASS, worst setup slack with the fill 0.025 ns (0.151 ns without)
+   fill_coupling: PASS, worst hold slack with the fill 0.085 ns (0.071 ns without)
+
+Metal2 read 25.264% in the window at (800, 0) by the window sum; the density run did not run on this revision.
+
+Revision A's release sign-off (19:59 to 20:42) passed 29 checks and failed one, which release 1.0 and the ``c3e49cf``
+run passed. DRC (the main deck, with the decaps), LVS, the slack check (setup +0.151 ns, hold +0.071 ns at 8.8 ns) and
+the record (20 of 20 within tolerance of ``runs/signoff.csv``) passed:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed, 583 s
+         fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_ped_r0/u_macro/A_DOUT[33] 67.15 fF (at most 64)
+         fail capacitance/shift/slow_1p08V_125C: 1 pins over; worst u_ped_r0/u_macro/A_DOUT[33] 67.15 fF (at most 64)
+   SIGNOFF FAIL vendace (not signed off): 29 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults
+
+Round 2's antenna passes route every net that ends on an SRAM pin again from its guide. This SRAM output's net read
+61.8 fF (51.8 fF of wire) in sign-off's extraction of round 1 and 67.15 fF (56.6 fF of wire) in that of round 2.
+Round 2's own report (``eco_electrical.rpt``) shows the same pin over its limit, and round 1's does not. The first
+round's new margin changed the routes that round 2 starts from. Round 2 buffered SRAM inputs near their slew limit,
+but not SRAM outputs near their capacitance limit.
+
+Round 2 now also buffers every SRAM output whose load at the round's start is over three quarters of 64 fF, with a
+buf_4 beside the pin that takes all of its loads (``flow/eco_edits/revision_a_round2.tcl``). A first version lowered
+the pins' limit with ``set_max_capacitance``, which ``report_check_types`` did not apply to them, so it buffered none.
+The version in the flow reads each net's load from ``report_net``. A trial of round 2 with it, on this run's round 1,
+buffered 15 SRAM outputs (48.3 fF to 61.8 fF at the start).
 What ran and what did not
 -------------------------
 
@@ -588,3 +627,17 @@ Runs of 28 December from 06:50 (commit ``c3e49cf``), at 8 threads but the trials
 - trialM (``make eco`` with ``ECO_SETUP_MARGIN=0.25`` in a clone, 07:14 to 09:56) and its fill coupling check at the
   slow corner (the fast corner was stopped to free the cores); mT4, its fill drawn again within 0.4 ns, streamed and
   checked at the slow corner. Their densities are the quick estimate only; the kit's deck did not run on them.
+
+Runs of 28 December from 15:24 (commit ``9bf5792`` and its trials), at 8 threads but the checks and revision B's
+trials at 4:
+
+- Trials passA, passB and passC (revision A) and passRB (revision B) on trialM's layouts, each the fill pass loop of
+  ``flow/fill_pass.tcl`` by a script outside the repository that runs it as the Makefile does, then the stream and the
+  fill coupling check (not on passC). Revision B's rounds for passRB ran with the round scripts of ``c3e49cf``.
+- The kit's density deck by KLayout on passC's GDS and on a copy of passB's GDS with only its Metal2; the decap trial
+  on revision A of the ``c3e49cf`` run, with its density deck, the DRC clips, the abutment cases and sign-off's LVS.
+- ``make eco`` at ``9bf5792`` in the clone of the earlier ``make route``, then at ``2c0eecf`` revision A's release
+  sign-off and ``make fill-coupling`` on it. Revision B's rounds (``make revb``) started after it and were stopped
+  in round 1 once revision A's round 2 had to change. Revision A's own checks other than the fill coupling check, its
+  density run and the hand-off views did not run.
+- A trial of the changed round 2 on that run's round 1, without its fill passes.

@@ -601,3 +601,13 @@ endpoints that miss setup against revision B's 8.5 ns clock are counted from the
      - density deck: only AFil.g2 at (800, 0), 21.507%, and TM2.c
      - 22,594 decaps west of the keep-out
      - density-fill
+   * - revision A of commit ``9bf5792`` on the ``c3e49cf`` route (``make eco``)
+     - release sign-off of revision A
+     - +0.151 ns without fill; +0.025 ns with grounded fill
+     - 0
+     - +0.071 ns; +0.085 ns with grounded fill
+     -
+     -
+     - SIGNOFF FAIL, electrical only (``u_ped_r0/u_macro/A_DOUT[33]`` 67.15 fF against 64 fF); DRC, LVS and record pass
+     - round 1: 128 added, 6 resized; round 2: 36 added; 22,605 decaps
+     - density-fill

@@ -159,6 +159,39 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM inputs over [expr {$sram_slew_share * $sram_slew_limit}] ns buffered: $sram_pins"
 
+# SRAM outputs near their capacitance limit
+# The antenna passes route the nets of SRAM outputs again as well. After the first round's 0.25 ns margin this round
+# took u_ped_r0/u_macro/A_DOUT[33] from 61.8 fF at its start to 67.15 fF in sign-off's extraction of its result,
+# against the macros' 64 fF. So each SRAM output whose load is over three quarters of that at the start of the round
+# gets a buffer beside its pin that takes all of its loads.
+set sram_cap_limit 0.064
+set sram_cap_share 0.75
+set sram_outputs 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    sta::redirect_string_begin
+    report_net -digits 4 [[$iterm getNet] getName]
+    set text [sta::redirect_string_end]
+    if {![regexp {Total capacitance: ([0-9.eE+]+)(?:-([0-9.eE+]+))?} $text - low high]} {
+      error "no capacitance reported for the net of [$inst getName]/[[$iterm getMTerm] getName]: $text"
+    }
+    set load [expr {$high eq "" ? $low : max($low, $high)}]
+    set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+    if {$load > $sram_cap_share * $sram_cap_limit && $pin_name ni $drivers} {
+      lappend drivers $pin_name
+      incr sram_outputs
+      puts [format "SRAM output %s/%s loaded with %.4f pF" [$inst getName] [[$iterm getMTerm] getName] $load]
+    }
+  }
+}
+puts "SRAM outputs over [expr {$sram_cap_share * $sram_cap_limit}] pF buffered: $sram_outputs"
+
 foreach pin_name $drivers {
   set driver [find_iterm $pin_name]
   set net [$driver getNet]
@@ -167,6 +200,10 @@ foreach pin_name $drivers {
     set iterm
   }]
   lassign [[$driver getInst] getLocation] x y
+  if {[[[$driver getInst] getMaster] isBlock]} {
+    set box [$driver getBBox]
+    lassign [list [$box xMin] [expr {[$box yMin] - 3000}]] x y
+  }
   set output [new_buffer $x $y $net]
   foreach iterm $loads {
     $iterm disconnect

@@ -55,6 +55,11 @@ west of the keep-out. Trials of that flow on the `c3e49cf` route gave these resu
 The fill coupling check passed at both corners (+0.023 ns setup, +0.085 ns hold). The kit's density deck failed
 only TopMetal2 and the Activ window at (800, 0) (21.5%), both listed, and Metal2 read 25.26% in its window. On
 revision B of the same trials (passRB) the check passed too (+0.023 ns setup at 8.5 ns, +0.093 ns hold).
+Revision A built by that flow (`make eco` at `9bf5792` on the same route) passed the fill coupling check at both
+corners, but its release sign-off failed the electrical check: round 2's reroute of an SRAM output's net took
+`u_ped_r0/u_macro/A_DOUT[33]` to 67.15 fF against 64 fF. The other 29 checks passed, DRC and LVS with the decaps
+among them, setup +0.151 ns and hold +0.071 ns. Round 2 now buffers SRAM outputs near that limit. No sign-off has run
+on that change yet (`runs/density-fill.rst`).
 The fill's figures and the trials are in `runs/density-fill.rst`.
 
 Every figure below is from the release 1.0 run (`runs/release-1.0.rst`, commit `fde19f3`) unless its row names another; records
@@ -82,7 +87,8 @@ Every figure below is from the release 1.0 run (`runs/release-1.0.rst`, commit `
 
 The open items, each with its record in `runs/` or its row in `doc/design_review.rst`:
 
-- Release 1.1: the filled revisions are not signed off with the current flow (commit `9bf5792`). The release run
+- Release 1.1: the filled revisions are not signed off with the current flow. Revision A of commit `9bf5792`
+  failed only sign-off's electrical check, which round 2's new buffers at SRAM outputs address, untried in sign-off. The release run
   can be made in parts, `make route`, `make signoff-a` and `make signoff-b` with the same flags. On the last run the
   route took 3 h 8 min, revision A's layout about 1 h 35 min and each revision's sign-off and density run about 2 h;
   the fill passes add 20 to 40 minutes to each revision's last round.
