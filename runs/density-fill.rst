@@ -578,7 +578,8 @@ Round 2 now also buffers every SRAM output whose load at the round's start is ov
 buf_4 beside the pin that takes all of its loads (``flow/eco_edits/revision_a_round2.tcl``). A first version lowered
 the pins' limit with ``set_max_capacitance``, which ``report_check_types`` did not apply to them, so it buffered none.
 The version in the flow reads each net's load from ``report_net``. A trial of round 2 with it, on this run's round 1,
-buffered 15 SRAM outputs (48.3 fF to 61.8 fF at the start).
+buffered 15 SRAM outputs (48.3 fF to 61.8 fF at the start). Its antenna repair took two passes, and its routed
+result had not been extracted when this record was written, so whether the change clears the pin is not known.
 What ran and what did not
 -------------------------
 
