@@ -190,9 +190,11 @@ $(eval $(call eco_round,$(REVISION_A),build/vendace_eco/final/6_final.odb,$(call
 REVB_ROUNDS = $(sort $(wildcard eco/revb_round*.tcl))
 REVB_FOLDERS = $(foreach round,$(REVB_ROUNDS),build/vendace_$(subst _round,,$(basename $(notdir $(round)))))
 REVISION_B = $(lastword $(REVB_FOLDERS))
+REVB_EARLIER = $(filter-out $(REVISION_B),$(REVB_FOLDERS))
+REVB_EARLIER_GDS = $(addsuffix /final/6_final.gds,$(REVB_EARLIER))
 $(eval $(call extraction,extract_eco2,$(REVISION_A)))
 $(foreach index,$(shell seq 1 $(words $(REVB_ROUNDS))),$(eval $(call eco_round,$(word $(index),$(REVB_FOLDERS)),$(if $(filter 1,$(index)),$(REVISION_A),$(word $(shell expr $(index) - 1),$(REVB_FOLDERS)))/final/6_final.odb,$(call EXTRACTED,$(if $(filter 1,$(index)),extract_eco2,extract_$(notdir $(word $(shell expr $(index) - 1),$(REVB_FOLDERS))))),$(word $(index),$(REVB_ROUNDS)),8.5,,$(if $(filter $(words $(REVB_ROUNDS)),$(index)),$(FILL_PASSES)))))
-$(foreach folder,$(filter-out $(REVISION_B),$(REVB_FOLDERS)),$(eval $(call extraction,extract_$(notdir $(folder)),$(folder))))
+$(foreach folder,$(REVB_EARLIER),$(eval $(call extraction,extract_$(notdir $(folder)),$(folder))))
 
 eco: $(REVISION_A)/final/6_final.gds
 revb: $(REVISION_B)/final/6_final.gds
@@ -203,10 +205,12 @@ picture: eco
 
 # sign-off of both revisions, through the last stage that has a script
 # The sign-off command and the project's own checks all run on each revision, and any failure fails the target.
-# Revision B's rounds start as soon as revision A's database is written, beside the stream of revision A's GDS (their
-# log is build/make_revb.log), and revision A's sign-off starts once that GDS is written. Revision B's sign-off starts
-# only when revision A's has ended: two sign-offs side by side held 46.7 GiB, and the kernel killed one of them on this
-# 47 GiB machine. The project's own checks run at 4 threads beside each revision's sign-off.
+# Every round of revision B before the last is signed off as well.
+# Revision B's rounds and their GDS start as soon as revision A's database is written, beside the stream of revision
+# A's GDS (their log is build/make_revb.log), and revision A's sign-off starts once that GDS is written. Revision B's
+# sign-offs start only when revision A's has ended, and run one at a time: two sign-offs side by side held 46.7 GiB,
+# and the kernel killed one of them on this 47 GiB machine. The project's own checks run at 4 threads beside each
+# revision's sign-off.
 # Without --release most of each sign-off is the kit's DRC deck with its extra rules (about 2 h 15 min on this block);
 # a --release run leaves the extra rules out at this size and compares every figure with runs/signoff.csv.
 OWN_CHECKS = scan-check reset-check measure measure-shift tm2-check fill-coupling
@@ -221,7 +225,7 @@ SIGNOFF_FLAGS ?=
 signoff: synth
 	@failed=0; \
 	$(MAKE) --no-print-directory $(REVISION_A)/final/6_final.odb || exit 1; \
-	$(MAKE) --no-print-directory revb > build/make_revb.log 2>&1 & builder=$$!; \
+	$(MAKE) --no-print-directory revb $(REVB_EARLIER_GDS) > build/make_revb.log 2>&1 & builder=$$!; \
 	$(MAKE) --no-print-directory signoff-a || failed=1; \
 	if wait $$builder; then \
 	  $(MAKE) --no-print-directory signoff-b || failed=1; \
@@ -234,6 +238,9 @@ signoff: synth
 # the sign-off of one revision, with its own checks and its density rules
 # make signoff runs both; run one at a time, they split a release run that does not fit in one session: make route,
 # then make signoff-a, then make signoff-b, each with the same SIGNOFF_FLAGS and THREADS.
+# Revision B's earlier rounds are signed off first, in order, each alone and under its own name, by
+# signoff/vendace_revb_round.toml. They get neither the project's own checks nor the density rules, which judge the
+# final layouts only, since each round removes the fill of the one before and draws its own.
 define own_checks
 for check in $(OWN_CHECKS); do \
   $(MAKE) --no-print-directory $$check SIGNED=$(1) THREADS=$(OWN_CHECK_THREADS) \
@@ -252,13 +259,26 @@ signoff-a: synth
 
 signoff-b: synth
 	@failed=0; \
-	$(MAKE) --no-print-directory revb || exit 1; \
+	$(MAKE) --no-print-directory revb $(REVB_EARLIER_GDS) || exit 1; \
+	for round in $(REVB_EARLIER_ROUNDS); do \
+	  $(call round_signoff,$$round) || failed=1; \
+	done; \
 	signoff run signoff/vendace_revb.toml $(SIGNOFF_FLAGS) > build/signoff_vendace_revb.log 2>&1 & second=$$!; \
 	$(call own_checks,$(REVISION_B)); \
 	$(MAKE) --no-print-directory supply-check || { echo "== supply-check failed"; failed=1; }; \
 	wait $$second || failed=1; tail -n 60 build/signoff_vendace_revb.log; \
 	$(call density_run,vendace_revb) || failed=1; \
 	test $$failed -eq 0
+
+# sign-off of an earlier round of revision B, by its number
+# Only SIGNOFF PASS passes it, since signoff exits with 0 on OPEN and PARTIAL as well.
+REVB_EARLIER_ROUNDS = $(patsubst build/vendace_revb%,%,$(REVB_EARLIER))
+define round_signoff
+{ signoff run signoff/vendace_revb_round.toml -D round=$(1) $(SIGNOFF_FLAGS) --out build/signoff/vendace_revb_round-$(1) \
+    > build/signoff_vendace_revb_round-$(1).log 2>&1; \
+  tail -n 60 build/signoff_vendace_revb_round-$(1).log; \
+  [[ "$$(tail -n 1 build/signoff_vendace_revb_round-$(1).log)" == "SIGNOFF PASS "* ]]; }
+endef
 
 # the kit's density rules, by sign-off's DRC from a configuration that adds them to the revision's own
 # Each runs alone, after the revision's sign-off, since two DRC decks side by side run out of memory. Items of the

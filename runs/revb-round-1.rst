@@ -53,6 +53,16 @@ finds 18 cells changed: five ``nand2_1``, four ``buf_1``, four ``buf_2``, three 
 legalization: 32 distinct instances (``build/vendace_revb1/final/6_final_touched.txt``). No net was over the antenna
 ratio after the route.
 
+Sign-off
+--------
+
+``make signoff`` and ``make signoff-b`` sign the round off on its own, ahead of revision B's last round, by
+``signoff run signoff/vendace_revb_round.toml -D round=1`` (the name ``vendace_revb_round-1``, output in
+``build/signoff/vendace_revb_round-1``). It is judged as the last round is, with the equivalence to the frozen netlist,
+the frozen check against revision A's final layout, the 3% goal, slack, electrical, DRC, LVS and the other checks. A
+run with ``--record`` writes its figures to ``runs/signoff.csv`` under its own name, and a ``--release`` run compares
+with them. No such sign-off has run on this layout yet, so the round has no verdict and no recorded figures.
+
 On the previous designed-tree revision A
 ----------------------------------------
 

@@ -3,9 +3,10 @@ design = "design.json"
 # the block is large (110,000 instances, 4.6 mm2), so every tool gets four times its usual time-out
 patience = 4
 
-# revision B: timing ECO rounds on revision A's routed database
+# revision B: timing ECO rounds on revision A's routed database, the last of them revision B's layout
 [vars]
-build = "build/vendace_revb2"
+round = "2"
+build = "build/vendace_revb$round"
 start = "build/vendace_eco2/final/6_final.odb"
 
 [files]

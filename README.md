@@ -122,7 +122,7 @@ test, and a record in `runs/`. The outline is fixed with it: core 2,437.44 x 1,8
 | `tb/` | the reference model (`vendace_model_pkg.sv`) and the self-checking top-level testbench |
 | `flow/` | ORFS synthesis settings (`config.mk`, with `synth_memories.tcl`), constraints by mode (`constraints/`), the physical stages (`cts.tcl` builds the designed `core_clk` tree), the ECO round and the hand-off views (`scripts/`, with the fitted wire RC in `layer_rc.tcl`), revision A's two ECO rounds (`eco_edits/`), `util/clock_trim.py`, which chooses the first round's clock-tree moves, `util/scale_spef.py`, which scales an extraction's capacitance to a corner's max or min RC, and `util/draw_layout.py`, which draws the layout picture; the metal fill of the final stage and the ECO rounds (`metal_fill.tcl`, with its rules from `util/fill_rules.py`) and the Activ fill of every stream (`util/fill_front_end.py`) |
 | `eco/` | revision B's ECO rounds, one script each, run in order on a copy of revision A's final layout |
-| `signoff/` | the sign-off configurations of revision A (`vendace.toml`) and revision B (`vendace_revb.toml`), the configurations that add the kit's density rules to each (`vendace_density.toml`, `vendace_revb_density.toml`), the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of revision A (`vendace.toml`) and revision B (`vendace_revb.toml`), the configuration that signs off each earlier round of revision B (`vendace_revb_round.toml`), the configurations that add the kit's density rules to each (`vendace_density.toml`, `vendace_revb_density.toml`), the locked limits and the pending list |
 | `doc/` | the interface specification, the design plan, the review table and the integration notes |
 | `runs/` | the runs table, a record of each run that decided something, and the layout picture |
 | `tests/` | the floorplan check that CI runs on the placed database, the scan shift and reset simulations (`scan/`, `xcheck/`), the layout measurements (with `keepout_wires.py`, which reads routed wires in the keep-out), the TopMetal2 check, the supply-shape comparison between two layouts (`check_supply_shapes.py`), the corner check of the hand-off's Liberty views (`check_views.py`), the instance count for revision B's budget, the fill's effect on the worst endpoints with the fill extracted as grounded metal (`fill_coupling.tcl`, whose bad input `cases/fill_coupling_bad.tcl` draws), the wire RC correlation (`rc_correlation.*`), and in `cases/` the generators of the bad inputs they were seen to fail on (`views_mixed.py` for the views) |
@@ -145,8 +145,8 @@ the project's sign-off. `build/` may be a link to a cache folder; every result i
 | `make density` | sign-off's DRC with the kit's density rules (`signoff run --only drc` on the density configurations) on both revisions, one after the other |
 | `make picture` | the layout picture `runs/6_final.png` |
 | `make bench` | the testbench on the RTL through `signoff run --only design,bench` |
-| `make signoff` | rebuilds both revisions (revision B's rounds beside the stream of revision A's GDS, logged in `build/make_revb.log`), runs `signoff run` on `signoff/vendace.toml` as soon as revision A is built and on `signoff/vendace_revb.toml` once revision A's sign-off has ended (two side by side run out of memory), the project's own checks on both (scan shift, reset unknowns, layout measurements in both modes, TopMetal2 spacing, fill coupling at the slow and fast corners) and the supply-shape comparison of revision B with revision A; after each revision's sign-off, sign-off's DRC with the density rules on that revision, alone, since two DRC decks side by side run out of memory; any failure fails it. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; `SIGNOFF_FLAGS=--release` is the release run, which compares with it |
-| `make signoff-a`, `make signoff-b` | one revision each: its layout, sign-off, own checks and density rules (revision B's with the supply-shape comparison); together with `make route` they split a release run that does not fit in one sitting |
+| `make signoff` | rebuilds both revisions (revision B's rounds and their GDS beside the stream of revision A's GDS, logged in `build/make_revb.log`), runs `signoff run` on `signoff/vendace.toml` as soon as revision A is built, then, once revision A's sign-off and density run have ended, on each round of revision B before the last (`signoff/vendace_revb_round.toml -D round=1`, under the name `vendace_revb_round-1` and its own rows in `runs/signoff.csv`, where any verdict but SIGNOFF PASS fails the target) and on `signoff/vendace_revb.toml`, one sign-off at a time (two side by side run out of memory), the project's own checks on both revisions (scan shift, reset unknowns, layout measurements in both modes, TopMetal2 spacing, fill coupling at the slow and fast corners) and the supply-shape comparison of revision B with revision A; after each revision's sign-off, sign-off's DRC with the density rules on that revision, alone, since two DRC decks side by side run out of memory; any failure fails it. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; `SIGNOFF_FLAGS=--release` is the release run, which compares with it |
+| `make signoff-a`, `make signoff-b` | one revision each: its layout, sign-off, own checks and density rules (revision B's with the sign-off of each earlier round ahead of its own, and the supply-shape comparison); together with `make route` they split a release run that does not fit in one sitting |
 | `make fill-coupling` | the fill coupling check on the revision that `SIGNED` names (revision A by default) |
 | `make ci` | the continuous-integration checks |
 
