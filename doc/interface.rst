@@ -134,10 +134,11 @@ Streams that break these rules are handled as follows and counted in the ``FRAMI
      - the word is ignored; ``FRAMING`` counts it
    * - ``X_raw_hdr`` high with ``X_raw_valid`` low
      - the header is ignored
-   * - any word while the sensor is disabled
+   * - any word while the sensor is disabled and idle
      - ignored, not counted
 
-Enabling a sensor takes effect at its next header. Disabling it lets a running event finish.
+Enabling a sensor takes effect at once for the ``FRAMING`` count, and its first event starts at its next header.
+Disabling it lets a running event finish, counted as usual.
 
 Correction
 ----------
@@ -218,7 +219,8 @@ after reset. Pairing takes the oldest half of each sensor that it has not releas
 both have started, so that an event is matched, and its first batch loaded, while the one before it is still being
 paired. If their tags are equal, the event is
 paired. Otherwise the half with the older tag is released unpaired and counted in ``UNPAIRED``, and the other is kept.
-Tag ``a`` is older than tag ``b`` when ``(b - a) mod 4096`` lies from 1 to 2047. While ``PAIR_EN`` is 0, pairing starts no event:
+Tag ``a`` is older than tag ``b`` when ``(b - a) mod 4096`` lies from 1 to 2047. With tags 2048 apart, the phi half
+is released. While ``PAIR_EN`` is 0, pairing starts no event:
 every half is released unpaired as soon as its event starts, and a half that is waiting for its partner when ``PAIR_EN``
 is cleared is released unpaired. Every half released unpaired is counted in ``UNPAIRED``. An event whose pairing has
 begun finishes.
@@ -226,6 +228,9 @@ begun finishes.
 A half is also released when its writer starts the event two after it. If that event was being paired, its pairing stops
 there, both its halves are released, and ``TRUNCATED`` counts the tests that were not issued. If it was waiting for a
 partner, it is counted in ``UNPAIRED``.
+
+Both writers start an event 13 cycles after its header. A start's release comes before any match, which waits for the
+next cycle without a start.
 
 Each r sector ``s`` (0 to 3) of a paired event is tested against the phi clusters of its two windows. Window ``j`` of
 sector ``s`` (``j = 0`` inner, ``j = 1`` outer) holds the phi clusters that close in words ``PHI_WIN.lo`` to
@@ -372,12 +377,12 @@ address not listed below gets ERROR from the core. ``hrdata`` changes only on a 
      - ``LAST_TESTS``
      - RO
      - 0
-     - its pair tests issued
+     - [16:0] its pair tests issued
    * - 0x0090
      - ``LAST_POINTS``
      - RO
      - 0
-     - its pairs kept
+     - [16:0] its pairs kept
    * - 0x0094
      - ``LAST_END``
      - RO
@@ -464,6 +469,8 @@ Counters of 16 bits, ``EVENTS`` and ``TRUNCATED`` included, stop at 0xFFFF. ``CY
 32 bits and wrap. ``CLEAR`` keeps ``CYCLE`` and the ``LAST_*`` set. Reserved bits read 0. A read in the cycle in which a counter
 changes returns the value from before the change. ``CLEAR`` wins over an increment in the same cycle. The ``LAST_*``
 registers change together when an event's pairing ends: its last test has passed the lanes, or its pairing was stopped.
+``CLUSTERS`` adds an event's clusters once they are all written, and ``TESTS`` and ``POINTS`` add an event's tests and
+pairs when its pairing ends.
 Software that reads several of them reads ``EVENTS`` before and after to see that none changed.
 
 Bus transfers
@@ -473,7 +480,7 @@ A NONSEQ or SEQ transfer with ``hsel`` and ``hready`` high is taken in its addre
 (``hreadyout`` low) while the access crosses to the core and back, 5 to 9 ``hclk`` cycles. Read data is valid
 on ``hrdata`` in the cycle in which ``hreadyout`` rises with ``hresp`` low. ``hrdata`` then holds that data until the next read
 completes, and is 0 after ``hresetn``. An ERROR response takes two cycles: ``hresp``
-high with ``hreadyout`` low, then both high. IDLE and BUSY transfers get a zero-wait OKAY. Transfers are carried out in
+high with ``hreadyout`` low, then both high. An ERROR from the core takes its two cycles after the same wait states. IDLE and BUSY transfers get a zero-wait OKAY. Transfers are carried out in
 order, one at a time.
 
 Table access and the data path never meet on a macro, since access is refused while the unit that reads the table is
@@ -492,9 +499,10 @@ Resets
    * - ``core_rst_n``
      - 4 ``core_clk`` and 4 ``hclk`` cycles, both clocks running
      - every core register: configuration, counters, pipelines, cluster buffer halves, pairing and output
-     - bus transfers get ERROR from at most 4 ``hclk`` cycles after assertion until at most 5 ``hclk`` cycles after the
-       core reset has ended (one cycle less when no synchronizer stage is metastable), at once, with a single wait cycle as for a refused
-       size; a transfer waiting on the core gets ERROR
+     - bus transfers get ERROR from at most 4 ``hclk`` cycles after assertion until at most 5 ``hclk`` cycles after
+       ``core_rst_n`` rises (one cycle less when no synchronizer stage is metastable), at once, with a single wait cycle as
+       for a refused size (in the first two ``hclk`` cycles after ``hresetn`` rises, after two wait states); a transfer
+       waiting on the core gets ERROR
    * - ``hresetn``
      - 8 ``hclk`` cycles
      - the AHB slave and the bus side of the bridge
