@@ -85,7 +85,7 @@ module vendace_pair_array
   output logic [EVENT_COUNT_BITS-1:0]   truncated_tests
 );
 
-  localparam int SLOTS     = 16;
+  localparam int SLOTS     = 26;
   localparam int SLOT_BITS = $clog2(SLOTS);
   localparam int SIZE_BITS = $clog2(LANES + 1);
   localparam int LANE_BITS = $clog2(LANES);
@@ -166,7 +166,6 @@ module vendace_pair_array
   vendace_pair_rbounds u_rbounds (
     .clk        (clk),
     .rst_n      (rst_n),
-    .held       (r_held),
     .ev_start   (r_ev_start),
     .ev_half    (r_ev_half),
     .word_done  (r_word_done),
@@ -183,7 +182,6 @@ module vendace_pair_array
     .cfg_win_lo (cfg_win_lo),
     .cfg_win_hi (cfg_win_hi),
     .cfg_win_en (cfg_win_en),
-    .held       (p_held),
     .ev_start   (p_ev_start),
     .ev_half    (p_ev_half),
     .word_done  (p_word_done),
@@ -207,6 +205,7 @@ module vendace_pair_array
 
   // sector test counts and phi ranges
   logic [2*EVENT_COUNT_BITS-1:0]    total;
+  logic [1:0]                       tally_counted;
   logic [1:0]                       tally_busy;
 
   vendace_pair_tally u_tally (
@@ -218,6 +217,11 @@ module vendace_pair_array
     .ctx_p_half   (ctx_p_half),
     .ctx_head     (ctx_head),
     .alloc        (alloc),
+    .stop         (stop),
+    .r_ev_start   (r_ev_start),
+    .r_ev_half    (r_ev_half),
+    .p_ev_start   (p_ev_start),
+    .p_ev_half    (p_ev_half),
     .cfg_win_lo   (cfg_win_lo),
     .bound        (bound),
     .bound_done   (bound_done),
@@ -229,6 +233,7 @@ module vendace_pair_array
     .wb_sector    (wb_sector),
     .wb_field     (wb_field),
     .total        (total),
+    .counted      (tally_counted),
     .busy         (tally_busy)
   );
 
@@ -242,6 +247,7 @@ module vendace_pair_array
   logic        head_first;
   logic        next_avail;
   logic        next_first;
+  logic        first_near;
   logic [1:0]  pending;
 
   vendace_pair_rstream u_rstream (
@@ -271,6 +277,7 @@ module vendace_pair_array
     .head_first   (head_first),
     .next_avail   (next_avail),
     .next_first   (next_first),
+    .first_near   (first_near),
     .pending      (pending),
     .r_buf_men    (r_buf_men),
     .r_buf_addr0  (r_buf_addr0),
@@ -306,8 +313,8 @@ module vendace_pair_array
     .halt         (halt),
     .flush        (flush),
     .flush_slot   (flush_slot),
-    .issue        (issue_en),
     .issue_first  (issue_en & head_first),
+    .first_near   (first_near),
     .loaded       (loaded),
     .next_size    (next_size),
     .cur_size     (cur_size),
@@ -339,14 +346,10 @@ module vendace_pair_array
     .load_charge  (load_charge)
   );
 
-  // issue enable, formed a cycle ahead from registered credits
-  logic [LANES-1:0]     credit_one;
-  logic [LANES-1:0]     credit_two;
+  // issue enable, formed a cycle ahead from the collector's registered credit
   logic                 credit_ok;
   logic                 slot_free;
   logic [SLOT_BITS-1:0] alloc_slot;
-
-  assign credit_ok = issue_en ? (&credit_two) : (&credit_one);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -356,8 +359,8 @@ module vendace_pair_array
     end
   end
 
-  // tests along the lanes: the first stage is the broadcast source register, the third
-  // writes the lanes' result queues, the fourth sees which were kept
+  // tests along the lanes: the first stage is the broadcast source register, the fourth
+  // sees which were kept and writes them to the collector's result queue
   logic [3:0]           line_valid;
   logic [3:0]           line_ctx;
   logic [1:0]           line_sector [2];
@@ -399,26 +402,21 @@ module vendace_pair_array
   end
 
   // lanes
-  logic [LANES-1:0]                nonempty;
-  logic [LANES*16-1:0]             head_angle;
-  logic [LANES*13-1:0]             head_p_charge;
-  logic [LANES*SLOT_BITS-1:0]      head_result_slot;
+  logic [LANES*16-1:0]             result_angle;
+  logic [LANES*13-1:0]             result_p_charge;
   logic [LANES-1:0]                kept;
-  logic [LANES-1:0]                pop;
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane
-    vendace_pair_lane #(.SLOT_BITS(SLOT_BITS)) u_lane (
+    vendace_pair_lane u_lane (
       .clk           (clk),
       .rst_n         (rst_n),
       .scan_en       (scan_en),
-      .issue         (issue_en),
       .bcast_valid   (bcast_valid),
       .bcast_first   (bcast_first),
       .bcast_inverse (bcast_inverse),
       .bcast_radius  (bcast_radius),
       .sector_lo     (sector_lo),
       .sector_span   (sector_span),
-      .slot          (line_slot[2]),
       .load          (load[i]),
       .load_late     (load_late[i]),
       .flush         (load_flush),
@@ -427,14 +425,9 @@ module vendace_pair_array
       .load_rmin     (load_rmin),
       .load_rmax     (load_rmax),
       .load_charge   (load_charge),
-      .pop           (pop[i]),
-      .nonempty      (nonempty[i]),
-      .head_angle    (head_angle[i*16 +: 16]),
-      .head_charge   (head_p_charge[i*13 +: 13]),
-      .head_slot     (head_result_slot[i*SLOT_BITS +: SLOT_BITS]),
       .kept          (kept[i]),
-      .credit_one    (credit_one[i]),
-      .credit_two    (credit_two[i])
+      .result_angle  (result_angle[i*16 +: 16]),
+      .result_charge (result_p_charge[i*13 +: 13])
     );
   end
 
@@ -443,8 +436,7 @@ module vendace_pair_array
 
   vendace_pair_collect #(
     .SLOTS     (SLOTS),
-    .SLOT_BITS (SLOT_BITS),
-    .LANE_BITS (LANE_BITS)
+    .SLOT_BITS (SLOT_BITS)
   ) u_collect (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -454,14 +446,12 @@ module vendace_pair_array
     .issue_tag    (ctx_tag[head_slot*TAG_BITS +: TAG_BITS]),
     .alloc_slot   (alloc_slot),
     .slot_free    (slot_free),
+    .credit_ok    (credit_ok),
     .end_valid    (line_valid[3]),
     .end_slot     (line_slot[3]),
     .end_kept     (kept),
-    .nonempty     (nonempty),
-    .head_angle   (head_angle),
-    .head_charge  (head_p_charge),
-    .head_slot    (head_result_slot),
-    .pop          (pop),
+    .end_angle    (result_angle),
+    .end_charge   (result_p_charge),
     .res_valid    (res_valid),
     .res_ready    (res_ready),
     .res_tag      (res_tag),
@@ -521,7 +511,7 @@ module vendace_pair_array
         in_lanes[c] = in_lanes[c] | (line_valid[k] & (line_ctx[k] == 1'(c)));
       end
       done[c]   = ctx_live[c] & (&converted[ctx_p_half[c]*SECTORS +: SECTORS]) & ~pending[c];
-      finish[c] = (ctx_head == 1'(c)) & ctx_valid[c] & ~ctx_live[c] & ~in_lanes[c] & ~tally_busy[c];
+      finish[c] = (ctx_head == 1'(c)) & ctx_valid[c] & ~ctx_live[c] & ~in_lanes[c] & tally_counted[c] & ~tally_busy[c];
     end
   end
 

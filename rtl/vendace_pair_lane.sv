@@ -1,23 +1,19 @@
 module vendace_pair_lane
   import vendace_pkg::*;
-#(
-  parameter int SLOT_BITS = 4
-) (
+(
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 scan_en,
 
   // r cluster broadcast
-  input  logic                 issue,
   input  logic                 bcast_valid,
   input  logic                 bcast_first,
   input  logic [15:0]          bcast_inverse,
   input  logic [9:0]           bcast_radius,
 
-  // sector bounds and result slot of the second multiply stage
+  // sector bounds of the second multiply stage
   input  logic [15:0]          sector_lo,
   input  logic [15:0]          sector_span,
-  input  logic [SLOT_BITS-1:0] slot,
 
   // phi cluster load; base angle and charge follow a cycle later
   input  logic                 load,
@@ -29,30 +25,20 @@ module vendace_pair_lane
   input  logic [15:0]          load_base,
   input  logic [12:0]          load_charge,
 
-  // result queue
-  input  logic                 pop,
-  output logic                 nonempty,
-  output logic [15:0]          head_angle,
-  output logic [12:0]          head_charge,
-  output logic [SLOT_BITS-1:0] head_slot,
+  // result of the test, taken by the collector in the next cycle
   output logic                 kept,
-  output logic                 credit_one,
-  output logic                 credit_two
+  output logic [15:0]          result_angle,
+  output logic [12:0]          result_charge
 );
-
-  localparam int DEPTH = 8;
 
   logic                 gclk;
   logic                 r1_valid;
   logic                 r2_valid;
-  logic [3:0]           count;
-
-  assign nonempty = |count;
 
   // clock runs while the lane has work
   vendace_clock_gate u_gate (
     .clk         (clk),
-    .enable      (issue | bcast_valid | r1_valid | r2_valid | load | load_late | flush | nonempty),
+    .enable      (bcast_valid | r1_valid | r2_valid | load | load_late | flush),
     .test_enable (scan_en),
     .gclk        (gclk)
   );
@@ -177,57 +163,19 @@ module vendace_pair_lane
     end
   end
 
-  // result queue; every test writes the free entry at the write pointer, and a kept one
-  // moves the pointer, so the angle test does not drive the entries' enables
-  logic [15:0]          queue_angle  [DEPTH];
-  logic [12:0]          queue_charge [DEPTH];
-  logic [SLOT_BITS-1:0] queue_slot   [DEPTH];
-  logic [2:0]           write_ptr;
-  logic [2:0]           read_ptr;
+  // result
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      kept <= 1'b0;
+    end else begin
+      kept <= keep;
+    end
+  end
 
   always_ff @(posedge gclk) begin
-    if (r2_valid && count != 4'(DEPTH)) begin
-      queue_angle[write_ptr]  <= angle;
-      queue_charge[write_ptr] <= cur_charge;
-      queue_slot[write_ptr]   <= slot;
-    end
-  end
-
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_ptr <= '0;
-      read_ptr  <= '0;
-      count     <= '0;
-      kept      <= 1'b0;
-    end else begin
-      write_ptr <= write_ptr + 3'(keep);
-      read_ptr  <= read_ptr + 3'(pop);
-      count     <= count + 4'(keep) - 4'(pop);
-      kept      <= keep;
-    end
-  end
-
-  assign head_angle  = queue_angle[read_ptr];
-  assign head_charge = queue_charge[read_ptr];
-  assign head_slot   = queue_slot[read_ptr];
-
-  // credits: free entries less tests in flight
-  logic [3:0] credit;
-  logic [3:0] credit_next;
-  logic       missed;
-
-  assign missed      = r2_valid & ~keep;
-  assign credit_next = credit - 4'(issue) + 4'(missed) + 4'(pop);
-
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      credit     <= 4'(DEPTH);
-      credit_one <= 1'b1;
-      credit_two <= 1'b1;
-    end else begin
-      credit     <= credit_next;
-      credit_one <= credit_next >= 4'd1;
-      credit_two <= credit_next >= 4'd2;
+    if (r2_valid) begin
+      result_angle  <= angle;
+      result_charge <= cur_charge;
     end
   end
 

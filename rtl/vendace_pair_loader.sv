@@ -19,9 +19,10 @@ module vendace_pair_loader
   input  logic                            flush,
   input  logic                            flush_slot,
 
-  // issue side
-  input  logic                            issue,
+  // issue side; first_near is set while the first r cluster of the batch after the one
+  // issuing can reach issue within six cycles
   input  logic                            issue_first,
+  input  logic                            first_near,
   output logic                            loaded,
   output logic [SIZE_BITS-1:0]            next_size,
   output logic [SIZE_BITS-1:0]            cur_size,
@@ -59,10 +60,6 @@ module vendace_pair_loader
   output logic [12:0]                     load_charge
 );
 
-  // a batch is read ahead while the one before it still waits in the lanes, so its first
-  // operands land when that one starts; landing earlier drops the batch and reads it again
-  localparam int AHEAD = 6;
-
   typedef enum logic [1:0] {
     FREE    = 2'd0,
     LOADING = 2'd1,
@@ -70,19 +67,18 @@ module vendace_pair_loader
   } next_state_t;
 
   // walker: phi cluster, clusters left in the first range, second range, clusters left in
-  // the sector, and the sector's r cluster count
+  // the sector
   logic       active;
   logic       slot;
   logic [7:0] cluster;
   logic [8:0] first_left;
   logic [7:0] second_start;
   logic [8:0] phi_left;
-  logic [8:0] r_count;
   logic       next_slot;
   logic [1:0] next_sector;
   logic       next_after;
 
-  localparam int STATE_BITS = 1 + 1 + 8 + 9 + 8 + 9 + 9 + 1 + 2 + 1;
+  localparam int STATE_BITS = 1 + 1 + 8 + 9 + 8 + 9 + 1 + 2 + 1;
 
   logic [STATE_BITS-1:0] state;
   logic [STATE_BITS-1:0] checkpoint;
@@ -92,15 +88,14 @@ module vendace_pair_loader
   logic [8:0]            restore_first_left;
   logic [7:0]            restore_second_start;
   logic [8:0]            restore_phi_left;
-  logic [8:0]            restore_r_count;
   logic                  restore_next_slot;
   logic [1:0]            restore_next_sector;
   logic                  restore_next_after;
 
-  assign state = {active, slot, cluster, first_left, second_start, phi_left, r_count,
+  assign state = {active, slot, cluster, first_left, second_start, phi_left,
                   next_slot, next_sector, next_after};
   assign {restore_active, restore_slot, restore_cluster, restore_first_left, restore_second_start,
-          restore_phi_left, restore_r_count, restore_next_slot, restore_next_sector,
+          restore_phi_left, restore_next_slot, restore_next_sector,
           restore_next_after} = checkpoint;
 
   // counts of the next sector
@@ -132,7 +127,7 @@ module vendace_pair_loader
   next_state_t          next_state;
   logic [1:0]           ahead;
   logic                 hold;
-  logic [8:0]           remaining;
+  logic [1:0]           ahead_after;
   logic [SIZE_BITS-1:0] batch_left;
   logic [SIZE_BITS-1:0] size;
   logic [1:0]           info_count;
@@ -144,8 +139,13 @@ module vendace_pair_loader
   logic                 leave;
 
   assign size        = (phi_left >= 9'(LANES)) ? SIZE_BITS'(LANES) : SIZE_BITS'(phi_left);
+  // A batch is read while the one before it still waits in the lanes, once that one's first
+  // r cluster is near issue. Its first operands land six cycles after the read starts, just as
+  // that batch moves to the current operands. Landing earlier, after a stall, drops the batch and
+  // reads it again once no batch waits.
+  assign ahead_after = ahead - 2'(issue_first);
   assign begin_batch = active & (batch_left == '0) & (info_count != 2'd2) & ~flush
-                     & ((ahead == 2'd0) | ((ahead == 2'd1) & (remaining <= 9'(AHEAD)) & ~hold));
+                     & ((ahead_after == 2'd0) | ((ahead_after == 2'd1) & first_near & ~hold));
   assign read        = (begin_batch | (batch_left != '0)) & ~flush & ~dropped;
   assign read_last   = begin_batch ? (size == SIZE_BITS'(1)) : (batch_left == SIZE_BITS'(1));
   assign leave       = ~active | (read & (phi_left == 9'd1));
@@ -178,6 +178,8 @@ module vendace_pair_loader
         if (look_ready) begin
           next_sector <= next_sector + 2'd1;
           next_after  <= &next_sector;
+        end else if (!ctx_live[next_slot]) begin
+          next_after <= 1'b1;
         end
       end
       if (next_after && next_event) begin
@@ -195,7 +197,6 @@ module vendace_pair_loader
       first_left   <= restore_first_left;
       second_start <= restore_second_start;
       phi_left     <= restore_phi_left;
-      r_count      <= restore_r_count;
     end else if (read && !leave) begin
       phi_left <= phi_left - 9'd1;
       if (first_left == 9'd1) begin
@@ -212,16 +213,14 @@ module vendace_pair_loader
       first_left   <= look_len;
       second_start <= look_second;
       phi_left     <= look_phi;
-      r_count      <= look_r_count;
     end
     if (begin_batch) begin
       checkpoint <= state;
     end
   end
 
-  // batch sizes and r cluster counts, from the read to the landing of the first operands
-  logic [8:0]           info_r_count [2];
-  logic [SIZE_BITS-1:0] info_size    [2];
+  // batch sizes, from the read to the landing of the first operands
+  logic [SIZE_BITS-1:0] info_size [2];
   logic                 info_pop;
   logic [1:0]           info_kept;
 
@@ -239,15 +238,12 @@ module vendace_pair_loader
 
   always_ff @(posedge clk) begin
     if (begin_batch && info_kept == 2'd0) begin
-      info_r_count[0] <= r_count;
-      info_size[0]    <= size;
+      info_size[0] <= size;
     end else if (info_pop) begin
-      info_r_count[0] <= info_r_count[1];
-      info_size[0]    <= info_size[1];
+      info_size[0] <= info_size[1];
     end
     if (begin_batch && info_kept == 2'd1) begin
-      info_r_count[1] <= r_count;
-      info_size[1]    <= size;
+      info_size[1] <= size;
     end
   end
 
@@ -377,13 +373,10 @@ module vendace_pair_loader
   end
 
   // the batch in the lanes' next operands
-  logic [8:0]           next_r_count;
   logic [SIZE_BITS-1:0] next_size_held;
-  logic [8:0]           next_r_now;
 
   assign info_pop   = load_valid & load_first;
   assign next_size  = info_pop ? info_size[0] : next_size_held;
-  assign next_r_now = info_pop ? info_r_count[0] : next_r_count;
   // complete by the next cycle; a batch issued now leaves only a one-operand batch behind it
   assign loaded     = issue_first ? (geom_valid[2] & geom_first[2] & geom_end[2] & ~drop & ~dropped)
                                   : ((next_state == LOADED) | (load_valid & load_end)
@@ -394,13 +387,11 @@ module vendace_pair_loader
       next_state <= FREE;
       ahead      <= '0;
       hold       <= 1'b0;
-      remaining  <= '0;
       dropped    <= 1'b0;
     end else if (flush) begin
       next_state <= FREE;
       ahead      <= '0;
       hold       <= 1'b0;
-      remaining  <= '0;
       dropped    <= 1'b0;
     end else begin
       dropped <= drop;
@@ -417,17 +408,11 @@ module vendace_pair_loader
       end else if (ahead == 2'd0) begin
         hold <= 1'b0;
       end
-      if (issue_first) begin
-        remaining <= next_r_now - 9'd1;
-      end else if (issue && remaining != 9'd0) begin
-        remaining <= remaining - 9'd1;
-      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (info_pop) begin
-      next_r_count   <= info_r_count[0];
       next_size_held <= info_size[0];
     end
     if (issue_first) begin

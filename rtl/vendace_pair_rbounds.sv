@@ -3,7 +3,6 @@ module vendace_pair_rbounds
 (
   input  logic                     clk,
   input  logic                     rst_n,
-  input  logic [1:0]               held,
   input  logic                     ev_start,
   input  logic                     ev_half,
   input  logic                     word_done,
@@ -20,7 +19,7 @@ module vendace_pair_rbounds
   logic [$clog2(2*SECTORS)-1:0] entry;
   logic [8:0]            count_q [2*SECTORS];
 
-  assign capture = word_done & held[word_half] & (&word_idx[5:0]);
+  assign capture = word_done & (&word_idx[5:0]);
   assign entry   = {word_half, word_idx[7:6]};
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -1,7 +1,8 @@
 module vendace_pair_recip
   import vendace_pkg::*;
 #(
-  parameter int FLAG_BITS = 4
+  parameter int FLAG_BITS = 4,
+  parameter int NEAR      = 6
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -18,9 +19,11 @@ module vendace_pair_recip
   input  logic [11:0]          in_position,
   input  logic [12:0]          in_charge,
 
-  // radius, reciprocal and charge, and whether a record follows them and starts a batch
+  // radius, reciprocal and charge, whether a record follows them and starts a batch, and
+  // whether a record that starts a batch is fewer than NEAR stages behind the output
   output logic                 prior_valid,
   output logic                 prior_first,
+  output logic                 near_first,
   output logic                 out_valid,
   output logic                 out_first,
   output logic [FLAG_BITS-1:0] out_flags,
@@ -134,6 +137,13 @@ module vendace_pair_recip
     occupied = read_valid;
     for (int k = 0; k <= STAGES; k++) begin
       occupied = occupied | stage_valid[k];
+    end
+  end
+
+  always_comb begin
+    near_first = 1'b0;
+    for (int k = STAGES - NEAR; k < STAGES; k++) begin
+      near_first = near_first | (stage_valid[k] & stage_first[k]);
     end
   end
 

@@ -31,6 +31,7 @@ module vendace_pair_rstream
   output logic                         head_first,
   output logic                         next_avail,
   output logic                         next_first,
+  output logic                         first_near,
   output logic [1:0]                   pending,
 
   // r cluster buffers, read port
@@ -159,6 +160,7 @@ module vendace_pair_rstream
   // radius and reciprocal
   logic       prior_valid;
   logic       prior_first;
+  logic       near_first;
   logic [2:0] head_flags;
 
   vendace_pair_recip #(.FLAG_BITS(3)) u_recip (
@@ -176,6 +178,7 @@ module vendace_pair_rstream
     .in_charge   (skid_used ? skid_charge[skid_read] : record_charge),
     .prior_valid (prior_valid),
     .prior_first (prior_first),
+    .near_first  (near_first),
     .out_valid   (head_valid),
     .out_first   (head_first),
     .out_flags   (head_flags),
@@ -190,8 +193,12 @@ module vendace_pair_rstream
   assign next_avail = ~flush & (advance ? prior_valid : head_valid);
   assign next_first = advance ? prior_first : head_first;
 
+  // a batch's first r cluster that can issue within six cycles, other than one issued now
+  assign first_near = near_first | (head_valid & head_first & ~pop);
+
   // r clusters read and not yet issued per event slot; an event is pending until the walker
-  // has reached it and moved on
+  // has reached it and moved on. A flush drops the records already read of the waiting event,
+  // so the walker must reach it again.
   logic [4:0] outstanding [2];
   logic [1:0] reached;
   logic [1:0] walking;
@@ -209,7 +216,7 @@ module vendace_pair_rstream
       outstanding[1] <= '0;
     end else begin
       for (int c = 0; c < 2; c++) begin
-        if (alloc[c]) begin
+        if (alloc[c] | flush) begin
           reached[c] <= 1'b0;
         end else if (walking[c]) begin
           reached[c] <= 1'b1;

@@ -32,7 +32,8 @@ module vendace_pair_stream
   logic [8:0] range_end;
   logic [8:0] phi_left;
 
-  // next sector to enter, or past the last sector of its event
+  // next sector to enter, or past the last sector of its event; an event released or stopped
+  // before the walker gets to its last sector is left at once
   logic [1:0] next_sector;
 
   // counts of the next sector
@@ -81,6 +82,8 @@ module vendace_pair_stream
         if (look_ready) begin
           next_sector <= next_sector + 2'd1;
           next_after  <= &next_sector;
+        end else if (!ctx_live[next_slot]) begin
+          next_after <= 1'b1;
         end
       end
       if (next_after && next_event) begin

@@ -11,6 +11,11 @@ module vendace_pair_tally
   input  logic [1:0]                          ctx_p_half,
   input  logic                                ctx_head,
   input  logic [1:0]                          alloc,
+  input  logic [1:0]                          stop,
+  input  logic                                r_ev_start,
+  input  logic                                r_ev_half,
+  input  logic                                p_ev_start,
+  input  logic                                p_ev_half,
 
   // counts of the halves
   input  logic [SECTORS*WINDOWS*8-1:0]        cfg_win_lo,
@@ -26,10 +31,55 @@ module vendace_pair_tally
   output logic [1:0]                          wb_sector,
   output logic [4*9-1:0]                      wb_field,
 
-  // pair tests of the sectors counted so far, per event slot
+  // pair tests of the sectors counted so far, per event slot, and whether every sector of
+  // the slot is counted
   output logic [2*EVENT_COUNT_BITS-1:0]       total,
+  output logic [1:0]                          counted,
   output logic [1:0]                          busy
 );
+
+  // A stopped event's sectors are all counted, for the tests not issued. Its stop comes with
+  // a writer's start of a new event in one of its halves, which that writer had finished, so
+  // the half is kept here before it is overwritten; the other half may still be written.
+  logic [SECTORS*9-1:0]   r_kept;
+  logic [SECTORS*4*9-1:0] p_kept;
+  logic [1:0]             r_from_kept;
+  logic [1:0]             p_from_kept;
+  logic [1:0]             r_restart;
+  logic [1:0]             p_restart;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      r_restart[c] = stop[c] & r_ev_start & (ctx_r_half[c] == r_ev_half);
+      p_restart[c] = stop[c] & p_ev_start & (ctx_p_half[c] == p_ev_half);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|r_restart) begin
+      r_kept <= bound[r_ev_half*SECTORS*9 +: SECTORS*9];
+    end
+    if (|p_restart) begin
+      p_kept <= field[p_ev_half*SECTORS*4*9 +: SECTORS*4*9];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      r_from_kept <= '0;
+      p_from_kept <= '0;
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        if (alloc[c]) begin
+          r_from_kept[c] <= 1'b0;
+          p_from_kept[c] <= 1'b0;
+        end else begin
+          r_from_kept[c] <= r_from_kept[c] | r_restart[c];
+          p_from_kept[c] <= p_from_kept[c] | p_restart[c];
+        end
+      end
+    end
+  end
 
   // position: next sector to count, or past the last sector of its event
   logic       slot;
@@ -39,10 +89,14 @@ module vendace_pair_tally
   logic       p_half;
   logic       take;
   logic       next_event;
+  logic       r_done;
+  logic       p_ready;
 
   assign r_half     = ctx_r_half[slot];
   assign p_half     = ctx_p_half[slot];
-  assign take       = ~after & ctx_live[slot] & bound_done[{r_half, sector}] & window_ready[{p_half, sector}];
+  assign r_done     = r_from_kept[slot] | bound_done[{r_half, sector}];
+  assign p_ready    = p_from_kept[slot] | window_ready[{p_half, sector}];
+  assign take       = ~after & ctx_valid[slot] & r_done & p_ready;
   assign next_event = ctx_valid[~slot] & ((ctx_head == slot) | ~ctx_valid[slot]);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -56,7 +110,7 @@ module vendace_pair_tally
         sector <= '0;
         after  <= 1'b0;
       end
-    end else if (!ctx_live[slot]) begin
+    end else if (!ctx_valid[slot]) begin
       after <= 1'b1;
     end else if (take) begin
       sector <= sector + 2'd1;
@@ -64,18 +118,36 @@ module vendace_pair_tally
     end
   end
 
-  // raw counts, lengths and compares
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      counted[c] = (slot != 1'(c)) | after;
+    end
+  end
+
+  // the slot's counts of the sector, raw counts, lengths and compares
+  logic [8:0] r_bound [SECTORS];
+  logic [8:0] p_field [4];
+
+  always_comb begin
+    for (int k = 0; k < SECTORS; k++) begin
+      r_bound[k] = r_from_kept[slot] ? r_kept[k*9 +: 9] : bound[{r_half, 2'(k)}*9 +: 9];
+    end
+    for (int f = 0; f < 4; f++) begin
+      p_field[f] = p_from_kept[slot] ? p_kept[{sector, 2'(f)}*9 +: 9] : field[{p_half, sector, 2'(f)}*9 +: 9];
+    end
+  end
+
   logic [8:0] lo0;
   logic [8:0] hi0;
   logic [8:0] lo1;
   logic [8:0] hi1;
   logic [8:0] r_start;
 
-  assign lo0     = (cfg_win_lo[{sector, 1'b0}*8 +: 8] == 8'd0) ? 9'd0 : field[{p_half, sector, 2'd0}*9 +: 9];
-  assign hi0     = field[{p_half, sector, 2'd1}*9 +: 9];
-  assign lo1     = (cfg_win_lo[{sector, 1'b1}*8 +: 8] == 8'd0) ? 9'd0 : field[{p_half, sector, 2'd2}*9 +: 9];
-  assign hi1     = field[{p_half, sector, 2'd3}*9 +: 9];
-  assign r_start = (sector == 2'd0) ? 9'd0 : bound[{r_half, sector - 2'd1}*9 +: 9];
+  assign lo0     = (cfg_win_lo[{sector, 1'b0}*8 +: 8] == 8'd0) ? 9'd0 : p_field[0];
+  assign hi0     = p_field[1];
+  assign lo1     = (cfg_win_lo[{sector, 1'b1}*8 +: 8] == 8'd0) ? 9'd0 : p_field[2];
+  assign hi1     = p_field[3];
+  assign r_start = (sector == 2'd0) ? 9'd0 : r_bound[sector - 2'd1];
 
   logic             s2_valid;
   logic             s2_slot;
@@ -117,7 +189,7 @@ module vendace_pair_tally
     s2_meet0   <= lo1 <= hi0;
     s2_meet1   <= lo0 <= hi1;
     s2_end0    <= hi0 >= hi1;
-    s2_r_count <= bound[{r_half, sector}*9 +: 9] - r_start;
+    s2_r_count <= r_bound[sector] - r_start;
   end
 
   // union of the two windows as up to two ranges: start, length, second start, total

@@ -6,7 +6,6 @@ module vendace_pair_windows
   input  logic [SECTORS*WINDOWS*8-1:0]      cfg_win_lo,
   input  logic [SECTORS*WINDOWS*8-1:0]      cfg_win_hi,
   input  logic [SECTORS*WINDOWS-1:0]        cfg_win_en,
-  input  logic [1:0]                        held,
   input  logic                              ev_start,
   input  logic                              ev_half,
   input  logic                              word_done,
@@ -32,16 +31,13 @@ module vendace_pair_windows
 
   logic [SECTORS*WINDOWS-1:0] hit_lo;
   logic [SECTORS*WINDOWS-1:0] hit_hi;
-  logic                       active;
-
-  assign active = word_done & held[word_half];
 
   always_comb begin
     for (int k = 0; k < SECTORS*WINDOWS; k++) begin
       win_valid[k] = cfg_win_en[k] & (cfg_win_lo[k*8 +: 8] <= cfg_win_hi[k*8 +: 8]);
-      hit_lo[k]    = active & win_valid[k] & (cfg_win_lo[k*8 +: 8] != 8'd0)
+      hit_lo[k]    = word_done & win_valid[k] & (cfg_win_lo[k*8 +: 8] != 8'd0)
                    & (word_idx == cfg_win_lo[k*8 +: 8] - 8'd1);
-      hit_hi[k]    = active & win_valid[k] & (word_idx == cfg_win_hi[k*8 +: 8]);
+      hit_hi[k]    = word_done & win_valid[k] & (word_idx == cfg_win_hi[k*8 +: 8]);
     end
   end
 
