@@ -22,15 +22,15 @@ project's own synthesis, placement, layout, sign-off and bench runs.
        pairing of event N held its buffer half until event N+1 closed, 24 cycles after that header. No half was free, so
        every second or third event was lost whole.
      - Pairing of event N stops and releases its halves when the start marker of event N+2 reaches either writer.
-       Sectors start as soon as they are written, so pairing still has about 380 cycles per event.
+       Sectors start as soon as they are written, so pairing still has about 348 cycles per event.
      - bench run test=workload: no dropped event and no truncated test in the status registers
    * - DR-2
      - high
      - The first credit rule stopped issue while any queue had fewer free entries than the lane was deep. With 4-entry
        queues and 5 to 7 stages from issue to queue, no test was ever issued. Counting fewer stages lost results
        instead.
-     - Result queues of 8 entries, one credit per free entry less the tests in flight, and issue while every lane has a
-       credit.
+     - One result queue of nine rows of ``LANES`` entries shared by the lanes, one credit per free entry less
+       ``LANES`` for every issue cycle in flight, and issue while the credit covers the next issue cycle.
      - bench run test=backpressure: ``sp_ready`` low for long stretches with a high kept fraction, no result lost, no
        hang, and throughput recovers
    * - DR-3
@@ -104,9 +104,9 @@ project's own synthesis, placement, layout, sign-off and bench runs.
    * - R2-2
      - medium
      - The throughput bound fails when kept pairs come in a burst. Two batches that keep every pair make the event take
-       at least 416 cycles.
+       at least 408 cycles.
      - None in this revision, and the case is open. The bound's conditions are stated in the interface document.
-       Storage for a burst of 256 results (about 11,000 bits beyond the lanes' queues), or a recomputation lane at the
+       Storage for a burst of 256 results (about 10,000 bits beyond the result queue), or a recomputation lane at the
        output, is not built because either would add about 15,000 cells, a fifth of the block.
      - bench run test=backpressure (the stall without loss)
    * - R2-3
@@ -166,11 +166,13 @@ project's own synthesis, placement, layout, sign-off and bench runs.
      - global route of the placement and of the tree, before detailed routing starts
    * - P-4
      - medium
-     - Of the eight entries of a lane's result queue, four are held for tests in flight and one for the cycle in which
-       the issue enable is formed, so only three results a lane can wait without stalling issue. The first statement of
-       the throughput bound counted eight.
-     - The interface document states the bound with three results a lane. The sustained workload keeps one pair in eight
-       at six lanes, which leaves the output a quarter of its cycles free.
+     - Of the eight entries of a lane's result queue, four were held for tests in flight and one for the cycle in which
+       the issue enable is formed, so only three results a lane could wait without stalling issue, and a burst within
+       a margin of 3 x ``LANES`` stalled when it fell on few lanes. The first statement of the throughput bound
+       counted eight.
+     - One result queue shared by the lanes, in which 3 x ``LANES`` results can wait however they are spread, and the
+       bound stated with that margin in the interface document and the plan. The sustained workload keeps one pair in
+       eight at six lanes, which leaves the output a quarter of its cycles free.
      - bench run test=workload (``FIGURE event_cycles 256``)
    * - P-5
      - medium

@@ -207,8 +207,9 @@ Known limits
   not the specification's 2,048, which assumes eight lanes. The sustained workload of the sign-off bench measured
   256 cycles and 1,536 tests per event.
 - The output passes at most one space point a cycle, so an event that keeps more than 256 pairs takes longer than
-  256 cycles. A burst of kept pairs stalls issue until the lanes' queues drain, and no storage for such a burst is
-  built (Vendace-SPB design review, row R2-2). Nothing is lost in the stall.
+  256 cycles. A burst of kept pairs that exceeds its stretch of issue cycles by more than 3 x ``LANES`` stalls issue
+  until the result queue drains, and no storage for a larger burst is built (Vendace-SPB design review, row R2-2).
+  Nothing is lost in the stall.
 
 Density and fill
 ----------------

@@ -284,9 +284,16 @@ where ``n_r`` and ``n_phi`` are its r and phi clusters, and none when either is 
 cycles at most, so pairing keeps up, with ``256 * LANES`` tests per event, when every sector's phi windows hold a multiple
 of ``LANES`` clusters, every sector holds at least ``LANES`` r clusters, the event keeps at most 256 pairs, and over any
 stretch of issue cycles the pairs kept are at most the stretch's length plus ``3 * LANES``. The output passes one
-point a cycle, and of the eight entries of a lane's result queue four are held for the tests in flight and one for the
-cycle in which the issue enable is formed, so three results a lane can wait without stalling issue. Every condition is needed: without the last, a burst of kept pairs stalls issue
-until the lanes' queues drain.
+point a cycle. The lanes share one result queue of ``9 * LANES`` entries, of which ``6 * LANES`` are held for the tests
+in flight and for the cycle in which the issue enable is formed, so ``3 * LANES`` results can wait without stalling
+issue, however they are spread over the lanes. Every condition is needed: without the last, a burst of kept pairs stalls
+issue until the queue drains.
+
+While ``sp_ready`` has not held pairing back, sector ``s`` starts issue at most 50 cycles after the latest of r word
+``64s+63``, the last word of its phi windows and the same words of the sectors before it, or once sector ``s-1`` has had
+the issue cycles given above, if that is later. Pairing of an event ends at most 6 cycles after its last issue cycle or
+30 cycles after its last word, whichever is later. The writers start an event 13 cycles after its header (Pairing), so in
+a back-to-back stream an event is paired whole when its last test issues before the writers start the event two later.
 
 Registers
 ---------
@@ -501,8 +508,8 @@ Resets
      - every core register: configuration, counters, pipelines, cluster buffer halves, pairing and output
      - bus transfers get ERROR from at most 4 ``hclk`` cycles after assertion until at most 5 ``hclk`` cycles after
        ``core_rst_n`` rises (one cycle less when no synchronizer stage is metastable), at once, with a single wait cycle as
-       for a refused size (in the first two ``hclk`` cycles after ``hresetn`` rises, after two wait states); a transfer
-       waiting on the core gets ERROR
+       for a refused size (in the first ``hclk`` cycle after ``hresetn`` rises, after two wait states, and in the second
+       after one); a transfer waiting on the core gets ERROR
    * - ``hresetn``
      - 8 ``hclk`` cycles
      - the AHB slave and the bus side of the bridge

@@ -27,12 +27,12 @@ Units
      - 1,800 each
    * - ``vendace_pair_array``
      - ``u_pair``
-     - event matching, sector scheduler, phi loader with geometry read, radius and reciprocal, r broadcast, credits,
-       result collector, event counts
+     - event matching, sector scheduler, phi loader with geometry read, radius and reciprocal, r broadcast, credit,
+       result queue and collector, event counts
      - 2,500
    * - ``vendace_pair_lane``
      - ``LANES`` inside ``u_pair``
-     - angle of its phi cluster at the broadcast radius, area test, result queue
+     - angle of its phi cluster at the broadcast radius, area test
      - 2,000 each
    * - ``vendace_formatter``
      - ``u_fmt``
@@ -232,9 +232,10 @@ Pairing reaches 256 x ``LANES`` tests in 256 cycles only when all of the followi
      - A shorter batch waits for the next batch to load.
    * - The event keeps at most 256 pairs.
      - The output passes one space point a cycle.
-   * - Over any stretch of issue cycles, the kept pairs exceed the length of the stretch by at most 8 x ``LANES``.
-     - The lanes' queues hold 8 x ``LANES`` results between them and the output drains one a cycle. A larger burst
-       stalls issue until the queues drain.
+   * - Over any stretch of issue cycles, the kept pairs exceed the length of the stretch by at most 3 x ``LANES``.
+     - The lanes share one result queue, in which 3 x ``LANES`` results can wait beyond the tests in flight, however
+       they are spread over the lanes, and the output drains one a cycle. A larger burst stalls issue until the queue
+       drains.
 
 The sustained workload meets them all, with eight lanes, four sectors of 16 r and 32 phi clusters each, and one pair in
 eight kept. Each sector takes ``ceil(32 / 8) * max(16, 8) = 64`` cycles, the event 256 cycles and 2,048 tests, and each
@@ -242,27 +243,29 @@ eight kept. Each sector takes ``ceil(32 / 8) * max(16, 8) = 64`` cycles, the eve
 
 The last condition matters even when the event keeps no more than 256 pairs. Take the sustained workload's shape with
 two consecutive batches that keep every pair and the others none. The event keeps 256 pairs, within the third condition,
-but the two batches produce 2 x 16 x 8 = 256 results in 32 issue cycles. The lanes hold at most 64 results, counting
-tests in flight, so the last test of the burst can only issue after 256 - 64 = 192 results have left, at least 192
-cycles after the burst began. The other 14 batches of the event still need 14 x 16 = 224 issue cycles, so the event
-takes at least 192 + 224 = 416 cycles. The design review records this case as open (R2-2).
+but the two batches produce 2 x 16 x 8 = 256 results in 32 issue cycles. The result queue holds 9 x 8 = 72 results,
+counting tests in flight, so the last test of the burst can only issue after 256 - 72 = 184 results have left, at least
+184 cycles after the burst began. The other 14 batches of the event still need 14 x 16 = 224 issue cycles, so the event
+takes at least 184 + 224 = 408 cycles. The design review records this case as open (R2-2).
 
-Each lane has eight credits. A test holds its credit from issue until its result enters the queue, or, when it keeps no
-pair, until it leaves the lane. The credit counts are registered and the issue enable is formed from them a cycle ahead,
-so a credit can be used again two cycles after its test leaves the lane. For issue to run every cycle this loop, the
-lane's depth from issue to its queue plus two cycles, must not exceed the eight credits. The lane may therefore be at
-most six stages deep from issue to its queue.
+The result queue has nine rows of ``LANES`` entries, one bank a lane. The kept results of an issue cycle are written in
+lane order from the write position, so they fill consecutive banks whichever lanes kept them, and the output reads one
+entry a cycle. The collector keeps a single credit, the free entries less ``LANES`` for every issue cycle in flight.
+The credit is registered and the issue enable is formed from it a cycle ahead, counting that cycle's issue and read, so
+the four issue cycles in the lanes, the cycle that forms the enable and the cycle that it enables hold six rows. The
+other three rows are the 3 x ``LANES`` results that can wait. A lane one stage deeper would hold one more row.
 
 Pairing of an event is stopped, and its halves released, when the start marker of the event two later reaches either
 writer (DR-1 in the design review). With events back to back and the header of event ``N`` at cycle 0, the header of
-``N+2`` is at cycle 512. Its marker reaches the writers about 16 cycles later, at least four cycles before the first
-clusters are written 20 cycles after the header, so pairing of ``N`` must end by about cycle 530. Pairing of ``N`` may
-begin once sector 0 is written, at most 24 cycles after the later of r word 63 and the last word of sector 0's phi
-windows. With those windows ending by word 127 (the inner segment when ``B`` is 128), that is cycle 151, which leaves
-about 380 cycles for the 256 issue cycles of a full event. In general, if sector ``s`` is written at cycle ``t(s)`` and
-takes ``I(s)`` issue cycles, pairing ends at the latest of ``t(s) + I(s) + ... + I(3)`` over the four sectors, plus the
-lane depth, and this must come before cycle 530. An event that needs more, as the burst case above can (416 cycles
-against about 380), has its last tests truncated in a back-to-back stream, and they are counted in ``TRUNCATED``.
+``N+2`` is at cycle 512. Its marker reaches the writers 13 cycles later, at cycle 525, seven cycles before the first
+clusters are written 20 cycles after the header, so the last test of ``N`` must issue before cycle 525. Sector 0 of
+``N`` starts issue at most 50 cycles after the later of r word 63 and the last word of its phi windows (interface
+document, Throughput). With those windows ending by word 127 (the inner segment when ``B`` is 128), that is cycle 177,
+which leaves about 348 cycles for the 256 issue cycles of a full event. In general, if sector ``s`` can start at cycle
+``t(s)`` and takes ``I(s)`` issue cycles, issue ends at the latest of ``t(s) + I(s) + ... + I(3)`` over the four
+sectors, and this must come before cycle 525. Pairing ends 6 cycles after the last issue cycle. An event that needs
+more, as the burst case above can (408 cycles against about 348), has its last tests truncated in a back-to-back
+stream, and they are counted in ``TRUNCATED``.
 
 SRAM timing
 -----------
