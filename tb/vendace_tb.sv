@@ -266,7 +266,7 @@ module vendace_tb;
     end
   end
 
-  // sp_ready: 0 always high, 1 random, 2 held low
+  // sp_ready: 0 always high, 1 random, 2 held low, 3 high one cycle in three
   int ready_mode = 0;
   int ready_percent = 50;
 
@@ -276,6 +276,7 @@ module vendace_tb;
       case (ready_mode)
         0: sp_ready = 1'b1;
         1: sp_ready = $urandom_range(99) < ready_percent;
+        3: sp_ready = core_cycle % 3 == 0;
         default: sp_ready = 1'b0;
       endcase
     end
@@ -858,6 +859,64 @@ module vendace_tb;
           write_geometry(group, geometry_word(97 * group, int'($urandom_range(2000)) - 1000, 2048, 0, 1023));
     endtask
 
+    // pairing cases: every strip at its pedestal, and one-strip clusters x above it
+    function automatic planned_event flat_event(int sensor, logic [11:0] tag);
+      planned_event event_plan;
+      event_plan = new(sensor, tag);
+      foreach (event_plan.raw[strip])
+        event_plan.raw[strip] = pedestal[sensor][strip];
+      return event_plan;
+    endfunction
+
+    function automatic void set_hit(planned_event event_plan, int strip, int value);
+      event_plan.raw[strip] = pedestal[event_plan.sensor][strip] + value;
+    endfunction
+
+    // the first of count tags from base that no event of this run has used
+    function automatic logic [11:0] unused_tags(logic [11:0] base, int count);
+      bit used;
+      forever begin
+        used = 1'b0;
+        for (int index = 0; index < count; index++)
+          if (model.by_tag.exists(int'(base + 12'(index))))
+            used = 1'b1;
+        if (!used)
+          return base;
+        base += 12'h40;
+      end
+    endfunction
+
+    // XT 0, seed 60, neighbour 20, one phi segment and R = Pr mod 4096
+    task automatic setup_pairing_case();
+      wait_quiet();
+      set_ctrl(32'h0);
+      configure_sensors(0, 0, 60, 20, 60, 20, 0);
+      write_reg(ADDR_R_GEOM, {16'd256, 16'd0});
+    endtask
+
+    task automatic whole_windows();
+      for (int sector = 0; sector < SECTORS; sector++) begin
+        set_window(sector, 0, 0, 255, 1'b1);
+        set_window(sector, 1, 0, 0, 1'b0);
+      end
+    endtask
+
+    // group g at phi0 32g, dphi 8 and d 0, so that the angle is the phi position
+    task automatic load_angle_geometry(planned_event plans[$]);
+      bit needed[512];
+      foreach (needed[group])
+        needed[group] = 1'b0;
+      needed_groups(plans, needed);
+      foreach (needed[group])
+        if (needed[group])
+          write_geometry(group, geometry_word(32 * group, 0, 8, 0, 1023));
+    endtask
+
+    task automatic wait_until(longint cycle);
+      while (core_cycle < cycle)
+        @(negedge core_clk);
+    endtask
+
     // both resets are asserted after a few cycles with them high, so that the synchronized core reset falls
     // from any start state, since registers behind a closed clock gate see that edge and no clock
     task automatic start_block(bit minimum);
@@ -1241,6 +1300,145 @@ module vendace_tb;
       check_registers();
       if (model.drop_cap[SENSOR_R] != 256 || model.drop_cap[SENSOR_PHI] != 256)
         fail("bench: the cap event does not drop 256 clusters");
+
+      check_kept_bursts(tag + 12'd3, 16);
+    endtask
+
+    // Back-to-back events of one plan each. None may be truncated, each must end a fixed time after its last word,
+    // and pairing must be idle once the last sector has had its issue cycles.
+    task automatic stream_back_to_back(planned_event r_plan, planned_event p_plan, logic [11:0] tag, int count,
+                                       int last_sector_cycles, string description);
+      logic [31:0] value;
+      longint last_word;
+      longint latency;
+      longint first_latency;
+      longint worst_latency;
+      logic [11:0] worst_tag;
+      paired_event pair;
+      int settle;
+      align_streams();
+      for (int index = 0; index < count; index++) begin
+        r_plan.tag = tag + 12'(index);
+        p_plan.tag = r_plan.tag;
+        queue_event(r_plan);
+        queue_event(p_plan);
+      end
+      last_word = streams[SENSOR_R].next_cycle - 1;
+      poll_events = model.events;
+      end_events.delete();
+      end_cycles.delete();
+      end_latency.delete();
+      while (stream_left(SENSOR_R) != 0)
+        poll_last();
+
+      // the last sector is written at most 24 cycles after the last word, and 120 cycles cover the lanes' depth
+      settle = 24 + last_sector_cycles + 120;
+      wait_until(last_word + settle);
+      poll_last();
+      read_reg(ADDR_TRUNCATED, value);
+      if (value !== 32'd0)
+        fail($sformatf("TRUNCATED reads %0d after %0d back-to-back events %s, expected 0", value, count, description));
+
+      // identical events end a fixed time after their last word while pairing keeps up
+      first_latency = -1;
+      worst_latency = -1;
+      foreach (end_events[index]) begin
+        pair = model.paired_at(end_events[index]);
+        if (pair == null || !pair.computed)
+          continue;
+        latency = longint'(end_cycles[index]) + core_release_cycle - pair.ready_cycle;
+        if (first_latency < 0)
+          first_latency = latency;
+        if (latency > worst_latency) begin
+          worst_latency = latency;
+          worst_tag = pair.tag;
+        end
+      end
+      if (first_latency < 0 || end_events.size() < count / 2)
+        fail($sformatf("bench: only %0d of %0d back-to-back events were seen ending", end_events.size(), count));
+      else if (worst_latency > first_latency + LANES)
+        fail($sformatf("pairing of event %h ends %0d cycles after its last word, %0d later than the first of %0d %s",
+                       worst_tag, worst_latency, worst_latency - first_latency, count,
+                       {"back-to-back events ", description}));
+      read_reg(ADDR_STATUS, value);
+      if (value[2] !== 1'b0)
+        fail($sformatf("PAIR_BUSY is still high %0d cycles after the last word of %0d back-to-back events %s", settle,
+                       count, description));
+      wait_quiet();
+      check_registers();
+    endtask
+
+    // r clusters 0 to 15 of a sector at R[15:6] = 0 to 15, and each phi cluster keeps a range of them
+    function automatic void burst_range(int variant, int sector, int index, output int first, output int last);
+      int lane;
+      lane = index % LANES;
+      first = lane * (16 / LANES) + (lane < 16 % LANES ? lane : 16 % LANES);
+      last = first + 16 / LANES - (lane < 16 % LANES ? 0 : 1);
+      if (sector == 0 && index < LANES && variant == 1) begin
+        first = 0;
+        last = lane == 0 ? 15 : 0;
+      end
+      if (sector == 0 && index < LANES && variant == 2) begin
+        first = 0;
+        last = lane < 4 ? 3 : 2;
+      end
+
+      // the last batch of sector 3 gives the extra pairs back, so that every event keeps 256
+      if (sector == SECTORS - 1 && index >= 3 * LANES && variant == 1 && last > 16 - LANES)
+        last = 16 - LANES;
+      if (sector == SECTORS - 1 && index >= 3 * LANES && variant == 2 && last > 27 - 3 * LANES)
+        last = 27 - 3 * LANES;
+      if (last < first) begin
+        first = 1023;
+        last = 0;
+      end
+    endfunction
+
+    // In the base input exactly one pair is kept in every issue cycle. The first batch of sector 0 then keeps
+    // LANES - 1 more in its first cycle, or 3 LANES more over its first four cycles, which the lanes must absorb.
+    task automatic check_kept_bursts(logic [11:0] tag, int count);
+      planned_event r_plan;
+      planned_event p_plan;
+      planned_event plans[$];
+      string description;
+      int first;
+      int last;
+      int group;
+      setup_pairing_case();
+      open_sectors();
+      for (int sector = 0; sector < SECTORS; sector++) begin
+        set_window(sector, 0, 2 * LANES * sector, 2 * LANES * sector + 2 * LANES - 1, 1'b1);
+        set_window(sector, 1, 0, 0, 1'b0);
+      end
+      r_plan = flat_event(SENSOR_R, tag);
+      p_plan = flat_event(SENSOR_PHI, tag);
+      for (int sector = 0; sector < SECTORS; sector++) begin
+        for (int index = 0; index < 16; index++)
+          set_hit(r_plan, 512 * sector + 8 * index, 100);
+        for (int index = 0; index < 4 * LANES; index++)
+          set_hit(p_plan, 16 * LANES * sector + 4 * index, 100);
+      end
+
+      for (int variant = 0; variant < 3; variant++) begin
+        set_ctrl(32'h0);
+        for (int sector = 0; sector < SECTORS; sector++)
+          for (int index = 0; index < 4 * LANES; index++)
+            if (variant == 0 || (sector == 0 && index < LANES) || (sector == SECTORS - 1 && index >= 3 * LANES)) begin
+              group = 4 * LANES * sector + index;
+              burst_range(variant, sector, index, first, last);
+              write_geometry(group, geometry_word(32 * group, 0, 8, first, last));
+            end
+        set_ctrl(32'hF);
+        case (variant)
+          0: description = "that keep one pair in every issue cycle";
+          1: description = $sformatf("whose first batch keeps %0d pairs in one issue cycle", LANES);
+          default: description = $sformatf("whose first batch keeps %0d pairs in four issue cycles", 3 * LANES + 4);
+        endcase
+        stream_back_to_back(r_plan, p_plan, tag + 12'(count * variant), count, 64, description);
+        if (model.last_event().tests != 256 * LANES || model.last_event().kept != 256)
+          fail($sformatf("bench: the burst input makes %0d tests and %0d kept pairs an event",
+                         model.last_event().tests, model.last_event().kept));
+      end
     endtask
 
     // clusters on both sides of every edge
@@ -1322,6 +1520,42 @@ module vendace_tb;
       queue_slot(r_plans[2], p_plans[2], 0, 0);
       wait_quiet();
       check_registers();
+
+      check_short_batches(tag + 12'd3, 24);
+    endtask
+
+    // Sectors of LANES r clusters take LANES cycles a batch, so that events of 64 / LANES batches a sector keep up
+    // with a back-to-back stream. The sector bounds keep no pair.
+    task automatic check_short_batches(logic [11:0] tag, int count);
+      planned_event r_plan;
+      planned_event p_plan;
+      planned_event plans[$];
+      int phi_count;
+      int window_words;
+      phi_count = 64 / LANES * LANES;
+      window_words = (phi_count + 1) / 2;
+      setup_pairing_case();
+      for (int sector = 0; sector < SECTORS; sector++) begin
+        set_sector(sector, 16'hFFFF, 16'hFFFF);
+        set_window(sector, 0, window_words * sector, window_words * sector + window_words - 1, 1'b1);
+        set_window(sector, 1, 0, 0, 1'b0);
+      end
+      r_plan = flat_event(SENSOR_R, tag);
+      p_plan = flat_event(SENSOR_PHI, tag);
+      for (int sector = 0; sector < SECTORS; sector++) begin
+        for (int index = 0; index < LANES; index++)
+          set_hit(r_plan, 512 * sector + 4 * index, 100);
+        for (int index = 0; index < phi_count; index++)
+          set_hit(p_plan, 8 * window_words * sector + 4 * index, 100);
+      end
+      plans.push_back(p_plan);
+      load_angle_geometry(plans);
+      set_ctrl(32'hF);
+      stream_back_to_back(r_plan, p_plan, tag, count, phi_count,
+                          $sformatf("of %0d r and %0d phi clusters a sector", LANES, phi_count));
+      if (model.last_event().tests != SECTORS * LANES * phi_count || model.last_event().kept != 0)
+        fail($sformatf("bench: the short-batch input makes %0d tests and %0d kept pairs an event",
+                       model.last_event().tests, model.last_event().kept));
     endtask
 
     // tags: missing events, skewed headers, the modular compare
@@ -1469,6 +1703,67 @@ module vendace_tb;
           total += end_latency[index];
         $display("FIGURE stalled_pairing_cycles %0.1f", real'(total) / real'(end_latency.size()));
       end
+
+      check_stop_while_issuing();
+    endtask
+
+    // With sp_ready high one cycle in three, the event two later stops a long event while it still issues, and
+    // the event between them must still be paired whole.
+    task automatic check_stop_while_issuing();
+      planned_event r_plans[$];
+      planned_event p_plans[$];
+      int r_strips[$];
+      int p_strips[$];
+      logic [11:0] tag;
+      logic [31:0] value;
+      longint start;
+      setup_pairing_case();
+      open_sectors();
+      whole_windows();
+      tag = unused_tags(12'h200, 3);
+      for (int index = 0; index < 3; index++) begin
+        r_plans.push_back(flat_event(SENSOR_R, tag + 12'(index)));
+        p_plans.push_back(flat_event(SENSOR_PHI, tag + 12'(index)));
+      end
+      for (int index = 0; index < 20; index++) begin
+        set_hit(r_plans[0], 60 * index + 7, 200 + index);
+        set_hit(p_plans[0], 64 * index + 3, 300 + index);
+      end
+      r_strips = {11, 511, 1011, 1511};
+      p_strips = {9, 409, 809, 1209};
+      for (int plan = 1; plan < 3; plan++)
+        for (int index = 0; index < 4; index++) begin
+          set_hit(r_plans[plan], r_strips[index], 220 + index);
+          set_hit(p_plans[plan], p_strips[index], 330 + index);
+        end
+      load_angle_geometry(p_plans);
+      set_ctrl(32'hF);
+      poll_events = model.events;
+
+      // the first event may be stopped, the other two must not be
+      ready_mode = 3;
+      model.truncation_allowed = 1'b1;
+      align_streams();
+      start = streams[SENSOR_R].next_cycle;
+      queue_slot(r_plans[0], p_plans[0], 0, 0);
+      queue_slot(r_plans[1], p_plans[1], 0, 760);
+      queue_slot(r_plans[2], p_plans[2], 0, 0);
+      wait_until(start + WORDS / 2);
+      model.truncation_allowed = 1'b0;
+      while (stream_left(SENSOR_R) != 0)
+        poll_last();
+      wait_cycles(600);
+      poll_last();
+      read_reg(ADDR_STATUS, value);
+      if (value[2] !== 1'b0)
+        fail($sformatf("PAIR_BUSY is still high 600 cycles after the last word of event %h, two after stopped event %h",
+                       tag + 12'd2, tag));
+      ready_mode = 0;
+      wait_quiet();
+      check_registers();
+      read_reg(ADDR_TRUNCATED, value);
+      if (value == 32'd0)
+        fail($sformatf("bench: event %h was not stopped while it issued", tag));
     endtask
 
     // framing: short, long and gapped events
@@ -2310,6 +2605,53 @@ module vendace_tb;
       ready_mode = 0;
       wait_quiet();
       check_registers();
+
+      check_untested_event();
+    endtask
+
+    // An event without a test ends while the long event before it still issues. Every later event must be paired
+    // with its own phi clusters.
+    task automatic check_untested_event();
+      planned_event r_plans[$];
+      planned_event p_plans[$];
+      logic [11:0] tag;
+      logic [31:0] value;
+      setup_pairing_case();
+      open_sectors();
+      whole_windows();
+      tag = unused_tags(12'h100, 4);
+      for (int index = 0; index < 4; index++) begin
+        r_plans.push_back(flat_event(SENSOR_R, tag + 12'(index)));
+        p_plans.push_back(flat_event(SENSOR_PHI, tag + 12'(index)));
+      end
+      for (int index = 0; index < 30; index++) begin
+        set_hit(r_plans[0], 60 * index + 7, 200 + index);
+        set_hit(p_plans[0], 64 * index + 3, 300 + index);
+      end
+      set_hit(r_plans[1], 137, 200);
+      set_hit(r_plans[2], 174, 202);
+      set_hit(p_plans[2], 382, 302);
+      set_hit(r_plans[3], 211, 203);
+      set_hit(p_plans[3], 423, 303);
+      load_angle_geometry(p_plans);
+      set_ctrl(32'hF);
+      poll_events = model.events;
+      queue_slot(r_plans[0], p_plans[0], 0, 0);
+      queue_slot(r_plans[1], p_plans[1], 0, 2000);
+      queue_slot(r_plans[2], p_plans[2], 0, 2000);
+      queue_slot(r_plans[3], p_plans[3], 0, 0);
+      while (stream_left(SENSOR_R) != 0)
+        poll_last();
+      wait_cycles(300);
+      poll_last();
+      read_reg(ADDR_STATUS, value);
+      if (value[2] !== 1'b0)
+        fail($sformatf("PAIR_BUSY is still high 300 cycles after the last word of event %h", tag + 12'd3));
+      wait_quiet();
+      check_registers();
+      if (model.events != 4 || model.paired[model.paired.size() - 4].tests != 900
+          || model.paired[model.paired.size() - 3].tests != 0)
+        fail("bench: the untested-event input is not paired as planned");
     endtask
 
     // a stop by the event two later, CLEAR and saturation
@@ -2381,6 +2723,63 @@ module vendace_tb;
         fail("bench: FRAMING did not reach 0xFFFF");
       set_ctrl(32'hF);
       check_registers();
+
+      check_stop_before_issue();
+    endtask
+
+    // The writer of the stream that runs 300 cycles ahead starts the event two later before the other stream has
+    // written the stopped event's clusters, so none of its tests is issued and TRUNCATED must count them all.
+    task automatic check_stop_before_issue();
+      planned_event r_plans[$];
+      planned_event p_plans[$];
+      logic [11:0] tag;
+      logic [31:0] truncated_read;
+      logic [31:0] tests_read;
+      logic [31:0] points_read;
+      longint start;
+      int ahead;
+      string writer;
+      setup_pairing_case();
+      open_sectors();
+      whole_windows();
+      tag = unused_tags(12'h300, 6);
+      for (int index = 0; index < 6; index++) begin
+        r_plans.push_back(flat_event(SENSOR_R, tag + 12'(index)));
+        p_plans.push_back(flat_event(SENSOR_PHI, tag + 12'(index)));
+        for (int cluster = 0; cluster < 3; cluster++)
+          set_hit(r_plans[index], 1600 + 100 * cluster, 200 + cluster);
+        for (int cluster = 0; cluster < 4; cluster++)
+          set_hit(p_plans[index], 1600 + 100 * cluster, 300 + cluster);
+      end
+      load_angle_geometry(p_plans);
+
+      // phi ahead, then r ahead
+      for (int order = 0; order < 2; order++) begin
+        ahead = order == 0 ? SENSOR_PHI : SENSOR_R;
+        writer = order == 0 ? "phi" : "r";
+        set_ctrl(32'hF);
+        model.truncation_allowed = 1'b1;
+        align_streams();
+        start = streams[SENSOR_R].next_cycle;
+        queue_idle(ahead == SENSOR_PHI ? SENSOR_R : SENSOR_PHI, 300);
+        for (int index = 3 * order; index < 3 * order + 3; index++) begin
+          queue_event(r_plans[index]);
+          queue_event(p_plans[index]);
+        end
+        wait_until(start + 300 + WORDS / 2);
+        model.truncation_allowed = 1'b0;
+        wait_quiet();
+        read_reg(ADDR_TRUNCATED, truncated_read);
+        read_reg(ADDR_TESTS, tests_read);
+        read_reg(ADDR_POINTS, points_read);
+        if (truncated_read !== 32'd12)
+          fail($sformatf("TRUNCATED reads %0d after the %s writer stopped event %h before its first test, expected 12",
+                         truncated_read, writer, tag + 12'(3 * order)));
+        if (tests_read !== 32'd24 || points_read !== 32'd24)
+          fail($sformatf("TESTS reads %0d and POINTS %0d after events %h to %h, expected 24 and 24", tests_read,
+                         points_read, tag + 12'(3 * order), tag + 12'(3 * order + 2)));
+        check_registers();
+      end
     endtask
 
   endclass
