@@ -173,7 +173,8 @@ project's own synthesis, placement, layout, sign-off and bench runs.
      - One result queue shared by the lanes, in which 3 x ``LANES`` results can wait however they are spread, and the
        bound stated with that margin in the interface document and the plan. The sustained workload keeps one pair in
        eight at six lanes, which leaves the output a quarter of its cycles free.
-     - bench run test=workload (``FIGURE event_cycles 256``)
+     - bench run test=workload (``FIGURE event_cycles 256``), and test=bursts (bursts of ``LANES - 1`` and 3 x
+       ``LANES`` above one pair a cycle, with no truncation and a fixed end time)
    * - P-5
      - medium
      - The ``core_clk`` tree's register arrivals spread by 0.858 ns at the slow corner, against the 0.30 ns that the
@@ -273,11 +274,15 @@ project's own synthesis, placement, layout, sign-off and bench runs.
        is written to ``u_clu_r0`` and ``u_clu_r1``. Pairing takes bits 11:0 and 26:14 of an r record and bits 13:0 and
        26:14 of a phi record, and the cluster buffers are not visible on the bus. Bits 31:27 of every record (size,
        segment end, saturation and multi-seed flag) go no further than the buffers' read registers, so they reach no
-       port, and no test can show a fault in them.
+       port, and no test can show a fault in them. Since the pairing repair a second survivor is the phi loader's
+       geometry read enable (``geom_men`` of ``u_pair.u_loader``) left out of the reset. The register is loaded in every
+       cycle after reset from registers that are reset, so the fault holds its power-up value only while
+       ``core_rst_n`` is low, and a read of the geometry table then is dropped because its valid flags are held in
+       reset; no port shows it.
      - None, since the RTL is frozen. The record keeps the fields that the interface document gives it, and the read
        registers of these bits stay without a load.
-     - sign-off's mutants check, where it stays a survivor within the bar of 26 of 30; every bench run passes on a
-       copy of the RTL with the fault applied
+     - sign-off's mutants check, where they stay survivors within the bar of 26 of 30 (28 of 30 caught on
+       ``0d50065``); every bench run passes on a copy of the RTL with the multi-seed fault applied
    * - P-13
      - high
      - Release 1.0 met none of the kit's minimum densities on the block's own layers (Metal2 20.1% against 35% over the

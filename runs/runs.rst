@@ -611,3 +611,13 @@ endpoints that miss setup against revision B's 8.5 ns clock are counted from the
      - SIGNOFF FAIL, electrical only (``u_ped_r0/u_macro/A_DOUT[33]`` 67.15 fF against 64 fF); DRC, LVS and record pass
      - round 1: 128 added, 6 resized; round 2: 36 added; 22,605 decaps
      - density-fill
+   * - pairing repair, commit ``0d50065`` (``make route``)
+     - detailed route
+     - +0.187 ns (global route)
+     - 0
+     - -0.181 ns at the fast corner (global route)
+     -
+     - 0
+     - 0 violations
+     - 2,965,853 um2 (65%)
+     - rtl-pairing-repairs

@@ -1,0 +1,154 @@
+Pairing repairs after the RTL freeze
+====================================
+
+Five defects of the pairing array were repaired in one RTL change (commit ``0d50065``), after the freeze at
+``24455dd``. Each was found with a stream built for it, and each now has a test in the testbench.
+
+An event that had no test and was released while the phi loader still read the last batch of the event before it left
+the loader in the released slot, waiting for a look-ahead that needs a live slot. The loader, and the phi stream walker
+that steps through the slots the same way, now leave a slot that is no longer live. A stop's flush dropped the records
+of the waiting event that the r walker had already read but left its ``reached`` flag set, so the event was released
+unissued and the walkers waited in its slot. The flush now clears the flag, as an allocation does.
+
+The loader started a batch's read only with at most one batch ahead, and that one only once at most six of its r
+clusters were left to issue. Batches of ``LANES`` cycles then started 6 and 7 cycles apart, and a sector's second
+batch, read before the first had begun issue, landed on occupied registers, was dropped and waited 13 cycles. The read
+now starts once the waiting batch's first r cluster is in the last six stages of the reciprocal pipeline or at its
+head, and a batch that starts issue in the same cycle counts as gone.
+
+Results waited in eight-entry queues in each lane, and issue needed a credit in every lane, so a burst on one lane
+stalled issue after three waiting results although the stated margin is 3 x ``LANES`` in all. The lanes now pass their
+kept results to one queue in the collector, nine rows of ``LANES`` banks written in lane order and read one a cycle,
+with one credit for the whole queue. The slot table grows from 16 to 26 entries to cover the results that can wait.
+
+A stopped event's tests were counted sector by sector only while the event was live, so the sectors not yet written
+at the stop were left out of ``TRUNCATED``. The tally now keeps the half that the stopping writer restarts, the bounds
+and window counts of a released half are still captured while its writer finishes the event, and the event ends once
+every sector is counted.
+
+Inputs of the defect reports
+----------------------------
+
+Scratch runs of each input with ``LANES`` = 6, before (RTL of ``5352371``, and of ``76e8c9c`` for the truncation
+count) and after (``0d50065``). These runs were made outside the repository; the tests listed below are the committed
+form.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - before
+     - after
+   * - event without a test released during the pairing of the one before
+     - point ``0x1020d38057006425`` carries the phi cluster of ``0x103``; later events paired one event off
+     - every event paired with its own clusters, 902 tests and 902 points, ``STATUS`` 0
+   * - stop of an event still issuing, ``sp_ready`` high one cycle in three
+     - ``0x201`` ended with ``LAST_TESTS`` and ``LAST_POINTS`` 0 of 16
+     - ``0x201`` and ``0x202`` paired whole, ``TESTS`` + ``TRUNCATED`` = 414 + 18 = all 432 tests, ``STATUS`` 0
+   * - 6 r and 60 phi clusters a sector, 100 events back to back
+     - ``LAST_TESTS`` 1,254 of 1,440 from the seventh event
+     - ``TRUNCATED`` 0, pairing ends 111 cycles after each event's last word; batches of 6 and 8 r clusters start 6
+       and 8 cycles apart
+   * - bursts within 3 x ``LANES`` (5 above one a cycle, and 18 above in four cycles), 120 events each
+     - ``LAST_TESTS`` 1,530 of 1,536 at the 53rd event of the first input, then 1,374 and ``LAST_POINTS`` 234
+     - ``TRUNCATED`` 0, 1,536 tests and 256 points every event, no credit stall; eight random rounds with bursts of
+       14 to 18 above one a cycle, no credit stall
+   * - stop before the stopped event's sector 3 is written
+     - ``TRUNCATED`` +0 of 12
+     - ``TRUNCATED`` +12; with the streams 250 to 510 cycles apart, either one behind, ``TESTS`` + ``TRUNCATED`` equal
+       to all tests
+
+Tests
+-----
+
+Each defect has a test in an existing bench run, written from the reports' inputs, with two of them shortened to keep
+the bench inside its time limit: ``test=random`` (the event without a test), ``test=backpressure`` (the stop while
+issuing, ``sp_ready`` high one cycle in three), ``test=edges`` (24 back-to-back events of 6 r and 60 phi clusters a
+sector), ``test=bursts`` (16 events each of the base input and the two bursts) and ``test=stop`` (the stop before any
+test issues, phi ahead and then r ahead). On the RTL of ``5352371`` the runs fail with these lines:
+
+.. code-block:: text
+
+   BENCH FAIL space point 1020d38057006425 with tag 258 is not an expected pair of that event
+   BENCH FAIL event with tag 513: LAST_TESTS reads 0, expected 16
+   BENCH FAIL pairing of event 865 ends 213 cycles after its last word, 88 later than the first of 24 back-to-back events of 6 r and 60 phi clusters a sector
+   BENCH FAIL pairing of event 86e ends 163 cycles after its last word, 45 later than the first of 16 back-to-back events whose first batch keeps 6 pairs in one issue cycle
+   BENCH FAIL TRUNCATED reads 0 after the phi writer stopped event 300 before its first test, expected 12
+
+A run stops at its first failure, so the second burst and the stop with r ahead do not run there in the committed
+bench; on a scratch copy that skipped the earlier parts they failed too. On ``0d50065`` every run passes, in 24 s for
+the twelve, and the workload still gives 256 cycles and 1,536 tests an event. Sign-off's mutants check passes with 28
+of 30 caught: the multi-seed flag of P-12 and the loader's ``geom_men`` left out of the reset survive (P-12).
+Coverage passes at 99.64% of lines and 99.34% of branches. Among the branches missed is the tally's exit from a slot
+that is no longer valid (``vendace_pair_tally``, the ``!ctx_valid[slot]`` arm), which cannot be taken now that an event
+ends only once the tally has counted it.
+
+Synthesis
+---------
+
+``make synth`` at 8 threads, before on ``76e8c9c`` and after on ``0d50065``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - before (um2)
+     - after (um2)
+   * - ``vendace_pair_collect``
+     - 71,814
+     - 288,603
+   * - ``vendace_pair_lane``, each of six
+     - 56,812
+     - 35,063
+   * - ``vendace_pair_tally``
+     - 28,523
+     - 47,690
+   * - ``vendace_pair_loader``
+     - 39,874
+     - 34,504
+   * - ``vendace``, with the macros
+     - 2,441,843 (87,962 cells)
+     - 2,542,172 (94,572 cells)
+
+The shared queue costs 216,789 um2 in the collector, of which the lanes give back 130,497. The kept halves of the tally
+add 19,167 um2.
+
+Layout
+------
+
+``make route`` at 8 threads from an empty build folder on a clone of ``0d50065`` (15:15 to 17:24), with the floorplan,
+constraints and flow of release 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - slow setup WNS
+     - slow hold WNS
+     - fast hold WNS
+     - other
+   * - placement (ideal clocks)
+     - +0.004 ns (``u_fe_p`` crosstalk to ``out_value``)
+     - -0.592 ns
+     - -0.251 ns
+     - 2,865,747 um2, 63% utilization
+   * - clock tree
+     - +0.184 ns
+     - +0.159 ns
+     - +0.095 ns
+     - 2,940,952 um2, 64%
+   * - global route
+     - +0.187 ns
+     - +0.126 ns
+     - -0.181 ns
+     - 0 overflow, 8.48 m of wire, 2,965,853 um2, 65%
+   * - detailed route
+     -
+     -
+     -
+     - 0 violations, 0 antenna violations
+
+The worst placed path is the phi front end's, as on release 1.0. No path of the pairing array is among the worst
+paths that the placement and global-route reports list; after global route the worst are two window clock gates of
+``u_regs`` (+0.187 and +0.252 ns) and the front ends (+0.303 ns). Both revisions' ECO rounds and their sign-off have not been run to the end on this route, so neither
+revision is signed off on this RTL.

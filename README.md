@@ -17,6 +17,15 @@ the TopMetal1 supply straps in blue.
 
 ## Status
 
+**The RTL has changed since every layout and sign-off figure below.** Commit `0d50065` repairs five defects of the
+pairing array (`runs/rtl-pairing-repairs.rst`): a walker left in a released event slot, an event released unissued
+after a stop, batches that started late, a burst within the stated margin that stalled issue, and the tests of a
+stopped event's unwritten sectors left out of `TRUNCATED`. The testbench's tests for them pass on the current RTL
+(see Testing). Neither revision has been rebuilt from this RTL to the end, and neither is signed off on it; the layout,
+timing and sign-off figures in this section and the table are of the RTL of release 1.0. Revision B's first round has
+its own sign-off configuration (`signoff/vendace_revb_round.toml`, run by `make signoff-b` ahead of the last round),
+which has not run yet, so no round of revision B but the last has been proved equivalent or signed off.
+
 Both revisions are built from the committed files by `make eco` and `make revb`. Revision A (8.8 ns) is the routed
 block on the designed `core_clk` tree, finished by two scripted ECO rounds (`build/vendace_eco2/final`): the first
 trims the tree's delay buffers from the routed block's extraction and repairs it; the second buffers the pins that
@@ -104,14 +113,23 @@ The open items, each with its record in `runs/` or its row in `doc/design_review
   a proof; equivalence is compared with `scan_en` = 0 only, and scan capture mode is not timed.
 - The fast corner's skew keeps 0.016 ns of its 0.20 ns target, and the clock trim's prediction erred by +0.011 ns
   there on its trial: a rebuild that differs could miss (P-5). The base stages have so far rebuilt byte for byte.
-- A burst of kept pairs stalls issue until the lanes' queues drain (R2-2); no storage for such a burst is built.
+- Both revisions must be rebuilt from the RTL of `0d50065` and signed off, revision B's first round included
+  (`make signoff SIGNOFF_FLAGS=--record`, then a release run); the records of the current layout are of the earlier RTL.
+- A burst of kept pairs that exceeds its stretch of issue cycles by more than 3 x `LANES` stalls issue until the
+  result queue drains (R2-2); no storage for a larger burst is built.
+- The sector start and pairing end delays in the interface document's Throughput section are measured bounds (the
+  testbench's tests and ten random seeds), not derived from every path.
 - The block is 2.6 times the planned cell count (P-1); sign-off's size check passes.
-- One mutant survives: the multi-seed flag of a cluster record, which no port shows (P-12).
+- Two mutants survive on the current RTL: the multi-seed flag of a cluster record and the phi loader's geometry read
+  enable left out of the reset, neither of which any port shows (P-12).
+- The pairing tally keeps an exit from an event slot that is no longer valid, which the repair made unreachable, since
+  an event now ends only once the tally has counted it; coverage lists the branch as missed.
 
 ## RTL freeze
 
 The RTL is frozen at commit `24455dd`. From there an RTL change needs a reason from a report, a review or a failing
-test, and a record in `runs/`. The outline is fixed with it: core 2,437.44 x 1,874.88 um, die 2,456.64 x 1,890.00 um
+test, and a record in `runs/`; the one such change so far is the pairing repair of `0d50065`
+(`runs/rtl-pairing-repairs.rst`). The outline is fixed with it: core 2,437.44 x 1,874.88 um, die 2,456.64 x 1,890.00 um
 (4.643 mm2), set in `flow/scripts/settings.tcl`.
 
 ## Layout of the repository
@@ -159,3 +177,7 @@ The test command is `make ci`, which `.ci/run` calls after installing what it us
 `signoff run signoff/vendace.toml --only lock,design,bench,mutants,coverage`, the flow through legal placement,
 `signoff run --early` on the placed database, and `tests/check_floorplan.tcl`, and closes with a line
 `N passed, M failed`.
+
+The testbench's twelve runs hold a test for each pairing repair of `0d50065`, in the runs `random`, `backpressure`,
+`edges`, `bursts` and `stop`; each fails on the RTL before the repair (`runs/rtl-pairing-repairs.rst`). On
+`0d50065` the bench passes 16 of 16 items, mutants pass with 28 of 30 caught (two survivors, P-12) and coverage passes.
