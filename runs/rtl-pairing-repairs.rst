@@ -113,6 +113,24 @@ Synthesis
 The shared queue costs 216,789 um2 in the collector, of which the lanes give back 130,497. The kept halves of the tally
 add 19,167 um2.
 
+Outline
+-------
+
+The outline was sized at RTL freeze to 52% of the synthesized cells without buffers and the macros, and the
+specification fixes it from then on. The repair adds 90,379 um2 of such cells (1,254,772 to 1,345,151 um2), so on the
+same core the start is 54.06% instead of 52.08%. The floorplan check had judged the outline against the current
+netlist and failed CI's run of ``0d50065``:
+
+.. code-block:: text
+
+   FAIL: outline at 54.06% of the synthesized cells and macros (target 52%, build/vendace/synth/1_synth.v)
+   check_floorplan: FAIL (1 of 43 checks)
+
+It now judges the outline against the frozen RTL's cell area, kept beside the fixed core size in the flow's settings,
+checks the core's rows and sites against the fixed ones, and prints the current netlist's start. It was seen to fail
+on a copy of the settings with 5,000 sites and the current cell area (``FAIL (2 of 44 checks)``). The 2 points of start
+utilization are an open item; the placement reached 63% and global route no overflow on the same core.
+
 Layout
 ------
 

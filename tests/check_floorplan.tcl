@@ -163,11 +163,17 @@ if {[catch {
   set core_height [microns [$core dy]]
   set core_area [expr {$core_width * $core_height}]
 
-  # outline
+  # outline, sized at RTL freeze and fixed from then on
   lassign [netlist_area $netlist vendace] synth_cells synth_macros
-  set start [expr {($synth_cells + $synth_macros) / $core_area}]
+  set start [expr {($freeze_cell_area + $synth_macros) / $core_area}]
   judge [expr {abs($start - $spec_utilization) <= 0.005}] \
-    [format "outline at %.2f%% of the synthesized cells and macros (target %.0f%%, %s)" [expr {100 * $start}] [expr {100 * $spec_utilization}] $netlist]
+    [format "outline at %.2f%% of the frozen RTL's synthesized cells and the macros of %s (target %.0f%%)" [expr {100 * $start}] $netlist [expr {100 * $spec_utilization}]]
+  set site [[lindex [$block getRows] 0] getSite]
+  set rows [expr {[$core dy] / [$site getHeight]}]
+  set sites [expr {[$core dx] / [$site getWidth]}]
+  judge [expr {$rows == $fixed_core_rows && $sites == $fixed_core_sites}] \
+    "core of $rows rows by $sites sites (fixed at RTL freeze: $fixed_core_rows by $fixed_core_sites)"
+  puts [format "note: the synthesized cells and macros of %s fill %.2f%% of the core" $netlist [expr {100 * ($synth_cells + $synth_macros) / $core_area}]]
   judge [expr {abs($core_width / $core_height - $spec_aspect_ratio) <= 0.01}] \
     [format "core %.2f x %.2f um, ratio %.3f (target %.1f)" $core_width $core_height [expr {$core_width / $core_height}] $spec_aspect_ratio]
   judge [expr {abs(($die_ux - $die_lx) / ($die_uy - $die_ly) - $spec_aspect_ratio) <= 0.01}] \

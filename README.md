@@ -84,7 +84,7 @@ Every figure below is from the release 1.0 run (`runs/release-1.0.rst`, commit `
 | IR drop 3% on each rail | 0.07% (0.80 mV) on the worse rail, static at the typical corner | 0.07% (0.83 mV) on the worse rail | sign-off's ir check |
 | final netlist against the RTL, equivalence, gate simulation, structure, crossings, antennas, routing | all pass (the RTL comparison with 73 of 40,832 points resting on 20,000 random cycles, not a proof) | all pass (the RTL comparison with 89 of 40,832 points resting on 20,000 random cycles) | sign-off |
 | about 31,000 cells | 81,493 logic cells without buffers and ties at 6 lanes (P-1); 109,241 instances with the SRAMs in the final layout, without fill and diodes | | sign-off's figures, `tests/count_instances.tcl` |
-| 1.3:1 outline, 52% starting utilization | core 2,437.44 x 1,874.88 um, die 2,456.64 x 1,890.00 um, 52.1% at the start | the same outline | `tests/measure_layout.tcl` |
+| 1.3:1 outline, 52% starting utilization | core 2,437.44 x 1,874.88 um, die 2,456.64 x 1,890.00 um, 52.1% at the start; fixed at RTL freeze, so the RTL of `0d50065` fills 54.06% of it | the same outline | `tests/measure_layout.tcl`, `tests/check_floorplan.tcl` |
 | keep-out of about 6%, lower half, off centre | 335.04 x 831.60 um, 6.00%, centre 125.76 um west of the die's centre line with a 372.16 um corridor to the east column, nothing inside | the same | same |
 | global routing without overflow | 0 after the tree and after every repair | | `runs/revision-a-designed-tree.rst` |
 | scan chains | 16 chains (15 of 861 to 863 flops on `core_clk`, 92 on `hclk`); shift through every chain and the reset check pass | the same chains; shift and reset checks pass | `tests/scan/check_scan.py`, `tests/xcheck/check_reset.py` |
@@ -120,6 +120,9 @@ The open items, each with its record in `runs/` or its row in `doc/design_review
 - The sector start and pairing end delays in the interface document's Throughput section are measured bounds (the
   testbench's tests and ten random seeds), not derived from every path.
 - The block is 2.6 times the planned cell count (P-1); sign-off's size check passes.
+- The starting utilization is 54.06% with the RTL of `0d50065`, against the specification's 52%, which the outline met
+  at RTL freeze (52.08%). The outline stays fixed, as the specification asks from the freeze on, and the floorplan
+  check judges it against the frozen RTL's cell area and reports the current one.
 - Two mutants survive on the current RTL: the multi-seed flag of a cluster record and the phi loader's geometry read
   enable left out of the reset, neither of which any port shows (P-12).
 - The pairing tally keeps an exit from an event slot that is no longer valid, which the repair made unreachable, since
