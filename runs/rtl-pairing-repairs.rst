@@ -166,6 +166,19 @@ constraints and flow of release 1.0:
      -
      - 0 violations, 0 antenna violations
 
+``make eco`` on that route (from 17:51) extracted the final stage at -0.112 ns setup (slow) and -0.077 ns hold (fast).
+Revision A's first round trimmed two pad buffers of the tree (predicted spread 0.575 ns slow and 0.398 ns fast, against
+0.358 and 0.184 ns measured on release 1.0), added 123 instances, resized 6 and moved 4, and reached:
+
+.. code-block:: text
+
+   routed, slow: setup wns 0.102 ns, tns 0.000 ns, hold wns 0.246 ns, tns 0.000 ns
+   routed, fast: setup wns 2.810 ns, tns 0.000 ns, hold wns 0.097 ns, tns 0.000 ns
+   routed: slew violations 4, capacitance violations 13
+
+The setup margin of 0.25 ns that the round aims for was not reached, and the predicted skew would miss the plan's
+0.45 and 0.20 ns; neither has been measured on a finished revision.
+
 The worst placed path is the phi front end's, as on release 1.0. No path of the pairing array is among the worst
 paths that the placement and global-route reports list; after global route the worst are two window clock gates of
 ``u_regs`` (+0.187 and +0.252 ns) and the front ends (+0.303 ns). Both revisions' ECO rounds and their sign-off have not been run to the end on this route, so neither
