@@ -167,8 +167,10 @@ constraints and flow of release 1.0:
      - 0 violations, 0 antenna violations
 
 ``make eco`` on that route (from 17:51) extracted the final stage at -0.112 ns setup (slow) and -0.077 ns hold (fast).
-Revision A's first round trimmed two pad buffers of the tree (predicted spread 0.575 ns slow and 0.398 ns fast, against
-0.358 and 0.184 ns measured on release 1.0), added 123 instances, resized 6 and moved 4, and reached:
+Revision A's first round found the tree's register arrivals spread by 0.589 ns slow and 0.443 ns fast, with SRAM
+clocks 0.222 ns short of their lead, and trimmed two pad buffers of the tree (predicted 0.575 and 0.398 ns, no
+shortfall; the same measure predicted 0.372 and 0.160 ns on release 1.0's route). It added 123 instances, resized 6
+and moved 4, and reached:
 
 .. code-block:: text
 
@@ -176,8 +178,9 @@ Revision A's first round trimmed two pad buffers of the tree (predicted spread 0
    routed, fast: setup wns 2.810 ns, tns 0.000 ns, hold wns 0.097 ns, tns 0.000 ns
    routed: slew violations 4, capacitance violations 13
 
-The setup margin of 0.25 ns that the round aims for was not reached, and the predicted skew would miss the plan's
-0.45 and 0.20 ns; neither has been measured on a finished revision.
+The setup margin of 0.25 ns that the round aims for was not reached, and the predicted spread misses the plan's 0.45
+and 0.20 ns, most at the fast corner. The tree on this placement needs work before a release; the skew has not been
+measured on a finished revision.
 
 The worst placed path is the phi front end's, as on release 1.0. No path of the pairing array is among the worst
 paths that the placement and global-route reports list; after global route the worst are two window clock gates of
