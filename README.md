@@ -115,6 +115,9 @@ The open items, each with its record in `runs/` or its row in `doc/design_review
   there on its trial: a rebuild that differs could miss (P-5). The base stages have so far rebuilt byte for byte.
 - Both revisions must be rebuilt from the RTL of `0d50065` and signed off, revision B's first round included
   (`make signoff SIGNOFF_FLAGS=--record`, then a release run); the records of the current layout are of the earlier RTL.
+  A route of `0d50065` is clean, but its clock tree's register arrivals spread by 0.589 ns slow and 0.443 ns fast
+  before the first ECO round, which predicts 0.575 and 0.398 ns after its trim, over the plan's 0.45 and 0.20 ns
+  (`runs/rtl-pairing-repairs.rst`).
 - A burst of kept pairs that exceeds its stretch of issue cycles by more than 3 x `LANES` stalls issue until the
   result queue drains (R2-2); no storage for a larger burst is built.
 - The sector start and pairing end delays in the interface document's Throughput section are measured bounds (the
