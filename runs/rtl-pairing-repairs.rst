@@ -178,7 +178,20 @@ and moved 4, and reached:
    routed, fast: setup wns 2.810 ns, tns 0.000 ns, hold wns 0.097 ns, tns 0.000 ns
    routed: slew violations 4, capacitance violations 13
 
-The setup margin of 0.25 ns that the round aims for was not reached, and the predicted spread misses the plan's 0.45
+The second round started from sign-off's extraction of the first at +0.311 ns setup and +0.094 ns fast hold, added
+61 and then 96 instances, and its routed result (before the fill passes, which were still running at the end of this
+record) reads:
+
+.. code-block:: text
+
+   routed, slow: setup wns 0.312 ns, tns 0.000 ns, hold wns 0.260 ns, tns 0.000 ns
+   routed, fast: setup wns 2.891 ns, tns 0.000 ns, hold wns -0.062 ns, tns -0.062 ns
+   routed: slew violations 0, capacitance violations 1
+
+So revision A on this RTL misses hold at the fast corner by 0.062 ns at one endpoint and one capacitance limit after
+its rounds, and its first fill pass read -0.022 ns setup with fill. Revision B's rounds were not started.
+
+The setup margin of 0.25 ns that the first round aims for was not reached, and the predicted spread misses the plan's 0.45
 and 0.20 ns, most at the fast corner. The tree on this placement needs work before a release; the skew has not been
 measured on a finished revision.
 
