@@ -8,6 +8,9 @@
 # inserted no buffer, and on the designed tree's revision A, after its second round's SRAM buffers, it stopped the
 # round (RSZ-0074, a route to one of the two loads of u_fe_p/_06439_). Sizing, pin swaps and cloning stay; the next
 # round buffers what they leave.
+# SRAM inputs whose hold rests on their last stage get a delay cell first (flow/eco_edits/sram_hold_guard.tcl)
+source flow/eco_edits/sram_hold_guard.tcl
+sram_hold_insert [sram_hold_find] revb1_hold
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.15 -skip_buffer_removal -skip_buffering
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.15 -allow_setup_violations -skip_buffer_removal

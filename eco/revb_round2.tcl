@@ -4,6 +4,9 @@
 # edge at the slow corner, 1.6 ns of the path. The repair could not buffer it, since a net that it creates has no
 # parasitics in a round that reads an extraction. Here every driver on a path that misses, whose output edge is over
 # 0.8 ns at the slow corner, gets a buf_8 beside it that takes all of its loads, so the gate drives only a short net.
+# SRAM inputs whose hold rests on their last stage get a delay cell first (flow/eco_edits/sram_hold_guard.tcl)
+source flow/eco_edits/sram_hold_guard.tcl
+sram_hold_insert [sram_hold_find] revb2_hold
 set slow_edge 0.8
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]

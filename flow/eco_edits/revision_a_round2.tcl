@@ -4,7 +4,9 @@
 # estimate and a net with read parasitics has none (EST-0027), so the pins that the extraction shows over a limit are
 # buffered directly: a buf_4 in front of each input over the slew limit or, at an SRAM, over three quarters of it, and
 # one beside each driver over the capacitance or slew limit, taking all of its loads; a driver over the fanout limit
-# hands its farthest loads to a buffer among them. Setup and hold are left alone.
+# hands its farthest loads to a buffer among them. Each driver over nine tenths of its capacitance limit gets a buffer
+# as well, and each SRAM input whose hold slack rests on the delay of its last stage gets a delay cell in front of it.
+# Setup and hold are otherwise left alone.
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
 set block [ord::get_db_block]
 set edit_count 0
@@ -21,13 +23,16 @@ proc find_iterm {pin_name} {
   return [$inst findITerm [file tail $pin_name]]
 }
 
-proc new_buffer {x y input_net} {
+proc new_buffer {x y input_net {master ""}} {
+  if {$master eq ""} {
+    set master $::buffer_master
+  }
   # a name that an earlier round has not taken
   set name eco_buf_[incr ::edit_count]
   while {[$::block findInst $name] ne "NULL"} {
     set name eco_buf_[incr ::edit_count]
   }
-  set buffer [odb::dbInst_create $::block $::buffer_master $name]
+  set buffer [odb::dbInst_create $::block $master $name]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   set output [odb::dbNet_create $::block ${name}_net]
@@ -53,6 +58,10 @@ proc limit_violators {section} {
   close $handle
   return $pins
 }
+
+# SRAM inputs whose hold rests on their last stage (flow/eco_edits/sram_hold_guard.tcl), judged before any edit
+source [file dirname [info script]]/sram_hold_guard.tcl
+set hold_pins [sram_hold_find]
 
 # Drivers over the fanout limit come first: the loads beyond the limit less one, the farthest from the driver, go
 # behind a buffer placed among them, so that the driver keeps the limit. A repair buffer of the first round's stages
@@ -103,6 +112,61 @@ dict for {pin_name limit} [fanout_violators] {
 
 # A driver's own pin over the slew limit drives too much, and is treated as a capacitance violator.
 set drivers [lsort -unique [limit_violators capacitance]]
+
+# drivers near their capacitance limit
+# The round routes the nets around its edits again, and on the route of 0d50065 u_regs/cfg_r_xtalk[1] went from under
+# its 0.30 pF limit at the start to 0.31 pF at the end. So each driver of a signal net that is over nine tenths of its
+# Liberty limit at the start is treated as a capacitance violator too. The limits are read from the cells' Liberty
+# view at the slow corner, and each is checked in turn as a design limit of nine tenths of itself, of which only the
+# pins whose own limit it is count.
+set cap_share 0.9
+set cap_limits [dict create]
+foreach library $cell_libs(slow) {
+  set handle [open $library]
+  set cell ""
+  set lib_pin ""
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $line - cell]} {
+      continue
+    }
+    if {[regexp {^\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)} $line - lib_pin]} {
+      continue
+    }
+    if {[regexp {^\s*max_capacitance\s*:\s*([0-9.]+)} $line - value]} {
+      dict set cap_limits $cell/$lib_pin $value
+    }
+  }
+  close $handle
+}
+if {[dict size $cap_limits] == 0} {
+  error "no capacitance limit read from $cell_libs(slow)"
+}
+set near_cap 0
+foreach limit [lsort -unique -real [dict values $cap_limits]] {
+  set_max_capacitance [expr {$cap_share * $limit}] [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[\d.]+\s+([\d.]+)\s+-[\d.]+ \(VIOLATED\)} $line - pin_name load]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [[$iterm getNet] getSigType] ne "SIGNAL" || $pin_name in $drivers} {
+      continue
+    }
+    set key [$master getName]/[[$iterm getMTerm] getName]
+    if {[dict exists $cap_limits $key] && [dict get $cap_limits $key] == $limit} {
+      lappend drivers $pin_name
+      incr near_cap
+      puts [format "near capacitance limit: %s at %s pF of %s pF" $pin_name $load $limit]
+    }
+  }
+}
+# a design limit far above every Liberty limit, which the tightest limit of each pin never takes
+set_max_capacitance 1000 [current_design]
+puts "drivers over $cap_share of their capacitance limit: $near_cap"
 foreach pin_name [limit_violators slew] {
   set iterm [find_iterm $pin_name]
   if {[$iterm isOutputSignal]} {
@@ -113,6 +177,9 @@ foreach pin_name [limit_violators slew] {
   }
   if {![$iterm isInputSignal]} {
     error "slew violator $pin_name is neither an input nor an output"
+  }
+  if {[dict exists $hold_pins $pin_name]} {
+    continue
   }
   set box [$iterm getBBox]
   set net [$iterm getNet]
@@ -145,7 +212,7 @@ foreach inst [$block getInsts] {
       error "no timing pin [$inst getName]/[[$iterm getMTerm] getName]"
     }
     set slew [get_property $pin slew_max]
-    if {$slew <= $sram_slew_share * $sram_slew_limit} {
+    if {$slew <= $sram_slew_share * $sram_slew_limit || [dict exists $hold_pins [$inst getName]/[[$iterm getMTerm] getName]]} {
       continue
     }
     set net [$iterm getNet]
@@ -158,6 +225,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "SRAM inputs over [expr {$sram_slew_share * $sram_slew_limit}] ns buffered: $sram_pins"
+sram_hold_insert $hold_pins eco_hold
 
 # SRAM outputs near their capacitance limit
 # The antenna passes route the nets of SRAM outputs again as well. After the first round's 0.25 ns margin this round
