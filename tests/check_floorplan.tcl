@@ -1,5 +1,9 @@
 set script_dir [file dirname [info script]]
 source $script_dir/../flow/scripts/settings.tcl
+# The core (fixed_core_rows by fixed_core_sites) was sized at RTL freeze, when the synthesized cells without buffers
+# took 1,254,772 um2 and the macros 1,125,425 um2, 52.08% of it; a later RTL change does not resize it. The frozen
+# cell area is this check's own input and no stage reads it.
+set freeze_cell_area 1254771.9
 source $script_dir/../flow/scripts/macros.tcl
 
 # targets of the specification
