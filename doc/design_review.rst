@@ -192,9 +192,12 @@ project's own synthesis, placement, layout, sign-off and bench runs.
        balanced on a global route), which spread 0.417 and 0.318 ns once routed, and revision A's first ECO round trims
        its delay buffers from the routed extraction, with moves only on nets of at most 150 um. The final layout
        spreads 0.358 ns at the slow corner and 0.184 ns at the fast corner, and every SRAM clock leads its read
-       registers by 0.059 ns or more. The fast corner keeps only 0.016 ns of its target.
+       registers by 0.059 ns or more. The fast corner keeps only 0.016 ns of its target. Open again on the RTL of
+       ``0d50065``: the same tree on its placement spreads 0.602 ns slow and 0.412 ns fast on revision A's final
+       layout, the late registers being the SRAM capture registers of the east loader and phi cluster channels,
+       whose nets the trim may not change; every SRAM clock still leads its read registers.
      - ``tests/measure_layout.tcl`` on the final database (``runs/route-pass.rst``, ``runs/cts-designed.rst``,
-       ``runs/revision-a-designed-tree.rst``)
+       ``runs/revision-a-designed-tree.rst``, ``runs/rtl-pairing-repairs.rst``)
    * - P-6
      - medium
      - After the tree, global routing overflowed by 971, nearly all of it where the geometry table's read bus and the

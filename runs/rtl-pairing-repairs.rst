@@ -178,9 +178,8 @@ and moved 4, and reached:
    routed, fast: setup wns 2.810 ns, tns 0.000 ns, hold wns 0.097 ns, tns 0.000 ns
    routed: slew violations 4, capacitance violations 13
 
-The second round started from sign-off's extraction of the first at +0.311 ns setup and +0.094 ns fast hold, added
-61 and then 96 instances, and its routed result (before the fill passes, which were still running at the end of this
-record) reads:
+The second round started from sign-off's extraction of the first at +0.311 ns setup and +0.094 ns fast hold. Its
+first run (at ``313b86e``) added 61 and then 96 instances and routed to:
 
 .. code-block:: text
 
@@ -188,14 +187,68 @@ record) reads:
    routed, fast: setup wns 2.891 ns, tns 0.000 ns, hold wns -0.062 ns, tns -0.062 ns
    routed: slew violations 0, capacitance violations 1
 
-So revision A on this RTL misses hold at the fast corner by 0.062 ns at one endpoint and one capacitance limit after
-its rounds, and its first fill pass read -0.022 ns setup with fill. Revision B's rounds were not started.
+Both misses came from nets that the round routed again without editing them:
 
-The setup margin of 0.25 ns that the first round aims for was not reached, and the predicted spread misses the plan's 0.45
-and 0.20 ns, most at the fast corner. The tree on this placement needs work before a release; the skew has not been
-measured on a finished revision.
+- The hold miss is ``u_geom/u_macro/A_DIN[55]``. In sign-off's extraction of the first round its driver, a buf_1
+  from the placement stage's repair (``u_geom/load_slew39695``), took 0.53 ns over a long route and the pin held
+  +0.350 ns. The round's antenna passes route every net on an SRAM pin again from its guide, and the new route made
+  that stage 0.146 ns, so the pin fell to -0.062 ns. The SRAM's clock comes 0.38 ns after the loader register that
+  launches the path (``clkbuf_pad_86`` on the loader channel), and the macro's hold time is 0.32 to 0.38 ns.
+- The capacitance miss is ``u_regs/cfg_r_xtalk[1]`` at 0.31 pF against 0.30 pF. It was just under the limit at the
+  start, so no edit took it, and the new routes around the round's edits put it over.
 
-The worst placed path is the phi front end's, as on release 1.0. No path of the pairing array is among the worst
-paths that the placement and global-route reports list; after global route the worst are two window clock gates of
-``u_regs`` (+0.187 and +0.252 ns) and the front ends (+0.303 ns). Both revisions' ECO rounds and their sign-off have not been run to the end on this route, so neither
-revision is signed off on this RTL.
+Commit ``145657a`` adds a guard for the first (``flow/eco_edits/sram_hold_guard.tcl``), which revision A's second
+round and both rounds of revision B source before their own edits. It reads each SRAM input's fast hold slack with its
+last stage, the driver and the wire to the pin, cut to 0.10 ns, and puts a delay cell (dlygate4sd3_1) in front of each
+input under the 0.1 ns hold margin that way, next to the pin, when the pin's setup slack is at least 1.0 ns. On the
+first round's result it found 48 inputs (``A_DIN[55]`` among them, +0.350 ns and -0.081 ns with its stage of 0.531 ns cut), the least setup
+slack among them 6.35 ns. For the second, the round also buffers each driver over nine tenths of its Liberty limit
+(22 drivers, ``cfg_r_xtalk[1]`` among them). A probe of both on the first round's database, before the run, listed
+the same pins.
+
+The round then added 128 instances (48 delay cells) and 32 antenna diodes in three antenna passes, and routed to:
+
+.. code-block:: text
+
+   routed, slow: setup wns 0.282 ns, tns 0.000 ns, hold wns 0.254 ns, tns 0.000 ns
+   routed, fast: setup wns 2.884 ns, tns 0.000 ns, hold wns 0.067 ns, tns 0.000 ns
+   routed: slew violations 0, capacitance violations 0
+
+The worst fast hold is now the input of ``u_clu_p1``'s macro from ``u_cl_p/bus_data[1][5]``, whose net the round
+buffered for capacitance. Its fill passes read -0.047 ns setup with grounded fill on the first pass, gave room to 20
+nets and widened 3, and read +0.101 ns on the second. The project's fill coupling check then passed revision A at
++0.101 ns setup (+0.180 ns without fill) and +0.057 ns hold (+0.067 ns without).
+
+The tree's register arrivals on the finished revision A spread by 0.602 ns at the slow corner and 0.412 ns at the fast
+corner over 13,833 registers (``tests/measure_layout.tcl``), against the plan's 0.45 and 0.20 ns, so that check fails.
+The late registers are the SRAM capture registers of the east column's loader and phi cluster channels, behind the
+channel buffers and long leaf nets of ``clkbuf_tap_east``, and every SRAM clock still leads its capture registers. The
+first round's trim may change only nets of at most its span limit, and the nets above those channels are longer. The
+tree on this placement was not rebuilt in this run. Hold is met at every corner all the same, since the ECO rounds
+repair it, but the hold buffers that the spread costs are in the layout.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clone of commit ``561a657`` (whose stages equal those of the
+route above; 23:35 to 01:01 for revision A's sign-off) gave, for revision A:
+
+.. code-block:: text
+
+   SIGNOFF PASS vendace: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Its figures, now in ``runs/signoff.csv``: setup +0.180 ns at the slow corner and hold +0.067 ns at the fast corner
+(shift mode +0.097 ns), clock slew 117.1 ps, IR drop 0.078% (0.93 mV), DRC 0 violations with the density rules left
+out, 118,556 placed cells, 1,844,603 um2 of cells at 64.99% of the core, 6.34 m of wire and 58.7 mW. The RTL
+comparison rests 62 of 43,316 compare points on 20,000 random cycles. The project's own checks on revision A passed
+(scan: 16 chains, 13,925 flops; reset; the shift-mode measurement, 9 targets; TopMetal2; fill coupling, above) except the layout measurement, which fails
+the tree's spread (above) and passes its other 27 targets, every SRAM clock leading its capture registers by 0.045 ns
+or more (``u_clu_r1`` at the fast corner). Revision A's density run was still running when this record was written.
+
+Revision B's rounds, built beside revision A's sign-off: the first put a delay cell in front of 10 SRAM inputs and
+with its repairs added 15 instances, resized 4 and moved 3, and routed at +0.257 ns setup at 8.5 ns and +0.100 ns
+fast hold with no slew or capacitance miss; the second found no path that misses and no SRAM input to guard, added
+nothing, and drew the fill, whose passes read -0.063 ns with grounded fill on the first pass (93 nets given room, 3
+widened) and +0.033 ns on the second. Neither the sign-off of revision B's first round nor that of its final layout
+ran: the run was stopped after revision A's sign-off, so the revision B rows of ``runs/signoff.csv`` are still those
+of release 1.0's RTL.

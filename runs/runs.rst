@@ -621,3 +621,23 @@ endpoints that miss setup against revision B's 8.5 ns clock are counted from the
      - 0 violations
      - 2,965,853 um2 (65%)
      - rtl-pairing-repairs
+   * - revision A of ``0d50065`` with the SRAM hold guard (``make signoff SIGNOFF_FLAGS=--record``, commit ``561a657``)
+     - sign-off of revision A
+     - +0.180 ns; +0.101 ns with grounded fill
+     - 0
+     - +0.067 ns; +0.057 ns with grounded fill
+     -
+     -
+     - SIGNOFF PASS (28 checks); density run not ended; tree spread 0.602 / 0.412 ns fails the layout measurement
+     - round 2: 128 added (48 delay cells), 32 diodes; 1,844,603 um2 (65%)
+     - rtl-pairing-repairs
+   * - revision B of the same (``make revb``)
+     - routed and filled, not signed off
+     - +0.257 ns at 8.5 ns (flow); +0.033 ns with grounded fill
+     - 0
+     - +0.100 ns (flow)
+     - 0
+     -
+     - not run
+     - round 1: 15 added (10 delay cells), 4 resized, 3 moved; round 2: none
+     - rtl-pairing-repairs

@@ -17,22 +17,33 @@ the TopMetal1 supply straps in blue.
 
 ## Status
 
-**The RTL has changed since every layout and sign-off figure below.** Commit `0d50065` repairs five defects of the
-pairing array (`runs/rtl-pairing-repairs.rst`): a walker left in a released event slot, an event released unissued
-after a stop, batches that started late, a burst within the stated margin that stalled issue, and the tests of a
-stopped event's unwritten sectors left out of `TRUNCATED`. The testbench's tests for them pass on the current RTL
-(see Testing). Neither revision has been rebuilt from this RTL to the end, and neither is signed off on it; the layout,
-timing and sign-off figures in this section and the table are of the RTL of release 1.0. Revision B's first round has
-its own sign-off configuration (`signoff/vendace_revb_round.toml`, run by `make signoff-b` ahead of the last round),
-which has not run yet, so no round of revision B but the last has been proved equivalent or signed off.
+**The RTL has changed since release 1.0.** Commit `0d50065` repairs five defects of the pairing array
+(`runs/rtl-pairing-repairs.rst`): a walker left in a released event slot, an event released unissued after a stop,
+batches that started late, a burst within the stated margin that stalled issue, and the tests of a stopped event's
+unwritten sectors left out of `TRUNCATED`. The testbench's tests for them pass on the current RTL (see Testing).
+
+Both revisions have been rebuilt from this RTL: `make route` at commit `0d50065`, whose stage inputs commit `561a657`
+keeps byte for byte, then `make signoff SIGNOFF_FLAGS=--record THREADS=8` at `561a657` (`runs/rtl-pairing-repairs.rst`,
+sections Layout and Sign-off). Revision A of the current RTL is signed off: SIGNOFF PASS
+(`vendace`, 28 checks passed, none failed), setup +0.180 ns at the slow corner, hold +0.067 ns at the fast corner, DRC
+0 violations with the density rules left out, IR drop 0.078%; its rows of `runs/signoff.csv` are from that run, and
+the picture above is its final layout. Revision B is
+built (its rounds route at +0.257 ns setup at 8.5 ns and +0.100 ns fast hold, and its fill passes end at +0.033 ns
+with grounded fill), but neither its first round nor its final layout has been signed off yet: the run was stopped
+before `make signoff-b`. The clock tree of this placement spreads register arrivals by 0.602 ns slow and 0.412 ns
+fast, over the plan's 0.45 and 0.20 ns, so the project's layout measurement fails on it. The figures of the table
+below and of the release paragraphs are of the RTL of release 1.0 unless a row names the current RTL.
 
 Both revisions are built from the committed files by `make eco` and `make revb`. Revision A (8.8 ns) is the routed
 block on the designed `core_clk` tree, finished by two scripted ECO rounds (`build/vendace_eco2/final`): the first
 trims the tree's delay buffers from the routed block's extraction and repairs it; the second buffers the pins that
-the first round's extraction shows over a limit, and every SRAM input over three quarters of its slew limit. Revision B
-(8.5 ns) is two ECO rounds on a copy of revision A's final layout with the clock tree frozen
-(`build/vendace_revb2/final`): default repairs (setup repair without rebuffering), then a buffer after the one weak
-driver of a long net that the repairs could not mend.
+the first round's extraction shows over a limit or over nine tenths of its capacitance limit, and every SRAM input over
+three quarters of its slew limit. Revision B (8.5 ns) is two ECO rounds on a copy of revision A's final layout with the
+clock tree frozen (`build/vendace_revb2/final`): default repairs (setup repair without rebuffering), then a buffer
+after each weak driver of a long net on a path that still misses (on the current RTL there is none, and the round
+draws only the fill). Ahead of its own edits, revision A's second round and each round of revision B put a delay cell
+in front of every SRAM input whose fast hold rests on the delay of its last stage, which the round's antenna passes
+route again (`flow/eco_edits/sram_hold_guard.tcl`).
 
 **Release 1.0 (tag `release-1.0`, commit `fde19f3`) is the signed-off release.** One `make signoff
 SIGNOFF_FLAGS=--release THREADS=8` run, from a clean checkout of commit `fde19f3` with an empty build folder, rebuilt
@@ -109,15 +120,17 @@ The open items, each with its record in `runs/` or its row in `doc/design_review
   its fill as grounded metal, an upper bound for floating fill. It failed both revisions of `c3e49cf` and passed
   both in the trials of the current flow (revision A +0.023 ns, revision B +0.023 ns at 8.5 ns; `runs/density-fill.rst`).
   No extraction of floating fill has been made.
-- The RTL comparison rests 73 (revision A) and 89 (revision B) of 40,832 compare points on 20,000 random cycles, not
-  a proof; equivalence is compared with `scan_en` = 0 only, and scan capture mode is not timed.
+- The RTL comparison rests 73 (revision A) and 89 (revision B) of 40,832 compare points on 20,000 random cycles in
+  release 1.0, and 62 of 43,316 on revision A of the current RTL, not a proof; equivalence is compared with `scan_en` = 0 only, and scan capture mode is not timed.
 - The fast corner's skew keeps 0.016 ns of its 0.20 ns target, and the clock trim's prediction erred by +0.011 ns
   there on its trial: a rebuild that differs could miss (P-5). The base stages have so far rebuilt byte for byte.
-- Both revisions must be rebuilt from the RTL of `0d50065` and signed off, revision B's first round included
-  (`make signoff SIGNOFF_FLAGS=--record`, then a release run); the records of the current layout are of the earlier RTL.
-  A route of `0d50065` is clean, but its clock tree's register arrivals spread by 0.589 ns slow and 0.443 ns fast
-  before the first ECO round, which predicts 0.575 and 0.398 ns after its trim, over the plan's 0.45 and 0.20 ns
-  (`runs/rtl-pairing-repairs.rst`).
+- Revision B of the current RTL is not signed off: `make signoff-b SIGNOFF_FLAGS=--record` (its first round under
+  `signoff/vendace_revb_round.toml`, then the last, then the density rules) has not run on it, and revision A's
+  density run (`signoff/vendace_density.toml`) had not ended when the run was stopped. A release run of the current commit follows those.
+- The `core_clk` tree on the placement of the current RTL spreads register arrivals by 0.602 ns slow and 0.412 ns fast
+  on revision A (`tests/measure_layout.tcl`, which fails), against the plan's 0.45 and 0.20 ns. The late registers
+  are the SRAM capture registers of the east column's loader and phi cluster channels; the first round's trim cannot
+  move the long nets above them. Hold is met at every corner by the ECO rounds' repairs; the tree was not rebuilt.
 - A burst of kept pairs that exceeds its stretch of issue cycles by more than 3 x `LANES` stalls issue until the
   result queue drains (R2-2); no storage for a larger burst is built.
 - The sector start and pairing end delays in the interface document's Throughput section are measured bounds (the
