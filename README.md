@@ -126,7 +126,9 @@ The open items, each with its record in `runs/` or its row in `doc/design_review
   there on its trial: a rebuild that differs could miss (P-5). The base stages have so far rebuilt byte for byte.
 - Revision B of the current RTL is not signed off: `make signoff-b SIGNOFF_FLAGS=--record` (its first round under
   `signoff/vendace_revb_round.toml`, then the last, then the density rules) has not run on it, and revision A's
-  density run (`signoff/vendace_density.toml`) had not ended when the run was stopped. A release run of the current commit follows those.
+  density run (`signoff/vendace_density.toml`) failed Metal2 in the 800 um window at (1200, 400) um (M2Fil.h, under
+  25%), besides the two listed density items (AFil.g2, TM2.c); the Metal2 fill of the new layout needs work before
+  release 1.1. A release run of the current commit follows those.
 - The `core_clk` tree on the placement of the current RTL spreads register arrivals by 0.602 ns slow and 0.412 ns fast
   on revision A (`tests/measure_layout.tcl`, which fails), against the plan's 0.45 and 0.20 ns. The late registers
   are the SRAM capture registers of the east column's loader and phi cluster channels; the first round's trim cannot
