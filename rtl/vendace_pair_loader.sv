@@ -142,9 +142,10 @@ module vendace_pair_loader
   // A batch is read while the one before it still waits in the lanes, once that one's first
   // r cluster is near issue. Its first operands land six cycles after the read starts, just as
   // that batch moves to the current operands. Landing earlier, after a stall, drops the batch and
-  // reads it again once no batch waits.
+  // reads it again once no batch waits. No batch begins in the cycle after a drop, while the
+  // walker is taken back to the dropped batch's start.
   assign ahead_after = ahead - 2'(issue_first);
-  assign begin_batch = active & (batch_left == '0) & (info_count != 2'd2) & ~flush
+  assign begin_batch = active & (batch_left == '0) & (info_count != 2'd2) & ~flush & ~dropped
                      & ((ahead_after == 2'd0) | ((ahead_after == 2'd1) & first_near & ~hold));
   assign read        = (begin_batch | (batch_left != '0)) & ~flush & ~dropped;
   assign read_last   = begin_batch ? (size == SIZE_BITS'(1)) : (batch_left == SIZE_BITS'(1));

@@ -40,9 +40,10 @@ module vendace_pair_tally
 
   // A stopped event's sectors are all counted, for the tests not issued. Its stop comes with
   // a writer's start of a new event in one of its halves, which that writer had finished, so
-  // the half is kept here before it is overwritten; the other half may still be written.
-  logic [SECTORS*9-1:0]   r_kept;
-  logic [SECTORS*4*9-1:0] p_kept;
+  // the half is kept here, one copy for each event slot, before it is overwritten; the other
+  // half may still be written.
+  logic [SECTORS*9-1:0]   r_kept [2];
+  logic [SECTORS*4*9-1:0] p_kept [2];
   logic [1:0]             r_from_kept;
   logic [1:0]             p_from_kept;
   logic [1:0]             r_restart;
@@ -56,11 +57,13 @@ module vendace_pair_tally
   end
 
   always_ff @(posedge clk) begin
-    if (|r_restart) begin
-      r_kept <= bound[r_ev_half*SECTORS*9 +: SECTORS*9];
-    end
-    if (|p_restart) begin
-      p_kept <= field[p_ev_half*SECTORS*4*9 +: SECTORS*4*9];
+    for (int c = 0; c < 2; c++) begin
+      if (r_restart[c]) begin
+        r_kept[c] <= bound[r_ev_half*SECTORS*9 +: SECTORS*9];
+      end
+      if (p_restart[c]) begin
+        p_kept[c] <= field[p_ev_half*SECTORS*4*9 +: SECTORS*4*9];
+      end
     end
   end
 
@@ -130,10 +133,10 @@ module vendace_pair_tally
 
   always_comb begin
     for (int k = 0; k < SECTORS; k++) begin
-      r_bound[k] = r_from_kept[slot] ? r_kept[k*9 +: 9] : bound[{r_half, 2'(k)}*9 +: 9];
+      r_bound[k] = r_from_kept[slot] ? r_kept[slot][k*9 +: 9] : bound[{r_half, 2'(k)}*9 +: 9];
     end
     for (int f = 0; f < 4; f++) begin
-      p_field[f] = p_from_kept[slot] ? p_kept[{sector, 2'(f)}*9 +: 9] : field[{p_half, sector, 2'(f)}*9 +: 9];
+      p_field[f] = p_from_kept[slot] ? p_kept[slot][{sector, 2'(f)}*9 +: 9] : field[{p_half, sector, 2'(f)}*9 +: 9];
     end
   end
 
