@@ -1302,6 +1302,7 @@ module vendace_tb;
         fail("bench: the cap event does not drop 256 clusters");
 
       check_kept_bursts(tag + 12'd3, 16);
+      check_batch_after_drop();
     endtask
 
     // Back-to-back events of one plan each. None may be truncated, each must end a fixed time after its last word,
@@ -1439,6 +1440,57 @@ module vendace_tb;
           fail($sformatf("bench: the burst input makes %0d tests and %0d kept pairs an event",
                          model.last_event().tests, model.last_event().kept));
       end
+    endtask
+
+    // Sector 2 keeps every pair, so the result queue holds its third batch while sector 3's second batch is read.
+    // That batch lands while the first still waits and is dropped, and the first starts issue in the next cycle.
+    // The batch begun then must still be loaded, and the event must end whole within a fixed time.
+    task automatic check_batch_after_drop();
+      planned_event r_plan;
+      planned_event p_plan;
+      planned_event plans[$];
+      logic [11:0] tag;
+      logic [31:0] events_read;
+      logic [31:0] tests_read;
+      logic [31:0] status_read;
+      longint last_word;
+      int sent;
+      setup_pairing_case();
+      open_sectors();
+      whole_windows();
+      tag = unused_tags(12'h600, 1);
+      r_plan = flat_event(SENSOR_R, tag);
+      p_plan = flat_event(SENSOR_PHI, tag);
+      for (int index = 0; index < 4; index++)
+        set_hit(r_plan, 1025 + 4 * index, 200 + index);
+      set_hit(r_plan, 1537, 200);
+      for (int index = 0; index < 13; index++)
+        set_hit(p_plan, 2 + 4 * index, 300 + index);
+      plans.push_back(p_plan);
+      load_angle_geometry(plans);
+      set_ctrl(32'hF);
+      queue_slot(r_plan, p_plan, 0, 0);
+      last_word = streams[SENSOR_R].next_cycle - 1;
+
+      // pairing ends 30 cycles after the last word, and 65 points take 65 cycles at the output
+      wait_until(last_word + 400);
+      read_reg(ADDR_EVENTS, events_read);
+      read_reg(ADDR_LAST_TESTS, tests_read);
+      read_reg(ADDR_STATUS, status_read);
+      sent = model.by_tag.exists(int'(tag)) ? model.by_tag[int'(tag)].received : 0;
+      if (sent != 65)
+        fail($sformatf("%0d of 65 space points of event %h sent 400 cycles after its last word", sent, tag));
+      if (events_read !== 32'd1)
+        fail($sformatf("EVENTS reads %0d 400 cycles after the last word of event %h, expected 1", events_read, tag));
+      if (tests_read !== 32'd65)
+        fail($sformatf("LAST_TESTS reads %0d 400 cycles after the last word of event %h, expected 65", tests_read,
+                       tag));
+      if (status_read !== 32'd0)
+        fail($sformatf("STATUS reads %h 400 cycles after the last word of event %h, expected 0", status_read, tag));
+      wait_quiet();
+      check_registers();
+      if (model.last_event() == null || model.last_event().tests != 65 || model.last_event().kept != 65)
+        fail("bench: the dropped-batch input does not make 65 tests that keep every pair");
     endtask
 
     // clusters on both sides of every edge
@@ -2725,6 +2777,7 @@ module vendace_tb;
       check_registers();
 
       check_stop_before_issue();
+      check_stops_in_a_row();
     endtask
 
     // The writer of the stream that runs 300 cycles ahead starts the event two later before the other stream has
@@ -2780,6 +2833,58 @@ module vendace_tb;
                          points_read, tag + 12'(3 * order), tag + 12'(3 * order + 2)));
         check_registers();
       end
+    endtask
+
+    // With the r stream 510 cycles behind, the phi writer stops each of the first three events two cycles after
+    // its match, before any test and while its r half is still written. The next stop comes before that half's
+    // last sector is counted, so each stopped event must keep its own phi counts for TRUNCATED.
+    task automatic check_stops_in_a_row();
+      planned_event r_plans[$];
+      planned_event p_plans[$];
+      logic [11:0] tag;
+      logic [31:0] events_read;
+      logic [31:0] tests_read;
+      logic [31:0] truncated_read;
+      longint start;
+      setup_pairing_case();
+      open_sectors();
+      whole_windows();
+      tag = unused_tags(12'h700, 5);
+      for (int index = 0; index < 5; index++) begin
+        r_plans.push_back(flat_event(SENSOR_R, tag + 12'(index)));
+        p_plans.push_back(flat_event(SENSOR_PHI, tag + 12'(index)));
+        for (int sector = 0; sector < SECTORS; sector++)
+          set_hit(r_plans[index], 512 * sector + 101, 200 + sector);
+        for (int cluster = 0; cluster < 2 * (index + 1); cluster++)
+          set_hit(p_plans[index], 40 * cluster + 2, 300 + cluster);
+      end
+      load_angle_geometry(p_plans);
+      set_ctrl(32'hF);
+
+      // events 0 to 2 are stopped, 3 and 4 are paired whole
+      model.truncation_allowed = 1'b1;
+      align_streams();
+      start = streams[SENSOR_R].next_cycle;
+      queue_idle(SENSOR_R, 510);
+      foreach (r_plans[index]) begin
+        queue_event(r_plans[index]);
+        queue_event(p_plans[index]);
+      end
+      wait_until(start + 510 + 2 * WORDS + WORDS / 2);
+      model.truncation_allowed = 1'b0;
+      wait_quiet();
+      read_reg(ADDR_EVENTS, events_read);
+      read_reg(ADDR_TESTS, tests_read);
+      read_reg(ADDR_TRUNCATED, truncated_read);
+      if (events_read !== 32'd5)
+        fail($sformatf("EVENTS reads %0d after events %h to %h, expected 5", events_read, tag, tag + 12'd4));
+      if (tests_read !== 32'd72)
+        fail($sformatf("TESTS reads %0d after events %h to %h, expected 72 for the two paired whole", tests_read, tag,
+                       tag + 12'd4));
+      if (truncated_read !== 32'd48)
+        fail($sformatf("TRUNCATED reads %0d after events %h to %h were stopped before their first test, expected 48",
+                       truncated_read, tag, tag + 12'd2));
+      check_registers();
     endtask
 
   endclass
