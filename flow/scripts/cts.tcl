@@ -249,19 +249,24 @@ dict for {zone items} [zone_items $free_registers] {
 }
 
 # zone roots
+# The east column's channels between its macros are regions of their own. Their trees reached from the east band's
+# tap detoured round the macros' west ends on long nets, whose delay the balance below misjudged by up to 0.5 ns.
 set regions [dict create]
 dict for {zone items} [zone_items $zone_members] {
   set top [grow $items $zone sg13g2_buf_16]
-  dict lappend regions [lindex [split $zone _] 0] $top
+  set region [expr {[string match east_*_channel $zone] ? $zone : [lindex [split $zone _] 0]}]
+  dict lappend regions $region $top
 }
 
 # trunk
 # One buffer at the core_clk pin drives a chain of repeaters to each region's tap, along the trunk's row first
-# and then north or south to the tap. The chains' delays are balanced below.
+# and then north or south to the tap. A channel of the east column is entered from its west end, so its chain turns
+# in the column of rows west of the east macros. The chains' delays are balanced below.
 set trunk_spacing 400.0
 set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set pin_x [microns [$pin_box xMin]]
 set pin_y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+set channel_x [expr {$geom_west - $macro_halo - 20.0}]
 set root [place_buffer sg13g2_buf_16 $pin_x $pin_y clkbuf_root]
 set heads {}
 dict for {region tops} $regions {
@@ -269,17 +274,28 @@ dict for {region tops} $regions {
   set tap [place_buffer sg13g2_buf_16 $tap_x $tap_y clkbuf_tap_$region]
   drive $tops $tap clknet_tap_$region
   set current [list $tap_x $tap_y [$tap findITerm A]]
-  set run [expr {abs($tap_x - $pin_x)}]
-  set length [expr {$run + abs($tap_y - $pin_y)}]
+  if {[string match east_*_channel $region]} {
+    set corners [list [list $pin_x $pin_y] [list $channel_x $pin_y] [list $channel_x $tap_y] [list $tap_x $tap_y]]
+  } else {
+    set corners [list [list $pin_x $pin_y] [list $tap_x $pin_y] [list $tap_x $tap_y]]
+  }
+  set length 0.0
+  foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
+    set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  }
   set stages [expr {int(ceil($length / $trunk_spacing))}]
   for {set stage [expr {$stages - 1}]} {$stage >= 1} {incr stage -1} {
     set distance [expr {$length * $stage / $stages}]
-    if {$distance <= $run} {
-      set x [expr {$pin_x + ($tap_x > $pin_x ? $distance : -$distance)}]
-      set y $pin_y
-    } else {
-      set x $tap_x
-      set y [expr {$pin_y + ($tap_y > $pin_y ? 1 : -1) * ($distance - $run)}]
+    foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
+      lassign $from x1 y1
+      lassign $to x2 y2
+      set leg [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+      if {$distance <= $leg} {
+        set x [expr {$x1 + ($x2 - $x1) * $distance / max($leg, 1e-9)}]
+        set y [expr {$y1 + ($y2 - $y1) * $distance / max($leg, 1e-9)}]
+        break
+      }
+      set distance [expr {$distance - $leg}]
     }
     set repeater [place_buffer sg13g2_buf_16 $x $y clkbuf_trunk_${region}_$stage]
     drive [list $current] $repeater clknet_trunk_${region}_$stage
