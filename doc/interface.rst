@@ -289,10 +289,12 @@ in flight and for the cycle in which the issue enable is formed, so ``3 * LANES`
 issue, however they are spread over the lanes. Every condition is needed: without the last, a burst of kept pairs stalls
 issue until the queue drains.
 
-While ``sp_ready`` has not held pairing back, sector ``s`` starts issue at most 50 cycles after the latest of r word
-``64s+63``, the last word of its phi windows and the same words of the sectors before it, or once sector ``s-1`` has had
-the issue cycles given above, if that is later. Pairing of an event ends at most 6 cycles after its last issue cycle or
-30 cycles after its last word, whichever is later. The writers start an event 13 cycles after its header (Pairing), so in
+While ``sp_ready`` has not held pairing back, sector ``s`` starts issue at most ``49 + s`` cycles after the latest of r
+word ``64s+63``, the last word of its phi windows and the same words of the sectors before it (each sector before it
+adds one cycle, whether it has tests or is empty), or, if that is later, at most 10 cycles after the last
+sector with tests before it, in its own event or the one before, has had the issue cycles given above, counted from
+that sector's first issue cycle. Pairing of an event ends 6 cycles after its last issue cycle, or at most 33 cycles
+after its last word if that is later. The writers start an event 13 cycles after its header (Pairing), so in
 a back-to-back stream an event is paired whole when its last test issues before the writers start the event two later.
 
 Registers
@@ -475,7 +477,8 @@ is high while pairing holds a half or has tests or space points in flight.
 Counters of 16 bits, ``EVENTS`` and ``TRUNCATED`` included, stop at 0xFFFF. ``CYCLE``, ``TESTS`` and ``POINTS`` are
 32 bits and wrap. ``CLEAR`` keeps ``CYCLE`` and the ``LAST_*`` set. Reserved bits read 0. A read in the cycle in which a counter
 changes returns the value from before the change. ``CLEAR`` wins over an increment in the same cycle. The ``LAST_*``
-registers change together when an event's pairing ends: its last test has passed the lanes, or its pairing was stopped.
+registers change together when an event's pairing ends: its last test has passed the lanes, or, if its pairing was
+stopped, the r words of every sector and the phi windows of the event are written.
 ``CLUSTERS`` adds an event's clusters once they are all written, and ``TESTS`` and ``POINTS`` add an event's tests and
 pairs when its pairing ends.
 Software that reads several of them reads ``EVENTS`` before and after to see that none changed.

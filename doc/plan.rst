@@ -259,13 +259,13 @@ Pairing of an event is stopped, and its halves released, when the start marker o
 writer (DR-1 in the design review). With events back to back and the header of event ``N`` at cycle 0, the header of
 ``N+2`` is at cycle 512. Its marker reaches the writers 13 cycles later, at cycle 525, seven cycles before the first
 clusters are written 20 cycles after the header, so the last test of ``N`` must issue before cycle 525. Sector 0 of
-``N`` starts issue at most 50 cycles after the later of r word 63 and the last word of its phi windows (interface
-document, Throughput). With those windows ending by word 127 (the inner segment when ``B`` is 128), that is cycle 177,
-which leaves about 348 cycles for the 256 issue cycles of a full event. In general, if sector ``s`` can start at cycle
-``t(s)`` and takes ``I(s)`` issue cycles, issue ends at the latest of ``t(s) + I(s) + ... + I(3)`` over the four
-sectors, and this must come before cycle 525. Pairing ends 6 cycles after the last issue cycle. An event that needs
-more, as the burst case above can (408 cycles against about 348), has its last tests truncated in a back-to-back
-stream, and they are counted in ``TRUNCATED``.
+``N`` starts issue at most 49 cycles after the later of r word 63 and the last word of its phi windows (interface
+document, Throughput). With those windows ending by word 127 (the inner segment when ``B`` is 128), that is cycle 176,
+which leaves about 349 cycles for the 256 issue cycles of a full event. In general, if sector ``s`` can start at cycle
+``t(s)`` and takes ``I(s)`` issue cycles, issue ends at the latest of ``t(s) + I(s) + ... + I(3) + 10 * (3 - s)`` over
+the four sectors, since each change of sector can add up to 10 cycles, and this must come before cycle 525. Pairing
+ends 6 cycles after the last issue cycle. An event that needs more, as the burst case above can (408 cycles against
+about 349), has its last tests truncated in a back-to-back stream, and they are counted in ``TRUNCATED``.
 
 SRAM timing
 -----------
