@@ -7,6 +7,65 @@ source [file dirname [info script]]/layer_rc.tcl
 set_routing_layers -signal $signal_layers
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 file mkdir $reports_dir
+
+# cells in the keep-out
+# Global placement leaves some cells, mostly its own buffers, inside the monitor keep-out, and the legalizer moves
+# each to the nearest free row, which can be on the far side from its nets: a front-end buffer ended 500 um east of
+# its logic and cost a path 1.6 ns. Each such cell goes first to the mean location of the cells on its nets, or, when
+# that lies in the keep-out as well, just outside the keep-out's nearest edge from there.
+set block [ord::get_db_block]
+set blockages [$block getBlockages]
+if {[llength $blockages] != 1} {
+  error "expected the monitor keep-out as the one placement blockage, found [llength $blockages]"
+}
+set keepout [[lindex $blockages 0] getBBox]
+set moved 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] || [$box xMax] <= [$keepout xMin] || [$box xMin] >= [$keepout xMax]
+      || [$box yMax] <= [$keepout yMin] || [$box yMin] >= [$keepout yMax]} {
+    continue
+  }
+  set x 0.0
+  set y 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst} {
+        set other_box [[$other getInst] getBBox]
+        set x [expr {$x + ([$other_box xMin] + [$other_box xMax]) / 2.0}]
+        set y [expr {$y + ([$other_box yMin] + [$other_box yMax]) / 2.0}]
+        incr count
+      }
+    }
+  }
+  if {$count == 0} {
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  } else {
+    set x [expr {$x / $count}]
+    set y [expr {$y / $count}]
+  }
+  set width [$box getDX]
+  set height [$box getDY]
+  set margin [expr {[$block getDefUnits]}]
+  if {$x > [$keepout xMin] && $x < [$keepout xMax] && $y > [$keepout yMin] && $y < [$keepout yMax]} {
+    set exits [list [list [expr {$x - [$keepout xMin]}] [expr {[$keepout xMin] - $width - $margin}] $y] \
+      [list [expr {[$keepout xMax] - $x}] [expr {[$keepout xMax] + $margin}] $y] \
+      [list [expr {[$keepout yMax] - $y}] $x [expr {[$keepout yMax] + $margin}]]]
+    lassign [lindex [lsort -real -index 0 $exits] 0] - x y
+  } else {
+    set x [expr {$x - $width / 2.0}]
+    set y [expr {$y - $height / 2.0}]
+  }
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  incr moved
+}
+puts "cells moved out of the keep-out: $moved"
 estimate_parasitics -placement
 
 # repair at both corners
