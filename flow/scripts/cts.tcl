@@ -249,24 +249,25 @@ dict for {zone items} [zone_items $free_registers] {
 }
 
 # zone roots
-# The east column's channels between its macros are regions of their own. Their trees reached from the east band's
-# tap detoured round the macros' west ends on long nets, whose delay the balance below misjudged by up to 0.5 ns.
+# The channels between the macros of each column are regions of their own. Their trees reached from the region's tap
+# detoured round the macros' open ends on long nets, whose delay the balance below misjudged by up to 0.5 ns.
 set regions [dict create]
 dict for {zone items} [zone_items $zone_members] {
   set top [grow $items $zone sg13g2_buf_16]
-  set region [expr {[string match east_*_channel $zone] ? $zone : [lindex [split $zone _] 0]}]
+  set region [expr {[string match *_channel $zone] ? $zone : [lindex [split $zone _] 0]}]
   dict lappend regions $region $top
 }
 
 # trunk
 # One buffer at the core_clk pin drives a chain of repeaters to each region's tap, along the trunk's row first
-# and then north or south to the tap. A channel of the east column is entered from its west end, so its chain turns
-# in the column of rows west of the east macros. The chains' delays are balanced below.
+# and then north or south to the tap. A channel is entered from its open end, so its chain turns in the column of
+# rows beside its macros, 20 um outside their halos. The chains' delays are balanced below.
 set trunk_spacing 400.0
 set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set pin_x [microns [$pin_box xMin]]
 set pin_y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
-set channel_x [expr {$geom_west - $macro_halo - 20.0}]
+set channel_x(west) [expr {$west_edge + 20.0}]
+set channel_x(east) [expr {$geom_west - $macro_halo - 20.0}]
 set root [place_buffer sg13g2_buf_16 $pin_x $pin_y clkbuf_root]
 set heads {}
 dict for {region tops} $regions {
@@ -274,8 +275,9 @@ dict for {region tops} $regions {
   set tap [place_buffer sg13g2_buf_16 $tap_x $tap_y clkbuf_tap_$region]
   drive $tops $tap clknet_tap_$region
   set current [list $tap_x $tap_y [$tap findITerm A]]
-  if {[string match east_*_channel $region]} {
-    set corners [list [list $pin_x $pin_y] [list $channel_x $pin_y] [list $channel_x $tap_y] [list $tap_x $tap_y]]
+  if {[string match *_channel $region]} {
+    set turn $channel_x([lindex [split $region _] 0])
+    set corners [list [list $pin_x $pin_y] [list $turn $pin_y] [list $turn $tap_y] [list $tap_x $tap_y]]
   } else {
     set corners [list [list $pin_x $pin_y] [list $tap_x $pin_y] [list $tap_x $tap_y]]
   }
