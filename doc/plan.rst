@@ -663,7 +663,10 @@ In the east column the placer also put lane logic into the loader channel and th
 cell joined its lane across ``u_geom`` or ``u_clu_p0``; after the tree global routing overflowed by 971 there. While
 the placer runs, those two channels therefore have no rows, and the registers that a read-data pin of ``u_geom``,
 ``u_clu_p0`` or ``u_clu_p1`` drives are then put in front of their pins, so that the channels carry the macros' pin
-wires and their read registers only. Every global route after the tree then ended without overflow. The keep-out stays
+wires and their read registers only. Every global route after the tree then ended without overflow. Global
+placement still leaves some cells in the keep-out, mostly its own timing buffers, and the legalizer would move each to
+the nearest free row, which can be across the keep-out from its nets, so before legal placement each goes to the mean
+location of the cells on its nets, or just outside the keep-out's nearest edge from there. The keep-out stays
 120 um east of the west column: at 60 um it would clear the die's vertical centre line, but the channel past
 ``u_ped_p0`` would narrow to 80.96 um, and the placement's estimate then overflowed by 3,226 there and inside the
 keep-out (``runs/route-pass.rst``).
@@ -715,11 +718,15 @@ Clock tree
 ~~~~~~~~~~
 
 The ``core_clk`` tree is built by the flow's own script from the floorplan, not by the tree builder. A
-``sg13g2_buf_16`` at the ``core_clk`` pin drives three chains of ``buf_16`` repeaters, 400 um apart at most, along the
-pin's row (y = 960 um, which crosses no macro) and then north or south, to one tap for each region: the west channels
-and table column, the centre, and the east column. A region is divided into zones, the stretches of rows that no
-macro or the keep-out divides: the channels between facing tables, the west middle, the centre north of the
-keep-out, the corridor and the slot beside it, the east band and the loader channel. Registers are grouped zone by
+``sg13g2_buf_16`` at the ``core_clk`` pin drives chains of ``buf_16`` repeaters, 400 um apart at most, along the
+pin's row (y = 960 um, which crosses no macro) and then north or south, to one tap for each region: the west middle,
+the centre, the east band, and each of the five channels between the macros of a column (the r and phi channels of
+the west column, and the r, loader and phi channels of the east column). A channel can be entered only from its open
+end, since Metal4 is blocked over the macros and Metal5 runs east and west, so its chain turns north or south in the
+column of rows 20 um outside the macros' halos and runs along the channel to its tap. Hung off a region's tap, a
+channel's tree sat behind a net of about 1 mm round a macro's end, whose delay the balance misjudged by up to 0.5 ns.
+A region is divided into zones, the stretches of rows that no macro or the keep-out divides: the channels, the west
+middle, the centre north of the keep-out, the corridor and the slot beside it, and the east band. Registers are grouped zone by
 zone into groups of at most 8, the kit's fanout limit, by bisection across the wider spread, with ``buf_8`` leaves and
 ``buf_16`` above, so that no leaf net crosses a macro. Each of the 41 clock gates gets a tree in every zone that holds
 its registers, joined by a ``buf_16`` that stands beside the gate, and the gate stands among its own registers, so that

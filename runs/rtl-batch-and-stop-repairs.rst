@@ -1,0 +1,163 @@
+Pairing repairs of a dropped batch read and of stops in a row
+=============================================================
+
+Two defects of the pairing repair of ``0d50065`` were repaired in one RTL change (commit ``1233732``), the second
+change after the freeze at ``24455dd``. Both were found with a stream built for each, and each now has a test in the
+testbench.
+
+In the cycle after a batch read is dropped, the phi loader holds its read off and takes the walker back to the dropped
+batch's start. When the batch waiting in the lanes started issue in that same cycle, the loader's count of batches
+ahead less that issue was 1, the next batch's first r cluster was near and the hold after a drop was not yet set, so a
+new batch began. It counted a read that was never made in ``ahead`` and ``info_count`` and set the checkpoint to the
+walker's state from before the restore. From then on one batch seemed ahead with nothing in flight, no batch began,
+and pairing hung with ``PAIR_BUSY`` high. No batch begins in that cycle now, so every count and register that a begin
+moves agrees with the drop. In the drop cycle itself no batch can begin, since the batch in the lanes' next operands
+and the landing one are both counted ahead.
+
+The tally kept one copy of the half that a stopping writer restarts, shared by both event slots. A stopped event whose
+other half is still being written is counted sector by sector as that writer goes on, so with the streams 510 cycles
+apart the next event's stop overwrote the copy before the first event's last sector was counted, and ``TRUNCATED``
+counted that sector with the next event's phi clusters. The tally now keeps one copy for each slot, for either writer
+and any number of stops in a row.
+
+Inputs of the defect reports
+----------------------------
+
+Scratch runs of each input with ``LANES`` = 6 on the RTL of ``0d50065`` (before) and ``1233732`` (after), as the tests
+below run them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - before
+     - after
+   * - one event of 65 tests, all kept; sector 3's second batch is dropped in the cycle before its first starts issue
+     - 58 of 65 points, then nothing; ``EVENTS`` 0 and ``STATUS`` 4 (``PAIR_BUSY``)
+     - 65 points, ``EVENTS`` 1, ``LAST_TESTS`` 65, ``STATUS`` 0
+   * - events ``0x700`` to ``0x704``, r stream 510 cycles behind, the first three stopped before any test
+     - ``EVENTS`` +5, ``TESTS`` +72, ``TRUNCATED`` +52
+     - ``EVENTS`` +5, ``TESTS`` +72, ``TRUNCATED`` +48
+
+Tests
+-----
+
+Both inputs are tests in existing bench runs, unshortened: ``test=bursts`` ends with the dropped-batch event and
+``test=stop`` with the three stops in a row. On the RTL of ``0d50065`` they fail with:
+
+.. code-block:: text
+
+   BENCH FAIL 58 of 65 space points of event 600 sent 400 cycles after its last word
+   BENCH FAIL EVENTS reads 0 400 cycles after the last word of event 600, expected 1
+   BENCH FAIL LAST_TESTS reads 1536 400 cycles after the last word of event 600, expected 65
+   BENCH FAIL STATUS reads 00000004 400 cycles after the last word of event 600, expected 0
+   BENCH FAIL TRUNCATED reads 52 after events 700 to 702 were stopped before their first test, expected 48
+
+``LAST_TESTS`` reads 1536 there because ``CLEAR`` keeps the previous event's ``LAST_*`` set. With only the loader's
+repair on the old RTL only ``test=stop`` fails, and with only the tally's only ``test=bursts``. On ``1233732`` all
+twelve runs pass (16 of 16 items), with 256 cycles and 1,536 tests an event in the workload; the slowest run,
+``test=stop``, takes 1.5 s. Sign-off's mutants check passes with 28 of 30 caught and the two survivors of P-12.
+Coverage passes at 99.64% of lines (1,671 of 1,677) and 99.50% of branches (603 of 606). The misses are the two
+crosstalk saturation arms of ``vendace_frontend`` (``value > 2047`` and ``value < -2048``), which no test drives,
+and the tally's unreachable exit from a slot that is no longer valid.
+
+Throughput figures
+------------------
+
+The sector start and pairing end figures of the interface document (Throughput) are now taken from the RTL's register
+paths, in the commit message of ``b33fcce``: sector ``s`` starts at most ``49 + s`` cycles after its data, or at most
+10 cycles after the last sector with tests before it has had its issue cycles, and pairing ends 6 cycles after the last
+issue or at most 33 cycles after the last word. A scratch bench on 954 isolated events with nothing kept observed at
+most 49, 50, 51 and 52 cycles for sectors 0 to 3, 10 cycles on the directed worst case of the held-back term (6 in
+random events), an end exactly 6 cycles after the last issue and at most 33 cycles after the last word. The held-back
+term rests on the recurrences of the loader's counts, checked cycle by cycle against the simulation, and a search over
+about 3.2 million sector patterns; it is not proved.
+
+Synthesis
+---------
+
+``make synth`` at 8 threads, before on ``0d50065`` and after on ``1233732``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - before (um2)
+     - after (um2)
+   * - ``vendace_pair_tally``
+     - 47,690
+     - 63,124
+   * - ``vendace_pair_loader``
+     - 34,504
+     - 34,311
+   * - ``vendace``, with the macros
+     - 2,542,172 (94,572 cells)
+     - 2,557,546 (95,373 cells)
+
+The second copy of the kept halves adds 180 flops. On the fixed core the start is 54.38% (54.06% on ``0d50065``,
+52.08% at the freeze); the floorplan check passes.
+
+Layout
+------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clone of the repository, started after each flow change below;
+each stage is redone only when its inputs change.
+
+Placement. Global placement of this RTL left 67 cells in the monitor keep-out, as it had on ``0d50065`` (68), but this
+time one of them was a phi front-end buffer (``u_fe_p/place32767``) at (1113, 528) um, which the legalizer moved to the
+keep-out's east edge, 500 um from its logic. The placed block read -1.412 ns setup at the slow corner, with 2.03 ns of
+slew at the buffer's driver, and the setup repair had stacked chains of up to 15 ``sg13g2_buf_1`` on the same paths;
+after the tree stage's repairs the worst path read -2.537 ns. A scratch run with the setup repair's buffering left out
+still read -1.322 ns, so the rebuffering was not the cause. The placement stage now moves each cell in the keep-out to
+the mean location of the cells on its nets, or just outside the keep-out's nearest edge from there, before its repairs
+and legal placement (commit ``e61337c``).
+
+Clock tree. Timed on the tree stage's global route (a scratch script that routes the tree stage's database with the
+global-route stage's settings and reads every ``core_clk`` register's clock arrival), the tree of ``0d50065`` spread its
+register arrivals over 2.451 to 3.217 ns at the slow corner: the east loader and phi cluster channels' registers came
+0.55 and 0.38 ns after the bulk, behind the east band's tap and nets of about 1 mm round the east macros' west ends,
+and the east band came 0.15 ns before it. Every channel between the macros of a column is now a region with its own tap
+and trunk chain, which turns in the column of rows beside the macros (commits ``fd8efec`` for the east column and
+``624da9c`` for the west):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - slow spread (ns)
+     - fast spread (ns)
+     - latest registers
+   * - ``0d50065``, three region taps
+     - 0.766
+     - not read
+     - east loader channel
+   * - ``1233732``, own taps for the east channels
+     - 0.443
+     - 0.236
+     - west r and phi channels (front ends)
+   * - ``1233732``, own taps for every channel
+     - 0.276
+     - 0.117
+     - east r channel
+
+The plan's targets are 0.45 ns slow and 0.20 ns fast on the finished block, where ``tests/measure_layout.tcl`` reads
+them from sign-off's extraction; the figures above are the tree stage's estimate.
+
+Stages of ``1233732`` with both changes, against those of ``0d50065`` (setup at the slow corner, hold at the fast
+corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ``0d50065``
+     - ``1233732``
+   * - placement
+     - +0.004 ns, hold not repaired
+     - +0.104 ns, hold not repaired; 63% utilization
+   * - clock tree
+     - +0.184 / +0.095 ns, 2,317 tree buffers (184 pads)
+     - +0.276 / +0.095 ns, 2,376 tree buffers (189 pads), 910 hold buffers
+   * - global route
+     - +0.187 / -0.181 ns
+     - +0.245 / +0.066 ns, no overflow

@@ -135,22 +135,25 @@ The open items, each with its record in `runs/` or its row in `doc/design_review
   move the long nets above them. Hold is met at every corner by the ECO rounds' repairs; the tree was not rebuilt.
 - A burst of kept pairs that exceeds its stretch of issue cycles by more than 3 x `LANES` stalls issue until the
   result queue drains (R2-2); no storage for a larger burst is built.
-- The sector start and pairing end delays in the interface document's Throughput section are measured bounds (the
-  testbench's tests and ten random seeds), not derived from every path.
+- The sector start and pairing end figures in the interface document's Throughput section are taken from the RTL's
+  register paths, except the 10 cycles that a sector held back by the one before can add, which rest on the loader's
+  recurrences and a search over about 3.2 million sector patterns, not on a proof (`runs/rtl-batch-and-stop-repairs.rst`).
 - The block is 2.6 times the planned cell count (P-1); sign-off's size check passes.
-- The starting utilization is 54.06% with the RTL of `0d50065`, against the specification's 52%, which the outline met
+- The starting utilization is 54.38% with the RTL of `1233732`, against the specification's 52%, which the outline met
   at RTL freeze (52.08%). The outline stays fixed, as the specification asks from the freeze on, and the floorplan
   check judges it against the frozen RTL's cell area and reports the current one.
 - Two mutants survive on the current RTL: the multi-seed flag of a cluster record and the phi loader's geometry read
   enable left out of the reset, neither of which any port shows (P-12).
 - The pairing tally keeps an exit from an event slot that is no longer valid, which the repair made unreachable, since
-  an event now ends only once the tally has counted it; coverage lists the branch as missed.
+  an event now ends only once the tally has counted it; coverage lists the branch as missed, and also the phi and r
+  front ends' crosstalk saturation arms (`vendace_frontend`, `value > 2047` and `value < -2048`), which no test drives.
 
 ## RTL freeze
 
 The RTL is frozen at commit `24455dd`. From there an RTL change needs a reason from a report, a review or a failing
-test, and a record in `runs/`; the one such change so far is the pairing repair of `0d50065`
-(`runs/rtl-pairing-repairs.rst`). The outline is fixed with it: core 2,437.44 x 1,874.88 um, die 2,456.64 x 1,890.00 um
+test, and a record in `runs/`. There have been two such changes: the pairing repair of `0d50065`
+(`runs/rtl-pairing-repairs.rst`) and the repair of a dropped batch read and of stops in a row of `1233732`
+(`runs/rtl-batch-and-stop-repairs.rst`). The outline is fixed with it: core 2,437.44 x 1,874.88 um, die 2,456.64 x 1,890.00 um
 (4.643 mm2), set in `flow/scripts/settings.tcl`.
 
 ## Layout of the repository
@@ -200,5 +203,6 @@ The test command is `make ci`, which `.ci/run` calls after installing what it us
 `N passed, M failed`.
 
 The testbench's twelve runs hold a test for each pairing repair of `0d50065`, in the runs `random`, `backpressure`,
-`edges`, `bursts` and `stop`; each fails on the RTL before the repair (`runs/rtl-pairing-repairs.rst`). On
-`0d50065` the bench passes 16 of 16 items, mutants pass with 28 of 30 caught (two survivors, P-12) and coverage passes.
+`edges`, `bursts` and `stop`, and for each of `1233732`, in `bursts` and `stop`; each fails on the RTL before its
+repair (`runs/rtl-pairing-repairs.rst`, `runs/rtl-batch-and-stop-repairs.rst`). On `1233732` the bench passes 16 of
+16 items, mutants pass with 28 of 30 caught (two survivors, P-12) and coverage passes.
