@@ -244,7 +244,8 @@ comparison rests 62 of 43,316 compare points on 20,000 random cycles. The projec
 (scan: 16 chains, 13,925 flops; reset; the shift-mode measurement, 9 targets; TopMetal2; fill coupling, above) except the layout measurement, which fails
 the tree's spread (above) and passes its other 27 targets, every SRAM clock leading its capture registers by 0.045 ns
 or more (``u_clu_r1`` at the fast corner). Revision A's density run (``signoff/vendace_density.toml``, 1,728 s) gave SIGNOFF FAIL: besides the two listed
-items (AFil.g2 at (1200, 400) um and TM2.c), Metal2 in the 800 um window at (1200, 400) um is under 25% (M2Fil.h), so
+items (AFil.g2 and TM2.c), Metal2 in the 800 um window from (800, 0) to (1600, 800) um over the keep-out reads 24.410%
+against 25% (M2Fil.h; the run's summary gives the window's centre, (1200, 400) um, for both window rules), so
 revision A of this RTL does not meet the kit's density rules.
 
 Revision B's rounds, built beside revision A's sign-off: the first put a delay cell in front of 10 SRAM inputs and

@@ -628,7 +628,7 @@ endpoints that miss setup against revision B's 8.5 ns clock are counted from the
      - +0.067 ns; +0.057 ns with grounded fill
      -
      -
-     - SIGNOFF PASS (28 checks); density run FAIL, M2Fil.h at (1200, 400) with AFil.g2 and TM2.c; tree spread 0.602 / 0.412 ns fails the layout measurement
+     - SIGNOFF PASS (28 checks); density run FAIL, M2Fil.h (24.41% in the window at (800, 0)) with AFil.g2 and TM2.c; tree spread 0.602 / 0.412 ns fails the layout measurement
      - round 2: 128 added (48 delay cells), 32 diodes; 1,844,603 um2 (65%)
      - rtl-pairing-repairs
    * - revision B of the same (``make revb``)
