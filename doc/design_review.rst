@@ -195,9 +195,14 @@ project's own synthesis, placement, layout, sign-off and bench runs.
        registers by 0.059 ns or more. The fast corner keeps only 0.016 ns of its target. Open again on the RTL of
        ``0d50065``: the same tree on its placement spreads 0.602 ns slow and 0.412 ns fast on revision A's final
        layout, the late registers being the SRAM capture registers of the east loader and phi cluster channels,
-       whose nets the trim may not change; every SRAM clock still leads its read registers.
+       whose nets the trim may not change; every SRAM clock still leads its read registers. On the RTL of
+       ``1233732`` every channel between the macros of a column is a region of its own with its own tap and trunk
+       chain: the routed block's extraction spreads register arrivals by 0.342 ns slow and 0.197 ns fast, and revision
+       A's first round removes two pad buffers of the tree, for a predicted 0.312 and 0.191 ns. The finished layout of
+       that RTL has not yet been measured, so the item stays open.
      - ``tests/measure_layout.tcl`` on the final database (``runs/route-pass.rst``, ``runs/cts-designed.rst``,
-       ``runs/revision-a-designed-tree.rst``, ``runs/rtl-pairing-repairs.rst``)
+       ``runs/revision-a-designed-tree.rst``, ``runs/rtl-pairing-repairs.rst``,
+       ``runs/rtl-batch-and-stop-repairs.rst``)
    * - P-6
      - medium
      - After the tree, global routing overflowed by 971, nearly all of it where the geometry table's read bus and the

@@ -161,3 +161,11 @@ corner):
    * - global route
      - +0.187 / -0.181 ns
      - +0.245 / +0.066 ns, no overflow
+   * - detailed route
+     - 0 violations, 0 antenna violations
+     - 0 violations after three antenna rounds (4 nets in the second, none in the third); 6,319,558 um of wire,
+       811,123 vias
+   * - final stage, sign-off's extraction
+     - -0.112 / -0.077 ns
+     - -0.150 / -0.014 ns (one slow setup endpoint; slow hold -0.018 ns), the flow's own extraction reading the same;
+       at 8.5 ns -0.450 ns, 5 endpoints (flow); 2,985,566 um2 (65%)

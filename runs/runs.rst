@@ -641,3 +641,24 @@ endpoints that miss setup against revision B's 8.5 ns clock are counted from the
      - not run
      - round 1: 15 added (10 delay cells), 4 resized, 3 moved; round 2: none
      - rtl-pairing-repairs
+   * - batch and stop repair, commit ``1233732``, with the keep-out move at placement and a tap for each channel
+       (``make signoff SIGNOFF_FLAGS=--record`` at ``ca570a6``, rebuilt from synthesis)
+     - global route
+     - +0.104 ns (placement); +0.276 ns (tree); +0.245 ns (global route)
+     - 0
+     - +0.095 ns (tree); +0.066 ns (global route)
+     -
+     - 0
+     -
+     - 2,376 tree buffers (189 pads), 910 hold buffers at the tree stage
+     - rtl-batch-and-stop-repairs
+   * - the same, detailed route and final stage
+     - final stage
+     - -0.150 ns (sign-off's extraction, one endpoint)
+     - -0.150 ns
+     - -0.014 ns
+     - 5 (-0.450 ns, flow)
+     -
+     - 0 violations, 0 antenna nets after three antenna rounds
+     - 2,985,566 um2 (65%)
+     - rtl-batch-and-stop-repairs

@@ -10,29 +10,41 @@ the pedestal tables, the phi strip geometry and the double-buffered cluster list
 
 ![routed block](runs/6_final.png)
 
-The picture is revision A's final layout, drawn from its DEF by `flow/util/draw_layout.py` (`make picture`): the
+The picture is revision A's final layout of commit `0d50065`, the last signed-off layout, drawn from its DEF by `flow/util/draw_layout.py` (`make picture`): the
 table macros in the west column and the cluster buffers and geometry table in the east column, each named, the
 standard cells in green over the signal routing in grey, the monitor keep-out hatched in red in the lower half, and
 the TopMetal1 supply straps in blue.
 
 ## Status
 
-**The RTL has changed since release 1.0.** Commit `0d50065` repairs five defects of the pairing array
-(`runs/rtl-pairing-repairs.rst`): a walker left in a released event slot, an event released unissued after a stop,
-batches that started late, a burst within the stated margin that stalled issue, and the tests of a stopped event's
-unwritten sectors left out of `TRUNCATED`. The testbench's tests for them pass on the current RTL (see Testing).
+**The current RTL is that of commit `1233732`, and it is not signed off.** Since release 1.0 two RTL changes repair
+six defects of the pairing array and of its `TRUNCATED` count: commit `0d50065` (a walker left in a released event
+slot, an event released unissued after a stop, batches that started late, a burst within the stated margin that
+stalled issue, and part of the count of a stopped event's unwritten sectors; `runs/rtl-pairing-repairs.rst`) and
+commit `1233732` (a batch read begun in the cycle after a dropped read, and the rest of that count, one copy for each
+event slot; `runs/rtl-batch-and-stop-repairs.rst`). The testbench has a test for each, and all twelve runs pass on the
+current RTL (see Testing).
 
-Both revisions have been rebuilt from this RTL: `make route` at commit `0d50065`, whose stage inputs commit `561a657`
-keeps byte for byte, then `make signoff SIGNOFF_FLAGS=--record THREADS=8` at `561a657` (`runs/rtl-pairing-repairs.rst`,
-sections Layout and Sign-off). Revision A of the current RTL is signed off: SIGNOFF PASS
-(`vendace`, 28 checks passed, none failed), setup +0.180 ns at the slow corner, hold +0.067 ns at the fast corner, DRC
-0 violations with the density rules left out, IR drop 0.078%; its rows of `runs/signoff.csv` are from that run, and
-the picture above is its final layout. Revision B is
-built (its rounds route at +0.257 ns setup at 8.5 ns and +0.100 ns fast hold, and its fill passes end at +0.033 ns
-with grounded fill), but neither its first round nor its final layout has been signed off yet: the run was stopped
-before `make signoff-b`. The clock tree of this placement spreads register arrivals by 0.602 ns slow and 0.412 ns
-fast, over the plan's 0.45 and 0.20 ns, so the project's layout measurement fails on it. The figures of the table
-below and of the release paragraphs are of the RTL of release 1.0 unless a row names the current RTL.
+The layout of `1233732`: `make signoff SIGNOFF_FLAGS=--record THREADS=8` on a clone at commit `ca570a6`
+rebuilt it from synthesis (`runs/rtl-batch-and-stop-repairs.rst`, section Layout). Placement ends at +0.104 ns setup
+(slow corner), the clock tree stage at +0.276 ns setup and +0.095 ns hold (fast corner), global route at +0.245 /
++0.066 ns with no overflow, and detailed route with 0 violations and 0 antenna nets. Sign-off's extraction of the final
+stage reads -0.150 ns setup (one endpoint) and -0.014 ns hold, and the tree spreads register arrivals by 0.342 ns slow
+and 0.197 ns fast there. @@ROUNDS@@ Neither revision of this RTL has been signed off: the sign-offs of `vendace`,
+`vendace_revb_round-1` and `vendace_revb` have not run on it.
+
+**The last signed-off layout is revision A of commit `0d50065`,** whose RTL lacks the two repairs of `1233732`:
+`make route` at `0d50065`, then `make signoff SIGNOFF_FLAGS=--record THREADS=8` at `561a657`, gave SIGNOFF PASS
+(`vendace`, 28 checks passed, none failed), setup +0.180 ns at the slow corner, hold +0.067 ns at the fast corner,
+DRC 0 violations with the density rules left out, IR drop 0.078% (`runs/rtl-pairing-repairs.rst`, sections Layout
+and Sign-off). Its rows of `runs/signoff.csv` are from that run, and the picture above is its final layout. Its
+density run failed Metal2 in the 800 um window at (800, 0) um (M2Fil.h, 24.41% against 25%) besides the two listed
+density items, and its clock tree spread register arrivals by 0.602 ns slow and 0.412 ns fast, over the plan's 0.45
+and 0.20 ns, so the project's layout measurement failed on it. Revision B of `0d50065` was routed and filled (+0.257
+ns at 8.5 ns and +0.100 ns fast hold, flow figures) and not signed off; no first round of revision B has been signed
+off under `signoff/vendace_revb_round.toml` (`vendace_revb_round-1`) on any RTL.
+
+The figures of the table below and of the release paragraphs are of the RTL of release 1.0 unless a row names another.
 
 Both revisions are built from the committed files by `make eco` and `make revb`. Revision A (8.8 ns) is the routed
 block on the designed `core_clk` tree, finished by two scripted ECO rounds (`build/vendace_eco2/final`): the first
@@ -40,8 +52,8 @@ trims the tree's delay buffers from the routed block's extraction and repairs it
 the first round's extraction shows over a limit or over nine tenths of its capacitance limit, and every SRAM input over
 three quarters of its slew limit. Revision B (8.5 ns) is two ECO rounds on a copy of revision A's final layout with the
 clock tree frozen (`build/vendace_revb2/final`): default repairs (setup repair without rebuffering), then a buffer
-after each weak driver of a long net on a path that still misses (on the current RTL there is none, and the round
-draws only the fill). Ahead of its own edits, revision A's second round and each round of revision B put a delay cell
+after each weak driver of a long net on a path that still misses (on the RTL of `0d50065` there was none, and the
+round drew only the fill). Ahead of its own edits, revision A's second round and each round of revision B put a delay cell
 in front of every SRAM input whose fast hold rests on the delay of its last stage, which the round's antenna passes
 route again (`flow/eco_edits/sram_hold_guard.tcl`).
 
@@ -124,15 +136,18 @@ The open items, each with its record in `runs/` or its row in `doc/design_review
   release 1.0, and 62 of 43,316 on revision A of the current RTL, not a proof; equivalence is compared with `scan_en` = 0 only, and scan capture mode is not timed.
 - The fast corner's skew keeps 0.016 ns of its 0.20 ns target, and the clock trim's prediction erred by +0.011 ns
   there on its trial: a rebuild that differs could miss (P-5). The base stages have so far rebuilt byte for byte.
-- Revision B of the current RTL is not signed off: `make signoff-b SIGNOFF_FLAGS=--record` (its first round under
-  `signoff/vendace_revb_round.toml`, then the last, then the density rules) has not run on it, and revision A's
-  density run (`signoff/vendace_density.toml`) failed Metal2 in the 800 um window at (1200, 400) um (M2Fil.h, under
-  25%), besides the two listed density items (AFil.g2, TM2.c); the Metal2 fill of the new layout needs work before
-  release 1.1. A release run of the current commit follows those.
-- The `core_clk` tree on the placement of the current RTL spreads register arrivals by 0.602 ns slow and 0.412 ns fast
-  on revision A (`tests/measure_layout.tcl`, which fails), against the plan's 0.45 and 0.20 ns. The late registers
-  are the SRAM capture registers of the east column's loader and phi cluster channels; the first round's trim cannot
-  move the long nets above them. Hold is met at every corner by the ECO rounds' repairs; the tree was not rebuilt.
+- The current RTL (`1233732`) is laid out but signed off in neither revision: `make signoff SIGNOFF_FLAGS=--record`
+  (revision A's sign-off and density run, then revision B's first round under `signoff/vendace_revb_round.toml`, its
+  last round, and its density run) has not run to its end on it. A release run of the current commit follows those.
+- Density: revision A of `0d50065` failed Metal2 in the 800 um window at (800, 0) um (M2Fil.h, 24.41% against 25%),
+  besides the two listed density items (AFil.g2, TM2.c). A refill without the room that the fill passes give left the
+  window's fill unchanged, so the limit is the Metal2 that the dense rows east of the keep-out draw, and a change of
+  floorplan or placement there is needed; it is not in `signoff/pending`, so the density run fails on it until then.
+  The layout of `1233732` has not had a density run.
+- The `core_clk` tree: the plan's targets are 0.45 ns slow and 0.20 ns fast on the finished block. On `0d50065` the
+  tree spread 0.602 and 0.412 ns on revision A (`tests/measure_layout.tcl` failed). On `1233732`, with a tap for each
+  channel, the routed block reads 0.342 and 0.197 ns before revision A's trim, whose prediction is 0.312 and 0.191 ns;
+  the finished block has not been measured, and the fast corner's predicted margin is 0.009 ns (P-5).
 - A burst of kept pairs that exceeds its stretch of issue cycles by more than 3 x `LANES` stalls issue until the
   result queue drains (R2-2); no storage for a larger burst is built.
 - The sector start and pairing end figures in the interface document's Throughput section are taken from the RTL's
