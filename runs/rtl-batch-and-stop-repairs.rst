@@ -169,3 +169,37 @@ corner):
      - -0.112 / -0.077 ns
      - -0.150 / -0.014 ns (one slow setup endpoint; slow hold -0.018 ns), the flow's own extraction reading the same;
        at 8.5 ns -0.450 ns, 5 endpoints (flow); 2,985,566 um2 (65%)
+
+The layout was rebuilt from synthesis on a new machine, whose cache held none of the databases of the runs above, by
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clone at commit ``ca570a6``, from 22:31 UTC. Every stage gave
+the figures of the table above again. Stage times: synthesis 3 minutes, floorplan under 1, global placement 10,
+placement 6, tree 13, global route 48, detailed route 118 (with three antenna rounds), final stage 13.
+
+Revision A's first round
+------------------------
+
+Sign-off's extraction of the final stage (``build/signoff/start``) gave the clock trim (``flow/util/clock_trim.py``)
+2,417 tree buffers and gates over 14,013 registers and 13 SRAM clock pins, a delay buffer of 0.136 ns slow and 0.057
+ns fast (median of 189), and a spread of register arrivals of 0.342 ns slow and 0.197 ns fast with a shortfall of
+0.019 ns in the SRAM clocks' lead. It removed ``clkbuf_pad_169`` (394 pins), which took the shortfall to 0, and
+``clkbuf_pad_143`` (1,279 pins), for a predicted spread of 0.312 ns slow and 0.191 ns fast. The round then repaired
+slew and capacitance (6 and 18 misses in the extraction) and hold, added 64 instances, resized 5, moved 3 and removed
+the two pad buffers, routed 141 nets again, and ended (``build/vendace_eco``, its own extraction):
+
+.. code-block:: text
+
+   routed, slow: setup wns 0.106 ns, tns 0.000 ns, hold wns 0.301 ns, tns 0.000 ns
+   routed, fast: setup wns 2.717 ns, tns 0.000 ns, hold wns 0.100 ns, tns 0.000 ns
+   routed: slew violations 4, capacitance violations 12
+
+The 4 slew and 12 capacitance misses are the second round's to mend. The extraction and the round took about 90
+minutes.
+``runs/1233732_round1.png`` is this round's layout, drawn by ``flow/util/draw_layout.py`` from its DEF.
+
+Not run
+-------
+
+The second round of revision A, with its fill passes, and the GDS, revision B's rounds, the project's own checks and
+the three sign-offs (``vendace``, ``vendace_revb_round-1``, ``vendace_revb``) with the density runs had not run when
+this record was written: the run was stopped during sign-off's extraction of the first round. So the finished layout's
+clock spread, the density of Metal2 in the window at (800, 0) um and every sign-off figure of this RTL are not known.

@@ -662,3 +662,13 @@ endpoints that miss setup against revision B's 8.5 ns clock are counted from the
      - 0 violations, 0 antenna nets after three antenna rounds
      - 2,985,566 um2 (65%)
      - rtl-batch-and-stop-repairs
+   * - revision A of the same, first round (``build/vendace_eco``)
+     - revision A's first round (second round, revision B and sign-off not run)
+     - +0.106 ns (round's extraction)
+     - 0
+     - +0.100 ns
+     -
+     -
+     - 4 slew and 12 capacitance misses left for the second round
+     - 64 added, 5 resized, 3 moved, 2 tree pad buffers removed
+     - rtl-batch-and-stop-repairs

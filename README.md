@@ -30,7 +30,10 @@ rebuilt it from synthesis (`runs/rtl-batch-and-stop-repairs.rst`, section Layout
 (slow corner), the clock tree stage at +0.276 ns setup and +0.095 ns hold (fast corner), global route at +0.245 /
 +0.066 ns with no overflow, and detailed route with 0 violations and 0 antenna nets. Sign-off's extraction of the final
 stage reads -0.150 ns setup (one endpoint) and -0.014 ns hold, and the tree spreads register arrivals by 0.342 ns slow
-and 0.197 ns fast there. @@ROUNDS@@ Neither revision of this RTL has been signed off: the sign-offs of `vendace`,
+and 0.197 ns fast there. Revision A's first round trims two pad buffers of the tree (predicted
+spread 0.312 ns slow and 0.191 ns fast) and routes at +0.106 ns setup and +0.100 ns hold, with 4 slew and 12
+capacitance misses left for the second round (`runs/1233732_round1.png` is its layout). The run was stopped before
+revision A's second round, its GDS and revision B's rounds. Neither revision of this RTL has been signed off: the sign-offs of `vendace`,
 `vendace_revb_round-1` and `vendace_revb` have not run on it.
 
 **The last signed-off layout is revision A of commit `0d50065`,** whose RTL lacks the two repairs of `1233732`:
@@ -133,10 +136,10 @@ The open items, each with its record in `runs/` or its row in `doc/design_review
   both in the trials of the current flow (revision A +0.023 ns, revision B +0.023 ns at 8.5 ns; `runs/density-fill.rst`).
   No extraction of floating fill has been made.
 - The RTL comparison rests 73 (revision A) and 89 (revision B) of 40,832 compare points on 20,000 random cycles in
-  release 1.0, and 62 of 43,316 on revision A of the current RTL, not a proof; equivalence is compared with `scan_en` = 0 only, and scan capture mode is not timed.
-- The fast corner's skew keeps 0.016 ns of its 0.20 ns target, and the clock trim's prediction erred by +0.011 ns
+  release 1.0, and 62 of 43,316 on revision A of `0d50065`, not a proof; equivalence is compared with `scan_en` = 0 only, and scan capture mode is not timed.
+- On release 1.0 the fast corner's skew keeps 0.016 ns of its 0.20 ns target, and the clock trim's prediction erred by +0.011 ns
   there on its trial: a rebuild that differs could miss (P-5). The base stages have so far rebuilt byte for byte.
-- The current RTL (`1233732`) is laid out but signed off in neither revision: `make signoff SIGNOFF_FLAGS=--record`
+- The current RTL (`1233732`) is laid out to revision A's first round and signed off in neither revision: `make signoff SIGNOFF_FLAGS=--record`
   (revision A's sign-off and density run, then revision B's first round under `signoff/vendace_revb_round.toml`, its
   last round, and its density run) has not run to its end on it. A release run of the current commit follows those.
 - Density: revision A of `0d50065` failed Metal2 in the 800 um window at (800, 0) um (M2Fil.h, 24.41% against 25%),
