@@ -196,10 +196,29 @@ The 4 slew and 12 capacitance misses are the second round's to mend. The extract
 minutes.
 ``runs/1233732_round1.png`` is this round's layout, drawn by ``flow/util/draw_layout.py`` from its DEF.
 
+Revision A's second round
+-------------------------
+
+Sign-off's extraction of the first round (``build/signoff/extract_eco``) reads what the round's own extraction did
+not: at the second round's start, setup -0.088 ns at the slow corner (TNS -0.112 ns, three endpoints), hold +0.080 ns
+at the fast corner, 4 slew and 12 capacitance misses. A scratch timing run on that extraction (the first 73 lines of
+``flow/scripts/eco.tcl`` and ``report_checks``) names the three misses: ``sp_ready`` to ``u_fmt/spare_data[19]``,
+``[13]`` and ``[10]``. On the worst, a hold delay cell at the port takes 0.639 ns, and ``u_fmt/place35922``, a
+``sg13g2_buf_1`` of the placement stage's repair, drives 0.161 pF with 1.018 ns of slew and 0.896 ns of delay. The
+second round repairs no setup and buffers only drivers over nine tenths of their capacitance limit (0.27 pF for that
+cell), so as written it leaves this path as it is; a change that mends it (a stronger driver there, or setup repair
+in the round) has not been made or run.
+
+The round's first run stopped with a Tcl error in its capacitance pass: the input port ``scan_in[15]`` stood in the
+list of nets near the design limit that the pass sets, and the pass looked it up as a cell pin. The pass now passes
+over a port, which has no Liberty limit in its table, and stops on a name that is neither pin nor port
+(``flow/eco_edits/revision_a_round2.tcl``). Run again with that change, the round went past the pass (it buffered 22 SRAM outputs over
+0.048 pF) and into its routing, and was stopped there.
+
 Not run
 -------
 
-The second round of revision A, with its fill passes, and the GDS, revision B's rounds, the project's own checks and
-the three sign-offs (``vendace``, ``vendace_revb_round-1``, ``vendace_revb``) with the density runs had not run when
-this record was written: the run was stopped during sign-off's extraction of the first round. So the finished layout's
+Revision A's second round to its end, with its fill passes, and the GDS, revision B's rounds, the project's own
+checks and the three sign-offs (``vendace``, ``vendace_revb_round-1``, ``vendace_revb``) with the density runs had
+not run when this record was written. So the finished layout's
 clock spread, the density of Metal2 in the window at (800, 0) um and every sign-off figure of this RTL are not known.

@@ -672,3 +672,13 @@ endpoints that miss setup against revision B's 8.5 ns clock are counted from the
      - 4 slew and 12 capacitance misses left for the second round
      - 64 added, 5 resized, 3 moved, 2 tree pad buffers removed
      - rtl-batch-and-stop-repairs
+   * - revision A of the same, start of the second round (``build/vendace_eco2``)
+     - second round started, not finished
+     - -0.088 ns (sign-off's extraction of the first round; ``sp_ready`` to ``u_fmt/spare_data[19]``)
+     - -0.112 ns
+     - +0.080 ns
+     -
+     -
+     - 4 slew and 12 capacitance misses
+     - 22 SRAM outputs buffered before the run was stopped
+     - rtl-batch-and-stop-repairs

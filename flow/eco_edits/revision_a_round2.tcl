@@ -151,7 +151,16 @@ foreach limit [lsort -unique -real [dict values $cap_limits]] {
     if {![regexp {^(\S+)\s+[\d.]+\s+([\d.]+)\s+-[\d.]+ \(VIOLATED\)} $line - pin_name load]} {
       continue
     }
-    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    # A top-level port (an input such as scan_in[15], whose net carries the design limit set above) is no cell pin
+    # and has no Liberty limit in the table, so it is no driver of this pass.
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      if {[get_ports -quiet $pin_name] eq ""} {
+        error "capacitance violator $pin_name is neither a pin nor a port"
+      }
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
     set master [[$iterm getInst] getMaster]
     if {[$master isBlock] || [[$iterm getNet] getSigType] ne "SIGNAL" || $pin_name in $drivers} {
       continue
