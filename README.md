@@ -25,18 +25,18 @@ commit `1233732` (a batch read begun in the cycle after a dropped read, and the 
 event slot; `runs/rtl-batch-and-stop-repairs.rst`). The testbench has a test for each, and all twelve runs pass on the
 current RTL (see Testing).
 
-The layout of `1233732`: `make signoff SIGNOFF_FLAGS=--record THREADS=8` on a clone at commit `ca570a6`
-rebuilt it from synthesis (`runs/rtl-batch-and-stop-repairs.rst`, section Layout). Placement ends at +0.104 ns setup
-(slow corner), the clock tree stage at +0.276 ns setup and +0.095 ns hold (fast corner), global route at +0.245 /
-+0.066 ns with no overflow, and detailed route with 0 violations and 0 antenna nets. Sign-off's extraction of the final
-stage reads -0.150 ns setup (one endpoint) and -0.014 ns hold, and the tree spreads register arrivals by 0.342 ns slow
-and 0.197 ns fast there. Revision A's first round trims two pad buffers of the tree (predicted
-spread 0.312 ns slow and 0.191 ns fast) and routes at +0.106 ns setup and +0.100 ns hold, with 4 slew and 12
-capacitance misses left for the second round (`runs/1233732_round1.png` is its layout). Sign-off's extraction of
-that round reads -0.088 ns setup at the slow corner on three paths from `sp_ready` into `u_fmt`, through a weak
-buffer of 1.018 ns slew that the second round, which repairs no setup, leaves as it is; no change for it has been
-made. The second round, its GDS and revision B's rounds did not run to their end. Neither revision of this RTL has been signed off: the sign-offs of `vendace`,
-`vendace_revb_round-1` and `vendace_revb` have not run on it.
+The layout of `1233732`: `make signoff SIGNOFF_FLAGS=--record THREADS=8` on a clone at commit `ca570a6` rebuilt it
+from synthesis (`runs/rtl-batch-and-stop-repairs.rst`, section Layout). Placement ends at +0.104 ns setup (slow
+corner), the clock tree stage at +0.276 ns setup and +0.095 ns hold (fast corner), global route at +0.245 / +0.066 ns
+with no overflow, and detailed route with 0 violations and 0 antenna nets. Sign-off's extraction of the final stage
+reads -0.150 ns setup (one endpoint) and -0.014 ns hold, and the tree spreads register arrivals by 0.342 ns slow and
+0.197 ns fast there. Revision A's first round trims two pad buffers of the tree (predicted spread 0.312 ns slow and
+0.191 ns fast) and routes at +0.106 ns setup and +0.100 ns hold by its own extraction, with 4 slew and 12 capacitance
+misses left for the second round (`runs/1233732_round1.png` is its layout). Sign-off's extraction of that round reads
+-0.088 ns setup at the slow corner on three paths from `sp_ready` into `u_fmt`, through a weak buffer of 1.018 ns slew
+that the second round, which repairs no setup, leaves as it is; no change for it has been made. The second round, its
+GDS and revision B's rounds did not run to their end. Neither revision of this RTL has been signed off: the sign-offs
+of `vendace`, `vendace_revb_round-1` and `vendace_revb` have not run on it.
 
 **The last signed-off layout is revision A of commit `0d50065`,** whose RTL lacks the two repairs of `1233732`:
 `make route` at `0d50065`, then `make signoff SIGNOFF_FLAGS=--record THREADS=8` at `561a657`, gave SIGNOFF PASS
