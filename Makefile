@@ -180,13 +180,14 @@ endef
 # and the second repairs slew and capacitance at the nets that the first round's hold buffers drive, which have an
 # extraction only once the first round is routed. The second round's folder holds revision A's final layout.
 REVISION_A = build/vendace_eco2
-# the hold guard of SRAM inputs that revision A's second round and revision B's rounds source
-SRAM_HOLD_GUARD = flow/eco_edits/sram_hold_guard.tcl
+# the hold guard of SRAM inputs and the buffers of weak drivers that revision A's second round and revision B's rounds
+# source
+ROUND_SOURCES = flow/eco_edits/sram_hold_guard.tcl flow/eco_edits/slow_drivers.tcl
 FILL_PASSES = 4
 $(eval $(call extraction,start,$(BUILD)))
 $(eval $(call eco_round,build/vendace_eco,$(BUILD)/final/6_final.odb,$(call EXTRACTED,start),flow/eco_edits/revision_a_round1.tcl,8.8,flow/util/clock_trim.py))
 $(eval $(call extraction,extract_eco,build/vendace_eco))
-$(eval $(call eco_round,$(REVISION_A),build/vendace_eco/final/6_final.odb,$(call EXTRACTED,extract_eco),flow/eco_edits/revision_a_round2.tcl,8.8,$(SRAM_HOLD_GUARD),$(FILL_PASSES)))
+$(eval $(call eco_round,$(REVISION_A),build/vendace_eco/final/6_final.odb,$(call EXTRACTED,extract_eco),flow/eco_edits/revision_a_round2.tcl,8.8,$(ROUND_SOURCES),$(FILL_PASSES)))
 
 # Revision B: rounds at 8.5 ns on a copy of revision A's final layout, one script each in eco/, run in order
 REVB_ROUNDS = $(sort $(wildcard eco/revb_round*.tcl))
@@ -195,7 +196,7 @@ REVISION_B = $(lastword $(REVB_FOLDERS))
 REVB_EARLIER = $(filter-out $(REVISION_B),$(REVB_FOLDERS))
 REVB_EARLIER_GDS = $(addsuffix /final/6_final.gds,$(REVB_EARLIER))
 $(eval $(call extraction,extract_eco2,$(REVISION_A)))
-$(foreach index,$(shell seq 1 $(words $(REVB_ROUNDS))),$(eval $(call eco_round,$(word $(index),$(REVB_FOLDERS)),$(if $(filter 1,$(index)),$(REVISION_A),$(word $(shell expr $(index) - 1),$(REVB_FOLDERS)))/final/6_final.odb,$(call EXTRACTED,$(if $(filter 1,$(index)),extract_eco2,extract_$(notdir $(word $(shell expr $(index) - 1),$(REVB_FOLDERS))))),$(word $(index),$(REVB_ROUNDS)),8.5,$(SRAM_HOLD_GUARD),$(if $(filter $(words $(REVB_ROUNDS)),$(index)),$(FILL_PASSES)))))
+$(foreach index,$(shell seq 1 $(words $(REVB_ROUNDS))),$(eval $(call eco_round,$(word $(index),$(REVB_FOLDERS)),$(if $(filter 1,$(index)),$(REVISION_A),$(word $(shell expr $(index) - 1),$(REVB_FOLDERS)))/final/6_final.odb,$(call EXTRACTED,$(if $(filter 1,$(index)),extract_eco2,extract_$(notdir $(word $(shell expr $(index) - 1),$(REVB_FOLDERS))))),$(word $(index),$(REVB_ROUNDS)),8.5,$(ROUND_SOURCES),$(if $(filter $(words $(REVB_ROUNDS)),$(index)),$(FILL_PASSES)))))
 $(foreach folder,$(REVB_EARLIER),$(eval $(call extraction,extract_$(notdir $(folder)),$(folder))))
 
 eco: $(REVISION_A)/final/6_final.gds

@@ -6,7 +6,8 @@
 # one beside each driver over the capacitance or slew limit, taking all of its loads; a driver over the fanout limit
 # hands its farthest loads to a buffer among them. Each driver over nine tenths of its capacitance limit gets a buffer
 # as well, and each SRAM input whose hold slack rests on the delay of its last stage gets a delay cell in front of it.
-# Setup and hold are otherwise left alone.
+# A weak driver of a long net on a path near a setup miss gets a buf_8 that takes its loads. Setup and hold are
+# otherwise left alone.
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
 set block [ord::get_db_block]
 set edit_count 0
@@ -62,6 +63,15 @@ proc limit_violators {section} {
 # SRAM inputs whose hold rests on their last stage (flow/eco_edits/sram_hold_guard.tcl), judged before any edit
 source [file dirname [info script]]/sram_hold_guard.tcl
 set hold_pins [sram_hold_find]
+
+# weak drivers of long nets on the paths near a setup miss, judged before any edit (flow/eco_edits/slow_drivers.tcl)
+# On the layout of 1233732, sign-off's extraction of the first round's result read setup at the slow corner 0.19 ns
+# worse than the round's own extraction: three paths from sp_ready into u_fmt missed by up to 0.088 ns, where
+# u_fmt/place35922, a buf_1 of the placement stage's repair, drove 0.161 pF with a 1.018 ns edge. Each driver with an
+# edge over 0.8 ns (as in revision B's second round) on a path under 0.1 ns, about what routing a round's repairs gives
+# back of their estimate, gets a buf_8 below, unless the capacitance pass buffers it already.
+source [file dirname [info script]]/slow_drivers.tcl
+set slow_drivers [slow_drivers_find 0.1 0.8]
 
 # Drivers over the fanout limit come first: the loads beyond the limit less one, the farthest from the driver, go
 # behind a buffer placed among them, so that the driver keeps the limit. A repair buffer of the first round's stages
@@ -268,6 +278,8 @@ foreach inst [$block getInsts] {
   }
 }
 puts "SRAM outputs over [expr {$sram_cap_share * $sram_cap_limit}] pF buffered: $sram_outputs"
+
+slow_drivers_insert [dict filter $slow_drivers script {pin_name figures} {expr {$pin_name ni $drivers}}] eco_slow
 
 foreach pin_name $drivers {
   set driver [find_iterm $pin_name]

@@ -54,8 +54,9 @@ The figures of the table below and of the release paragraphs are of the RTL of r
 Both revisions are built from the committed files by `make eco` and `make revb`. Revision A (8.8 ns) is the routed
 block on the designed `core_clk` tree, finished by two scripted ECO rounds (`build/vendace_eco2/final`): the first
 trims the tree's delay buffers from the routed block's extraction and repairs it; the second buffers the pins that
-the first round's extraction shows over a limit or over nine tenths of its capacitance limit, and every SRAM input over
-three quarters of its slew limit. Revision B (8.5 ns) is two ECO rounds on a copy of revision A's final layout with the
+the first round's extraction shows over a limit or over nine tenths of its capacitance limit, every SRAM input over
+three quarters of its slew limit, and each driver with an edge over 0.8 ns on a path under 0.1 ns of setup slack
+(`flow/eco_edits/slow_drivers.tcl`). Revision B (8.5 ns) is two ECO rounds on a copy of revision A's final layout with the
 clock tree frozen (`build/vendace_revb2/final`): default repairs (setup repair without rebuffering), then a buffer
 after each weak driver of a long net on a path that still misses (on the RTL of `0d50065` there was none, and the
 round drew only the fill). Ahead of its own edits, revision A's second round and each round of revision B put a delay cell
