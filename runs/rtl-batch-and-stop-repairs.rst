@@ -205,9 +205,32 @@ at the fast corner, 4 slew and 12 capacitance misses. A scratch timing run on th
 ``flow/scripts/eco.tcl`` and ``report_checks``) names the three misses: ``sp_ready`` to ``u_fmt/spare_data[19]``,
 ``[13]`` and ``[10]``. On the worst, a hold delay cell at the port takes 0.639 ns, and ``u_fmt/place35922``, a
 ``sg13g2_buf_1`` of the placement stage's repair, drives 0.161 pF with 1.018 ns of slew and 0.896 ns of delay. The
-second round repairs no setup and buffers only drivers over nine tenths of their capacitance limit (0.27 pF for that
-cell), so as written it leaves this path as it is; a change that mends it (a stronger driver there, or setup repair
-in the round) has not been made or run.
+second round repaired no setup and buffered only drivers over nine tenths of their capacitance limit (0.27 pF for
+that cell), so it would have left this path as it was.
+
+The second round now reads the paths under 0.1 ns of setup slack at the slow corner before any of its edits, and puts
+a ``buf_8`` beside each driver on them with an edge over 0.8 ns, taking all of its loads, unless its capacitance pass
+buffers that driver already (``flow/eco_edits/slow_drivers.tcl``, the method of revision B's second round, which now
+calls the same file for the paths under 0 ns).
+
+The layout was rebuilt from synthesis once more on a new machine (``make build/vendace_eco/final/6_final.odb
+THREADS=8`` on a clone at ``5c3c320``, from 06:30 UTC), and every stage and the first round gave the figures above
+again (route 09:46, final stage 10:00, first round 11:40). On the final stage with sign-off's extraction of it, the
+selection reads 3 paths under 0.1 ns and 9 drivers with an edge over 0.8 ns (a scratch run of the file; the first
+round does not call it). On sign-off's extraction of the first round (``build/signoff/extract_eco``) the second round
+at ``d752683`` read 3 paths under 0.1 ns with one such driver:
+
+.. code-block:: text
+
+   paths under 0.1 ns at the slow corner: 3, drivers on them with an edge over 0.8 ns: 1
+   slow driver u_fmt/place35922/X (sg13g2_buf_1): edge 1.018 ns, load 0.161 pF, least hold slack at the pin 0.733 ns
+   long net: 6 loads of u_fmt/place35922/X behind eco_slow_1
+
+With all its edits the round added 136 instances and routed 262 nets again. It was stopped in its routing when this
+record was written, so its result, its extraction and sign-off's reading of the ``sp_ready`` paths are not known. A
+scratch run of the same edit on that extraction, in which the buffered net keeps its extracted wire on the ``buf_1``
+side and the new net has none, reads -0.017 ns on the worst of the three paths; that estimate puts the long wire on the
+wrong side of the new buffer, so it bounds the gain from below and shows no result.
 
 The round's first run stopped with a Tcl error in its capacitance pass: the input port ``scan_in[15]`` stood in the
 list of nets near the design limit that the pass sets, and the pass looked it up as a cell pin. The pass now passes

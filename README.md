@@ -33,9 +33,10 @@ reads -0.150 ns setup (one endpoint) and -0.014 ns hold, and the tree spreads re
 0.197 ns fast there. Revision A's first round trims two pad buffers of the tree (predicted spread 0.312 ns slow and
 0.191 ns fast) and routes at +0.106 ns setup and +0.100 ns hold by its own extraction, with 4 slew and 12 capacitance
 misses left for the second round (`runs/1233732_round1.png` is its layout). Sign-off's extraction of that round reads
--0.088 ns setup at the slow corner on three paths from `sp_ready` into `u_fmt`, through a weak buffer of 1.018 ns slew
-that the second round, which repairs no setup, leaves as it is; no change for it has been made. The second round, its
-GDS and revision B's rounds did not run to their end. Neither revision of this RTL has been signed off: the sign-offs
+-0.088 ns setup at the slow corner on three paths from `sp_ready` into `u_fmt`, through a weak buffer of 1.018 ns slew.
+The second round now puts a `buf_8` after each driver with an edge over 0.8 ns on a path under 0.1 ns
+(`flow/eco_edits/slow_drivers.tcl`); at `d752683` it chose that buffer alone, and was stopped in its routing, so its
+effect on those paths is not measured. The second round, its GDS and revision B's rounds did not run to their end. Neither revision of this RTL has been signed off: the sign-offs
 of `vendace`, `vendace_revb_round-1` and `vendace_revb` have not run on it.
 
 **The last signed-off layout is revision A of commit `0d50065`,** whose RTL lacks the two repairs of `1233732`:
