@@ -70,7 +70,7 @@ $(BUILD)/4_cts.sha256: $(BUILD)/3_place.odb FORCE
 	$(call stamp,$< flow/scripts/cts.tcl $(SHARED_SCRIPTS) $(CONSTRAINTS),$(OPENROAD_VERSION))
 
 $(BUILD)/5_1_grt.sha256: $(BUILD)/4_cts.odb FORCE
-	$(call stamp,$< flow/scripts/global_route.tcl $(SHARED_SCRIPTS) $(CONSTRAINTS),$(OPENROAD_VERSION))
+	$(call stamp,$< flow/scripts/global_route.tcl flow/macro_diodes.tcl $(SHARED_SCRIPTS) $(CONSTRAINTS),$(OPENROAD_VERSION))
 
 $(BUILD)/5_route.sha256: $(BUILD)/5_1_grt.odb FORCE
 	$(call stamp,$< flow/scripts/route.tcl $(SHARED_SCRIPTS) $(CONSTRAINTS),$(OPENROAD_VERSION))
@@ -144,7 +144,7 @@ $(BUILD)/final/6_final.gds: $(BUILD)/final/6_final.gds.sha256
 # last pass still finds such a net. Each pass's nets and slacks are in the final folder's 6_final_fill_pass_N.txt.
 define eco_round
 $(1)/final/6_final.sha256: $(2) $(3) FORCE
-	$$(call stamp,$(2) $(3) $(4) $(6) flow/scripts/eco.tcl $$(FILL_SCRIPTS) $$(SHARED_SCRIPTS) $$(CONSTRAINTS) $$(FILL_RULES_SOURCE),$$(OPENROAD_VERSION) && echo $(5) $(7))
+	$$(call stamp,$(2) $(3) $(4) $(6) flow/scripts/eco.tcl flow/macro_diodes.tcl $$(FILL_SCRIPTS) $$(SHARED_SCRIPTS) $$(CONSTRAINTS) $$(FILL_RULES_SOURCE),$$(OPENROAD_VERSION) && echo $(5) $(7))
 
 $(1)/final/6_final.odb: $(1)/final/6_final.sha256
 	mkdir -p $(1)/synth $(1)/reports

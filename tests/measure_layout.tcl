@@ -228,6 +228,69 @@ if {[catch {
   figure macro_area_um2 [format %.0f $macro_area]
   figure utilization_pct [format %.2f [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 
+  # diodes at the macro pins (flow/macro_diodes.tcl): each macro input, tied ones included, has a diode on its net
+  # within 35 um (the 20 um halo and 15 um), and each gate that a macro output drives has one within 10 um
+  set input_reach [expr {35.0 * $dbu}]
+  set gate_reach [expr {10.0 * $dbu}]
+  set bare_inputs {}
+  set bare_gates {}
+  set macro_inputs 0
+  set macro_gates 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        continue
+      }
+      set diodes {}
+      foreach other [$net getITerms] {
+        if {[[[$other getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+          lappend diodes [[$other getInst] getLocation]
+        }
+      }
+      set targets {}
+      if {[$iterm isInputSignal]} {
+        incr macro_inputs
+        set box [$iterm getBBox]
+        lappend targets [list [$inst getName]/[[$iterm getMTerm] getName] [$box xMin] [$box yMin] $input_reach]
+      } elseif {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          set gate [$load getInst]
+          if {![$load isInputSignal] || [[$gate getMaster] isBlock] || [[$gate getMaster] getName] eq "sg13g2_antennanp"} {
+            continue
+          }
+          incr macro_gates
+          lappend targets [list [$gate getName]/[[$load getMTerm] getName] {*}[$gate getLocation] $gate_reach]
+        }
+      }
+      foreach target $targets {
+        lassign $target name x y reach
+        set covered 0
+        foreach location $diodes {
+          if {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y) <= $reach} {
+            set covered 1
+          }
+        }
+        if {!$covered} {
+          if {[$iterm isInputSignal]} {
+            lappend bare_inputs $name
+          } else {
+            lappend bare_gates $name
+          }
+        }
+      }
+    }
+  }
+  figure macro_inputs $macro_inputs
+  figure macro_driven_gates $macro_gates
+  judge [expr {$macro_inputs > 0 && [llength $bare_inputs] == 0}] \
+    "macro inputs without a diode within 35 um: [llength $bare_inputs] of $macro_inputs [lrange $bare_inputs 0 4]"
+  judge [expr {$macro_gates > 0 && [llength $bare_gates] == 0}] \
+    "gates on macro outputs without a diode within 10 um: [llength $bare_gates] of $macro_gates [lrange $bare_gates 0 4]"
+
   # keep-out
   set keepouts {}
   foreach blockage [$block getBlockages] {

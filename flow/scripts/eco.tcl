@@ -166,6 +166,10 @@ if {"hold" in $repairs} {
     -skip_buffer_removal
 }
 
+# diodes for the nets at macro pins that the round made (flow/macro_diodes.tcl)
+source [file dirname [info script]]/../macro_diodes.tcl
+macro_pin_diodes eco_antenna
+
 # legalize the changed cells only
 # Unchanged cells are locked while the legalizer runs, so that only new and resized cells move.
 proc lock_unchanged {} {

@@ -38,50 +38,9 @@ if {[llength $chained] > 0} {
   remove_buffers {*}$chained
 }
 
-# diodes at the macros
-# The SRAM abstracts carry no antenna values, so the router cannot see a long net that ends on a macro input or starts
-# at a macro output. A diode beside each macro input and beside each gate that a macro output drives covers both.
-set block [ord::get_db_block]
-set diode_master [[ord::get_db] findMaster $antenna_diode]
-set diodes 0
-proc add_diode {net x y} {
-  set diode [odb::dbInst_create [ord::get_db_block] $::diode_master antenna_$::diodes]
-  $diode setLocation $x $y
-  $diode setPlacementStatus PLACED
-  [$diode findITerm A] connect $net
-  incr ::diodes
-}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-      continue
-    }
-    if {[$iterm isInputSignal]} {
-      set constant 0
-      foreach other [$net getITerms] {
-        if {[string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
-          set constant 1
-        }
-      }
-      if {!$constant} {
-        set box [$iterm getBBox]
-        add_diode $net [$box xMin] [$box yMin]
-      }
-    } elseif {[$iterm isOutputSignal]} {
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
-          set location [[$load getInst] getLocation]
-          add_diode $net [lindex $location 0] [lindex $location 1]
-        }
-      }
-    }
-  }
-}
-puts "macro pin diodes: $diodes"
+# diodes at the macros (flow/macro_diodes.tcl)
+source [file dirname [info script]]/../macro_diodes.tcl
+macro_pin_diodes antenna
 
 global_connect
 detailed_placement

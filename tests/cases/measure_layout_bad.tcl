@@ -96,6 +96,46 @@ switch $case {
     }
     $clock_pin connect $previous
   }
+  macro_diodes {
+    # the diode of one tied input of u_clu_p0/u_macro and the diodes beside one gate on its outputs taken off
+    set macro [find_macro u_clu_p0/u_macro]
+    set taken {}
+    foreach direction {input output} {
+      foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm is[string totitle $direction]Signal]} {
+          continue
+        }
+        set diodes [lmap other [$net getITerms] {
+          if {[[[$other getInst] getMaster] getName] ne "sg13g2_antennanp"} continue
+          $other getInst
+        }]
+        if {[llength $diodes] == 0} {
+          continue
+        }
+        if {$direction eq "input"} {
+          set tied 0
+          foreach other [$net getITerms] {
+            if {[string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+              set tied 1
+            }
+          }
+          if {!$tied} {
+            continue
+          }
+        }
+        foreach diode $diodes {
+          lappend taken [$diode getName]
+          odb::dbInst_destroy $diode
+        }
+        puts "diodes taken off net [$net getName] at [[$iterm getMTerm] getName]: [llength $diodes]"
+        break
+      }
+    }
+    if {[llength $taken] == 0} {
+      error "no diode at u_clu_p0/u_macro to take off"
+    }
+  }
   default {
     error "unknown case $case"
   }

@@ -1,0 +1,90 @@
+# diodes at the SRAM macros, for the global route stage and each ECO round
+# The SRAM abstracts carry no antenna values, so neither the router nor check_antennas sees the metal inside a macro:
+# the macro's own wire behind an input pin takes up to 41% of the ratio limit, and the driver behind an output pin is
+# joined only through the macro's upper metal, so that it does not count for a gate's lower metal. A diode beside each
+# macro input and beside each gate that a macro output drives covers both. A tied input is no exception: the tie cell's
+# output does not protect the pin (on the layout of 22b5223 the tied input u_clu_p0/u_macro/A_BIST_DIN[5] read 220
+# against 200 on Metal3, counted on the GDS with the macro's contents).
+# A diode is added only where the net has none within reach of the pin, so that a round that puts a cell in front of
+# a macro input, or a buffer on a macro output, gives the new net its diode. A diode placed on a macro pin is moved out
+# of the 20 um halo by the legalizer, so an input's reach is the halo and 15 um more; a gate's is 10 um.
+set macro_input_diode_reach [expr {$macro_halo + 15.0}]
+set macro_load_diode_reach 10.0
+
+# the diodes of a net and their locations
+proc net_diodes {net} {
+  set diodes {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $::antenna_diode} {
+      lappend diodes [$inst getLocation]
+    }
+  }
+  return $diodes
+}
+
+proc diode_within {diodes x y reach} {
+  foreach location $diodes {
+    if {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y) <= $reach} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# adds the missing diodes, named PREFIX_N, at the pins; the caller legalizes them
+proc macro_pin_diodes {prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set master [[ord::get_db] findMaster $::antenna_diode]
+  if {$master eq "NULL"} {
+    error "no master $::antenna_diode"
+  }
+  set input_reach [expr {int(round($::macro_input_diode_reach * $dbu))}]
+  set load_reach [expr {int(round($::macro_load_diode_reach * $dbu))}]
+  set count 0
+  set added 0
+  set places {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        set box [$iterm getBBox]
+        if {![diode_within [net_diodes $net] [$box xMin] [$box yMin] $input_reach]} {
+          lappend places [list $net [$box xMin] [$box yMin]]
+        }
+      } elseif {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          set gate [$load getInst]
+          if {![$load isInputSignal] || [[$gate getMaster] isBlock] || [[$gate getMaster] getName] eq $::antenna_diode} {
+            continue
+          }
+          lassign [$gate getLocation] x y
+          if {![diode_within [net_diodes $net] $x $y $load_reach]} {
+            lappend places [list $net $x $y]
+          }
+        }
+      }
+    }
+  }
+  foreach place $places {
+    lassign $place net x y
+    set name ${prefix}_[incr count]
+    while {[$block findInst $name] ne "NULL"} {
+      set name ${prefix}_[incr count]
+    }
+    set diode [odb::dbInst_create $block $master $name]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr added
+  }
+  puts "macro pin diodes added: $added"
+  return $added
+}
