@@ -6,10 +6,11 @@
 # output does not protect the pin (on the layout of 22b5223 the tied input u_clu_p0/u_macro/A_BIST_DIN[5] read 220
 # against 200 on Metal3, counted on the GDS with the macro's contents).
 # A diode is added only where the net has none within reach of the pin, so that a round that puts a cell in front of
-# a macro input, or a buffer on a macro output, gives the new net its diode. A diode placed on a macro pin is moved out
-# of the 20 um halo by the legalizer, so an input's reach is the halo and 15 um more; a gate's is 10 um.
-set macro_input_diode_reach [expr {$macro_halo + 15.0}]
-set macro_load_diode_reach 10.0
+# a macro input, or a buffer on a macro output, gives the new net its diode. The legalizer moves a diode placed on a
+# macro pin out of the 20 um halo, up to 61 um from the pin, and one placed on a gate up to 31 um from it (measured on
+# the placement stage's database), so an input's reach is 65 um and a gate's 35 um.
+set macro_input_diode_reach 65.0
+set macro_load_diode_reach 35.0
 
 # the diodes of a net and their locations
 proc net_diodes {net} {
