@@ -735,13 +735,16 @@ of its read registers, and joins that zone's tree. ``hclk``'s 92 registers besid
 builder.
 
 A wire into a channel must go round a macro's end, which the placement estimate does not see, so the tree is balanced
-on a global route with the global-route stage's settings. From the deepest node up, each node's children are brought to
-the same mean slow-corner arrival by chains of ``buf_4`` delay buffers (about 0.15 ns each), the route is renewed after
-each level, and a last pass corrects the whole tree. An SRAM clock counts as arriving 0.30 ns later than it does, so
-that it ends about that much ahead of its read registers. Hold is repaired after the tree with a margin of 0.1 ns, and
-setup with the margin of 0.3 ns that the closing plan gives revision A. After detailed routing, antennas are repaired in
-up to five rounds. The final stage reports timing from the extraction with the wires' capacitance scaled to the slow
-and fast corners' maximum and minimum RC (1.12 and 0.88), which gives sign-off's slack.
+on a global route with the global-route stage's settings. From the deepest node up, each node's children are brought
+to the same mean slow-corner arrival by chains of ``buf_4`` delay buffers (about 0.15 ns each), the route is renewed
+after each level, and a last pass corrects the whole tree. An SRAM clock counts as arriving 0.30 ns later than it
+does, so that it ends about that much ahead of its read registers. Hold is repaired after the tree with a margin of
+0.1 ns, and setup with the margin of 0.3 ns that the closing plan gives revision A. Before global routing a diode goes
+beside every SRAM input, the tied BIST inputs included, and beside every gate that an SRAM output drives, since the
+macros' abstracts carry no antenna figures and their own wire and output drivers count on the layout. After detailed
+routing, antennas are repaired in up to five rounds. The final stage reports timing from the extraction with the
+wires' capacitance scaled to the slow and fast corners' maximum and minimum RC (1.12 and 0.88), which gives sign-off's
+slack.
 
 The tree builder's tree, which the first layouts used, spread the arrivals over 1.3 ns at the slow corner at global
 route, ran leaf nets across macros, and clocked the geometry table after its read registers.
@@ -761,12 +764,13 @@ at 190 fF), so the same tree spreads about 0.45 ns there, and the slow corner's 
 Timing ECO rounds
 ~~~~~~~~~~~~~~~~~
 
-The last misses of a routed block are repaired by rounds on its final database. A round reads sign-off's extraction
-of its start at each corner, repairs, legalizes the new and resized cells with every other cell locked, routes again
-only the nets whose pins changed, repairs antennas, fills, and writes a final database, netlist, extraction and GDS in
-a folder of its own. The router must not read wires that the extraction has rewritten (it read 877,938 violations on an
-unchanged block), so a round never extracts before it routes. The tree's nets and buffers are held, and a round stops
-if it changes them, unless its script opens the tree, which only revision A may do.
+The last misses of a routed block are repaired by rounds on its final database. A round reads sign-off's extraction of
+its start at each corner, repairs, gives each net that it made at a macro pin its diode, legalizes the new and resized
+cells with every other cell locked, routes again only the nets whose pins changed, repairs antennas, fills, and writes
+a final database, netlist, extraction and GDS in a folder of its own. The router must not read wires that the
+extraction has rewritten (it read 877,938 violations on an unchanged block), so a round never extracts before it
+routes. The tree's nets and buffers are held, and a round stops if it changes them, unless its script opens the tree,
+which only revision A may do.
 
 Nets that a round creates have no extraction until the round is routed, so a round cannot judge the slew of the nets
 that its own hold buffers drive. Revision A therefore takes two rounds: the first repairs slew and capacitance, setup
