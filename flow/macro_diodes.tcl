@@ -1,4 +1,4 @@
-# diodes at the SRAM macros, for the global route stage and each ECO round
+# diodes and tie cells at the SRAM macros, for the global route stage and each ECO round
 # The SRAM abstracts carry no antenna values, so neither the router nor check_antennas sees the metal inside a macro:
 # the macro's own wire behind an input pin takes up to 41% of the ratio limit, and the driver behind an output pin is
 # joined only through the macro's upper metal, so that it does not count for a gate's lower metal. A diode beside each
@@ -7,10 +7,42 @@
 # against 200 on Metal3, counted on the GDS with the macro's contents).
 # A diode is added only where the net has none within reach of the pin, so that a round that puts a cell in front of
 # a macro input, or a buffer on a macro output, gives the new net its diode. The legalizer moves a diode placed on a
-# macro pin out of the 20 um halo, up to 61 um from the pin, and one placed on a gate up to 31 um from it (measured on
-# the placement stage's database), so an input's reach is 65 um and a gate's 35 um.
-set macro_input_diode_reach 65.0
-set macro_load_diode_reach 35.0
+# macro pin out of the 20 um halo, beside the pin's tie cell where it has one, up to 109 um from the pin (median 34 um),
+# and one placed on a gate up to 36 um from it (measured on the tree stage's database), so an input's reach is 110 um
+# and a gate's 40 um.
+set macro_input_diode_reach 110.0
+set macro_load_diode_reach 40.0
+
+# tie cells beside the SRAM pins that they tie
+# The floorplan puts one tie cell beside each tied load, but the placer then moves them as it likes: on the tree
+# stage's database of commit 1079200 the 1,751 tie cells of SRAM inputs stood a median 31 um from their pin, a tenth of
+# them over 145 um and the farthest 1,226 um, 102 mm of wire in all, and with a diode at the pin a few of these long
+# nets went over an SRAM input's slew limit. Each such tie cell is put back on its pin, for the legalizer to place
+# beside it with the diode.
+proc macro_ties_to_pins {} {
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$output getNet] getITerms] {
+        if {[$load isInputSignal] && [[[$load getInst] getMaster] isBlock]} {
+          set box [$load getBBox]
+          $inst setLocation [$box xMin] [$box yMin]
+          $inst setPlacementStatus PLACED
+          incr moved
+          break
+        }
+      }
+    }
+  }
+  puts "tie cells put on their SRAM pins: $moved"
+  return $moved
+}
 
 # the diodes of a net and their locations
 proc net_diodes {net} {

@@ -229,9 +229,9 @@ if {[catch {
   figure utilization_pct [format %.2f [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 
   # diodes at the macro pins (flow/macro_diodes.tcl): each macro input, tied ones included, has a diode on its net
-  # within 65 um, and each gate that a macro output drives has one within 35 um
-  set input_reach [expr {65.0 * $dbu}]
-  set gate_reach [expr {35.0 * $dbu}]
+  # within 110 um, and each gate that a macro output drives has one within 40 um
+  set input_reach [expr {110.0 * $dbu}]
+  set gate_reach [expr {40.0 * $dbu}]
   set bare_inputs {}
   set bare_gates {}
   set macro_inputs 0
@@ -287,9 +287,9 @@ if {[catch {
   figure macro_inputs $macro_inputs
   figure macro_driven_gates $macro_gates
   judge [expr {$macro_inputs > 0 && [llength $bare_inputs] == 0}] \
-    "macro inputs without a diode within 65 um: [llength $bare_inputs] of $macro_inputs [lrange $bare_inputs 0 4]"
+    "macro inputs without a diode within 110 um: [llength $bare_inputs] of $macro_inputs [lrange $bare_inputs 0 4]"
   judge [expr {$macro_gates > 0 && [llength $bare_gates] == 0}] \
-    "gates on macro outputs without a diode within 35 um: [llength $bare_gates] of $macro_gates [lrange $bare_gates 0 4]"
+    "gates on macro outputs without a diode within 40 um: [llength $bare_gates] of $macro_gates [lrange $bare_gates 0 4]"
 
   # keep-out
   set keepouts {}

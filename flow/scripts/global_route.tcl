@@ -38,8 +38,9 @@ if {[llength $chained] > 0} {
   remove_buffers {*}$chained
 }
 
-# diodes at the macros (flow/macro_diodes.tcl)
+# tie cells and diodes at the macros (flow/macro_diodes.tcl)
 source [file dirname [info script]]/../macro_diodes.tcl
+macro_ties_to_pins
 macro_pin_diodes antenna
 
 global_connect
