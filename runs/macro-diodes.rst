@@ -1,0 +1,48 @@
+Diodes at every SRAM input
+==========================
+
+Counted on the GDS with the metal and gates inside the SRAM macros, and with a driver or diode counted only from the
+metal that joins it, the final layouts of commit ``22b5223`` (revision A's second round, revision B's first and
+second rounds) each had one net over the technology's antenna ratio: ``u_clu_p0/u_macro/A_BIST_DIN[5]`` (net
+``net89``), 220 on Metal3 against 200. Sign-off's antenna check passes them, since it counts a driver that only a
+higher metal joins. The route stage's ``check_antennas`` cannot see the fault either: the SRAM abstracts carry no
+antenna figures, so neither the macro's own wire behind a pin nor its gate area is known to it.
+
+The global route stage put a diode beside each SRAM input and beside each gate that an SRAM output drives, but left
+out every input whose net has a tie cell, on the ground that the tie cell's output protects it. ``A_BIST_DIN[5]`` is
+such an input: the BIST inputs are tied off, each by a tie cell of its own. The tie cell's output does not count as a
+diode there, so the SRAM's own Metal3 behind the pin and the route's short wire to the tie cell put the net over the
+limit.
+
+The change
+----------
+
+``flow/macro_diodes.tcl`` holds the rule for every stage that calls it: a diode beside every SRAM input, tied inputs
+included, and beside every gate that an SRAM output drives, wherever the net has no diode within reach of the pin.
+The global route stage calls it before its legalization, as before, and each ECO round calls it after its edits and
+repairs, so that a delay cell put in front of an SRAM input, or a buffer put on an SRAM output, gives the new net its
+diode.
+
+In the netlist of the placement stage, the SRAMs have 2,634 signal inputs without their clocks, 1,751 of them tied,
+and their outputs drive 448 gates, so the stage now places 3,082 diodes where it placed 1,331.
+
+The first run of the change (commit ``1079200``, global route stage at ``b282f5b``) showed a second cause. The floorplan
+puts one tie cell beside each tied load, but the placer moves them as it likes: on the tree stage's database the 1,751
+tie cells of SRAM inputs stood a median 31 um from their pin, a tenth of them over 145 um and the farthest 1,226 um,
+102 mm of wire in all. With a diode at each pin that stage read slews of up to 0.61 ns against the SRAM's 0.38 ns at
+tied BIST inputs of ``u_geom/u_macro`` whose tie cells stood up to 525 um away, and its setup slack fell to -0.569 ns
+(``u_fe_p/_11388_``, an ``a22oi_1``, left with 0.307 pF and a 3.93 ns edge after the stage's last route). That run was
+stopped in its detailed routing. Since commit ``583005f`` the stage first puts each tie cell of an SRAM input back on
+its pin, and the legalizer places it beside the pin with the diode. On the tree stage's database that takes the tie
+nets to a median of 28 um and at most 50 um (50 mm in all).
+
+The reach comes from scratch runs of the two calls and ``detailed_placement`` on the tree stage's database: with the
+tie cells on their pins, the diodes stood up to 109.1 um from their SRAM input (median 34.0 um, since the macro halo is
+20 um) and up to 35.6 um from their gate (median 6.7 um). With reaches of 110 and 40 um a second call after
+legalization added no diode; with the first reaches of ``1079200``, 35 and 10 um, it would have added 657 on the
+placement stage's database.
+
+The layout measurement (``tests/measure_layout.tcl``) judges the same rule on each final database with its own
+code: every SRAM input with a diode on its net within 110 um, every gate on an SRAM output with one within 40 um. Its
+bad input is the case ``macro_diodes`` of ``tests/cases/measure_layout_bad.tcl``, which takes off the diode of one tied
+input of ``u_clu_p0/u_macro`` and those beside one gate on its outputs.

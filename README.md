@@ -62,7 +62,10 @@ clock tree frozen (`build/vendace_revb2/final`): default repairs (setup repair w
 after each weak driver of a long net on a path that still misses (on the RTL of `0d50065` there was none, and the
 round drew only the fill). Ahead of its own edits, revision A's second round and each round of revision B put a delay cell
 in front of every SRAM input whose fast hold rests on the delay of its last stage, which the round's antenna passes
-route again (`flow/eco_edits/sram_hold_guard.tcl`).
+route again (`flow/eco_edits/sram_hold_guard.tcl`). Since the SRAM abstracts carry no antenna figures, the global
+route stage puts each SRAM input's tie cell back on its pin and a diode beside every SRAM input, tied ones included,
+and beside every gate that an SRAM output drives, and each ECO round gives the nets that it makes at SRAM pins their
+diodes (`flow/macro_diodes.tcl`, `runs/macro-diodes.rst`).
 
 **Release 1.0 (tag `release-1.0`, commit `fde19f3`) is the signed-off release.** One `make signoff
 SIGNOFF_FLAGS=--release THREADS=8` run, from a clean checkout of commit `fde19f3` with an empty build folder, rebuilt
