@@ -46,3 +46,44 @@ The layout measurement (``tests/measure_layout.tcl``) judges the same rule on ea
 code: every SRAM input with a diode on its net within 110 um, every gate on an SRAM output with one within 40 um. Its
 bad input is the case ``macro_diodes`` of ``tests/cases/measure_layout_bad.tcl``, which takes off the diode of one tied
 input of ``u_clu_p0/u_macro`` and those beside one gate on its outputs.
+
+Rebuild
+-------
+
+A clone at ``583005f`` rebuilt the block from synthesis (``make build/vendace_eco/final/6_final.odb THREADS=8``, with
+``build/`` empty). Placement (+0.104 ns setup) and the tree stage (+0.276 ns setup, +0.095 ns hold) gave the
+figures of the earlier runs of the RTL of ``1233732``, whose scripts they share; the global route stage is that of
+``583005f``, without the call after its repairs that ``3693224`` adds (below). Figures from the stage logs, setup at the slow corner and hold at the fast corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - this run
+     - the same stage before the change (``runs/rtl-batch-and-stop-repairs.rst``)
+   * - global route (08:33 to 09:32)
+     - +0.138 ns setup, +0.062 ns hold, no overflow; 1,751 tie cells put on their pins, 3,082 diodes at the SRAM
+       pins, 241 more by the stage's antenna repair
+     - +0.245 ns, +0.066 ns, no overflow
+   * - detailed route (to 11:30)
+     - 0 violations; antenna rounds of 23, 3 and 0 nets, 43 diodes
+     - 0 violations, 0 antenna nets after three antenna rounds
+   * - final stage (to 11:38), its own extraction and sign-off's (read at the start of revision A's first round)
+     - +0.079 ns setup, -0.005 ns hold (one endpoint), both extractions; 10 endpoints under 8.5 ns, the worst
+       -0.221 ns; 8 slew and 13 capacitance misses
+     - -0.150 ns (sign-off's extraction), -0.014 ns
+
+The layout measurement on the final stage's database (``tests/measure_layout.tcl``) failed 2 of its 31 targets, both
+the new ones: ``u_ped_p0/u_macro/A_BM[31]`` and ``u_ped_r0/u_macro/A_BM[31]`` sit behind buffers that the global
+route stage's last ``repair_design`` put in after the diodes, and the wire buffers ``u_ped_p0/wire40395`` and
+``u_ped_p0/wire40391`` on SRAM outputs have their diodes 42 um away after the stage's later legalizations. The same
+four showed on the global route database. Commit ``3693224`` calls ``macro_pin_diodes`` again after that repair; it
+has not run. Every ECO round calls it after its own edits, so revision A's first round would add these four. The
+other 29 targets passed, among them the tree's spread over 14,013 registers, 0.269 ns slow and 0.155 ns fast against
+0.45 and 0.20 ns.
+
+The bad input of the rule was made from the global route database of this run (case ``macro_diodes``: the diode of
+the tied ``u_clu_p0/u_macro/A_BIST_DIN[16]`` and the one beside ``u_clu_p0/b_rdata[16]``'s register taken off); the
+measurement then named both besides the four above.
+
+``runs/583005f_final.png`` is the final stage of this run, drawn from its DEF by ``flow/util/draw_layout.py``.

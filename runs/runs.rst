@@ -682,3 +682,13 @@ endpoints that miss setup against revision B's 8.5 ns clock are counted from the
      - 4 slew and 12 capacitance misses
      - 22 SRAM outputs buffered before the run was stopped
      - rtl-batch-and-stop-repairs
+   * - diodes at every SRAM input and tie cells on their pins (clone at ``583005f``, rebuilt from synthesis)
+     - final stage (the ECO rounds, revision B and sign-off not run)
+     - +0.138 ns (global route); +0.079 ns (final stage, its own and sign-off's extraction)
+     - 0
+     - +0.062 ns (global route); -0.005 ns (final stage)
+     - 10 (-0.221 ns, flow)
+     - 0
+     - 0 violations; antenna rounds of 23, 3 and 0 nets
+     - 3,082 diodes at SRAM pins; 2,994,918 um2 (66%)
+     - macro-diodes

@@ -25,7 +25,20 @@ commit `1233732` (a batch read begun in the cycle after a dropped read, and the 
 event slot; `runs/rtl-batch-and-stop-repairs.rst`). The testbench has a test for each, and all twelve runs pass on the
 current RTL (see Testing).
 
-The layout of `1233732`: `make signoff SIGNOFF_FLAGS=--record THREADS=8` on a clone at commit `ca570a6` rebuilt it
+**An antenna fault at a tied SRAM input is being repaired, and the layout of the current flow is built to its final
+stage only.** Counted on the GDS with the metal and gates inside the SRAMs, and with a driver or diode counted only
+from the metal that joins it, the three final layouts of the flow at `22b5223` (revision A's second round, revision
+B's two rounds) each had `u_clu_p0/u_macro/A_BIST_DIN[5]` at 220 against 200 on Metal3, which sign-off's antenna
+check passes. The global route stage had left the tied SRAM inputs without a diode, and the placer had moved their
+tie cells up to 1,226 um from their pins. Since commit `3693224` the stage puts those tie cells back on their pins and
+a diode beside every SRAM input and every gate that an SRAM output drives, and each ECO round gives the nets that it
+makes at SRAM pins their diodes (`runs/macro-diodes.rst`). A rebuild from synthesis at `583005f` (the same flow but
+for one call in the global route stage) reached the final stage: global route +0.138 ns setup and +0.062 ns hold
+with no overflow, detailed route 0 violations, final stage +0.079 ns setup and -0.005 ns hold by its own extraction and by sign-off's.
+The ECO rounds, revision B and the sign-offs have not run with the change, so the
+fault is not shown gone from the finished layouts, and the figures below are of the flow before it.
+
+Before that change, the layout of `1233732`: `make signoff SIGNOFF_FLAGS=--record THREADS=8` on a clone at commit `ca570a6` rebuilt it
 from synthesis (`runs/rtl-batch-and-stop-repairs.rst`, section Layout). Placement ends at +0.104 ns setup (slow
 corner), the clock tree stage at +0.276 ns setup and +0.095 ns hold (fast corner), global route at +0.245 / +0.066 ns
 with no overflow, and detailed route with 0 violations and 0 antenna nets. Sign-off's extraction of the final stage
