@@ -86,4 +86,10 @@ The bad input of the rule was made from the global route database of this run (c
 the tied ``u_clu_p0/u_macro/A_BIST_DIN[16]`` and the one beside ``u_clu_p0/b_rdata[16]``'s register taken off); the
 measurement then named both besides the four above.
 
+The final stage's GDS (``make build/vendace/final/6_final.gds``) was counted by a copy of the kit's antenna deck
+changed, as in the report of the fault, to count a driver or diode only from the metal that joins it (``klayout -b``,
+6 threads, 11:41 to 12:31, written outside the project from the kit's deck at run time): 0 markers. This probe is not
+a project check and was not run on a bad input here. The ECO rounds, revision B and the sign-offs did not run, so the
+three finished layouts have not been counted.
+
 ``runs/583005f_final.png`` is the final stage of this run, drawn from its DEF by ``flow/util/draw_layout.py``.

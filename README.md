@@ -34,8 +34,9 @@ tie cells up to 1,226 um from their pins. Since commit `3693224` the stage puts 
 a diode beside every SRAM input and every gate that an SRAM output drives, and each ECO round gives the nets that it
 makes at SRAM pins their diodes (`runs/macro-diodes.rst`). A rebuild from synthesis at `583005f` (the same flow but
 for one call in the global route stage) reached the final stage: global route +0.138 ns setup and +0.062 ns hold
-with no overflow, detailed route 0 violations, final stage +0.079 ns setup and -0.005 ns hold by its own extraction and by sign-off's.
-The ECO rounds, revision B and the sign-offs have not run with the change, so the
+with no overflow, detailed route 0 violations, final stage +0.079 ns setup and -0.005 ns hold by its own extraction and by sign-off's. The kit's antenna deck, changed to count a driver or diode only from
+the metal that joins it, read 0 markers on that final stage's GDS (a probe run outside the project;
+`runs/macro-diodes.rst`). The ECO rounds, revision B and the sign-offs have not run with the change, so the
 fault is not shown gone from the finished layouts, and the figures below are of the flow before it.
 
 Before that change, the layout of `1233732`: `make signoff SIGNOFF_FLAGS=--record THREADS=8` on a clone at commit `ca570a6` rebuilt it
