@@ -205,9 +205,9 @@ close $channel
 global_connect
 
 # the default repairs, to a setup margin for the fill
-# Metal fill, timed as grounded metal, took up to 0.14 ns from paths that kept their room (the fill coupling check of
-# the c3e49cf release run), and routing the repairs gives back about 0.1 ns of what repair estimates. Setup is
-# therefore repaired to 0.25 ns here, which left +0.15 ns on the routed block in trial.
+# Metal fill, timed as grounded metal, takes time from the paths that keep their room (the fill coupling check), and
+# routing the repairs gives back part of what repair estimates. Setup is therefore repaired to a margin that covers
+# both.
 set eco_setup_margin 0.25
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal

@@ -65,17 +65,15 @@ source [file dirname [info script]]/sram_hold_guard.tcl
 set hold_pins [sram_hold_find]
 
 # weak drivers of long nets on the paths near a setup miss, judged before any edit (flow/eco_edits/slow_drivers.tcl)
-# On the layout of 1233732, sign-off's extraction of the first round's result read setup at the slow corner 0.19 ns
-# worse than the round's own extraction: three paths from sp_ready into u_fmt missed by up to 0.088 ns, where
-# u_fmt/place35922, a buf_1 of the placement stage's repair, drove 0.161 pF with a 1.018 ns edge. Each driver with an
-# edge over 0.8 ns (as in revision B's second round) on a path under 0.1 ns, about what routing a round's repairs gives
+# Sign-off's extraction can read a path slower than the round's own extraction, most where a weak driver, such as a
+# buf_1 of the placement stage's repair, drives a long net with a slow edge. Each driver with an edge over 0.8 ns (as in revision B's second round) on a path under 0.1 ns, about what routing a round's repairs gives
 # back of their estimate, gets a buf_8 below, unless the capacitance pass buffers it already.
 source [file dirname [info script]]/slow_drivers.tcl
 set slow_drivers [slow_drivers_find 0.1 0.8]
 
 # Drivers over the fanout limit come first: the loads beyond the limit less one, the farthest from the driver, go
-# behind a buffer placed among them, so that the driver keeps the limit. A repair buffer of the first round's stages
-# (fanout41928) drove 9 loads at the end of the trimmed tree's first trial.
+# behind a buffer placed among them, so that the driver keeps the limit, which a repair buffer of the first round's
+# stages can exceed.
 proc fanout_violators {} {
   set report $::reports_dir/round_fanout.rpt
   report_check_types -max_fanout -violators > $report
@@ -124,8 +122,8 @@ dict for {pin_name limit} [fanout_violators] {
 set drivers [lsort -unique [limit_violators capacitance]]
 
 # drivers near their capacitance limit
-# The round routes the nets around its edits again, and on the route of 0d50065 u_regs/cfg_r_xtalk[1] went from under
-# its 0.30 pF limit at the start to 0.31 pF at the end. So each driver of a signal net that is over nine tenths of its
+# The round routes the nets around its edits again, which can take a driver under its capacitance limit at the start
+# over it at the end. So each driver of a signal net that is over nine tenths of its
 # Liberty limit at the start is treated as a capacitance violator too. The limits are read from the cells' Liberty
 # view at the slow corner, and each is checked in turn as a design limit of nine tenths of itself, of which only the
 # pins whose own limit it is count.
@@ -209,10 +207,9 @@ foreach pin_name [limit_violators slew] {
 
 # SRAM inputs near their slew limit
 # Each antenna pass of a round routes every net that ends on an SRAM pin again from its guide (flow/scripts/eco.tcl,
-# antennas), so such a net's slew changes with the round even where its driver does not. On the designed tree's
-# revision A this round took u_geom A_DIN[62], driven by a buf_1 from the placement stage's repair, from 0.468 ns at
-# its start to 0.609 ns in sign-off's extraction of its result, against the SRAMs' limit of 0.5952 ns (their Liberty
-# views give it to every input). So each SRAM input whose slew is over three quarters of that limit at the start of
+# antennas), so such a net's slew changes with the round even where its driver does not, and can pass the SRAMs' limit
+# of 0.5952 ns (their Liberty views give it to every input) at the end of a round that began well under it. So each
+# SRAM input whose slew is over three quarters of that limit at the start of
 # the round gets a buf_4 in front of it as well, close to the pin, and a new route of its long net then loads only
 # that buffer's input, whose limit is the cells' 2.5 ns.
 set sram_slew_limit 0.5952

@@ -1,9 +1,7 @@
 # A guard for the hold of SRAM inputs, for the ECO rounds that route the nets of SRAM pins again
 # Each antenna pass of a round routes every net that ends on an SRAM pin again from its guide (flow/scripts/eco.tcl,
-# antennas), so the delay of such a net's driver and wire can fall with the round. On the route of 0d50065 revision
-# A's second round took u_geom A_DIN[55], driven by a buf_1 from the placement stage's repair, from a last stage of
-# 0.53 ns and a fast hold slack of +0.357 ns in sign-off's extraction of its start to a last stage of 0.146 ns and
-# -0.062 ns at its end. So each SRAM input's fast hold slack is read at the start of the round with its last stage (the
+# antennas), so the delay of such a net's driver and wire can fall with the round, and an input with ample hold slack
+# at the start of the round can end under zero. So each SRAM input's fast hold slack is read at the start of the round with its last stage (the
 # driver and the wire to the pin) cut to the least delay that such a stage keeps, and an input under the hold margin
 # that way gets a delay cell in front of it, close to the pin. A round judges this before any edit of its own, and such
 # a pin takes no other buffer of the round. An input whose setup slack at the slow corner could not carry the delay

@@ -100,9 +100,6 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -allow
 # Hold buffers come after the slew repair above, and on the last run they were the worst capacitance drivers at
 # sign-off (518 fF at one of them), so slew and capacitance are repaired again on the finished netlist.
 repair_design -slew_margin 10 -cap_margin 10
-# The repairs above put buffers on SRAM outputs and in front of SRAM inputs (two of each on the stage's run at
-# 583005f), so the nets that they made at SRAM pins get their diodes before the last route.
-macro_pin_diodes antenna
 detailed_placement
 route_globally $reports_dir/5_1_grt_congestion_repaired.rpt
 
