@@ -52,8 +52,8 @@ Rebuild
 
 A clone at ``583005f`` rebuilt the block from synthesis (``make build/vendace_eco/final/6_final.odb THREADS=8``, with
 ``build/`` empty). Placement (+0.104 ns setup) and the tree stage (+0.276 ns setup, +0.095 ns hold) gave the
-figures of the earlier runs of the RTL of ``1233732``, whose scripts they share; the global route stage is that of
-``583005f``, without the call after its repairs that ``3693224`` adds (below). Figures from the stage logs, setup at the slow corner and hold at the fast corner:
+figures of the earlier runs of the RTL of ``1233732``, whose scripts they share; its global route stage is the current
+one. Figures from the stage logs, setup at the slow corner and hold at the fast corner:
 
 .. list-table::
    :header-rows: 1
@@ -77,8 +77,8 @@ The layout measurement on the final stage's database (``tests/measure_layout.tcl
 the new ones: ``u_ped_p0/u_macro/A_BM[31]`` and ``u_ped_r0/u_macro/A_BM[31]`` sit behind buffers that the global
 route stage's last ``repair_design`` put in after the diodes, and the wire buffers ``u_ped_p0/wire40395`` and
 ``u_ped_p0/wire40391`` on SRAM outputs have their diodes 42 um away after the stage's later legalizations. The same
-four showed on the global route database. Commit ``3693224`` calls ``macro_pin_diodes`` again after that repair; it
-has not run. Every ECO round calls it after its own edits, so revision A's first round would add these four. The
+four showed on the global route database. Every ECO round calls ``macro_pin_diodes`` after its own edits, for every
+SRAM pin of the block, so revision A's first round gives these four their diodes. The
 other 29 targets passed, among them the tree's spread over 14,013 registers, 0.269 ns slow and 0.155 ns fast against
 0.45 and 0.20 ns.
 

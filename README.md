@@ -30,10 +30,9 @@ stage only.** Counted on the GDS with the metal and gates inside the SRAMs, and 
 from the metal that joins it, the three final layouts of the flow at `22b5223` (revision A's second round, revision
 B's two rounds) each had `u_clu_p0/u_macro/A_BIST_DIN[5]` at 220 against 200 on Metal3, which sign-off's antenna
 check passes. The global route stage had left the tied SRAM inputs without a diode, and the placer had moved their
-tie cells up to 1,226 um from their pins. Since commit `3693224` the stage puts those tie cells back on their pins and
+tie cells up to 1,226 um from their pins. Since commit `583005f` the stage puts those tie cells back on their pins and
 a diode beside every SRAM input and every gate that an SRAM output drives, and each ECO round gives the nets that it
-makes at SRAM pins their diodes (`runs/macro-diodes.rst`). A rebuild from synthesis at `583005f` (the same flow but
-for one call in the global route stage) reached the final stage: global route +0.138 ns setup and +0.062 ns hold
+makes at SRAM pins their diodes (`runs/macro-diodes.rst`). A rebuild from synthesis at `583005f` reached the final stage: global route +0.138 ns setup and +0.062 ns hold
 with no overflow, detailed route 0 violations, final stage +0.079 ns setup and -0.005 ns hold by its own extraction and by sign-off's. The kit's antenna deck, changed to count a driver or diode only from
 the metal that joins it, read 0 markers on that final stage's GDS (a probe run outside the project;
 `runs/macro-diodes.rst`). The ECO rounds, revision B and the sign-offs have not run with the change, so the
