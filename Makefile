@@ -178,16 +178,20 @@ endef
 
 # Revision A: the first round trims the clock tree's delay buffers from the routed block's extraction and repairs it,
 # and the second repairs slew and capacitance at the nets that the first round's hold buffers drive, which have an
-# extraction only once the first round is routed. The second round's folder holds revision A's final layout.
-REVISION_A = build/vendace_eco2
-# the hold guard of SRAM inputs and the buffers of weak drivers that revision A's second round and revision B's rounds
-# source
+# extraction only once the first round is routed. The third applies the second's rules again to sign-off's extraction
+# of the second's result, since the second's routing puts new neighbours beside nets that it did not edit. The second
+# and third rounds each draw their fill by the fill passes. The third round's folder holds revision A's final layout.
+REVISION_A = build/vendace_eco3
+# the hold guard of SRAM inputs and the buffers of weak drivers that revision A's second and third rounds and revision
+# B's rounds source
 ROUND_SOURCES = flow/eco_edits/sram_hold_guard.tcl flow/eco_edits/slow_drivers.tcl
 FILL_PASSES = 4
 $(eval $(call extraction,start,$(BUILD)))
 $(eval $(call eco_round,build/vendace_eco,$(BUILD)/final/6_final.odb,$(call EXTRACTED,start),flow/eco_edits/revision_a_round1.tcl,8.8,flow/util/clock_trim.py))
 $(eval $(call extraction,extract_eco,build/vendace_eco))
-$(eval $(call eco_round,$(REVISION_A),build/vendace_eco/final/6_final.odb,$(call EXTRACTED,extract_eco),flow/eco_edits/revision_a_round2.tcl,8.8,$(ROUND_SOURCES),$(FILL_PASSES)))
+$(eval $(call eco_round,build/vendace_eco2,build/vendace_eco/final/6_final.odb,$(call EXTRACTED,extract_eco),flow/eco_edits/revision_a_round2.tcl,8.8,$(ROUND_SOURCES),$(FILL_PASSES)))
+$(eval $(call extraction,extract_eco2,build/vendace_eco2))
+$(eval $(call eco_round,$(REVISION_A),build/vendace_eco2/final/6_final.odb,$(call EXTRACTED,extract_eco2),flow/eco_edits/revision_a_round3.tcl,8.8,$(ROUND_SOURCES) flow/eco_edits/revision_a_round2.tcl,$(FILL_PASSES)))
 
 # Revision B: rounds at 8.5 ns on a copy of revision A's final layout, one script each in eco/, run in order
 REVB_ROUNDS = $(sort $(wildcard eco/revb_round*.tcl))
@@ -195,8 +199,8 @@ REVB_FOLDERS = $(foreach round,$(REVB_ROUNDS),build/vendace_$(subst _round,,$(ba
 REVISION_B = $(lastword $(REVB_FOLDERS))
 REVB_EARLIER = $(filter-out $(REVISION_B),$(REVB_FOLDERS))
 REVB_EARLIER_GDS = $(addsuffix /final/6_final.gds,$(REVB_EARLIER))
-$(eval $(call extraction,extract_eco2,$(REVISION_A)))
-$(foreach index,$(shell seq 1 $(words $(REVB_ROUNDS))),$(eval $(call eco_round,$(word $(index),$(REVB_FOLDERS)),$(if $(filter 1,$(index)),$(REVISION_A),$(word $(shell expr $(index) - 1),$(REVB_FOLDERS)))/final/6_final.odb,$(call EXTRACTED,$(if $(filter 1,$(index)),extract_eco2,extract_$(notdir $(word $(shell expr $(index) - 1),$(REVB_FOLDERS))))),$(word $(index),$(REVB_ROUNDS)),8.5,$(ROUND_SOURCES),$(if $(filter $(words $(REVB_ROUNDS)),$(index)),$(FILL_PASSES)))))
+$(eval $(call extraction,extract_eco3,$(REVISION_A)))
+$(foreach index,$(shell seq 1 $(words $(REVB_ROUNDS))),$(eval $(call eco_round,$(word $(index),$(REVB_FOLDERS)),$(if $(filter 1,$(index)),$(REVISION_A),$(word $(shell expr $(index) - 1),$(REVB_FOLDERS)))/final/6_final.odb,$(call EXTRACTED,$(if $(filter 1,$(index)),extract_eco3,extract_$(notdir $(word $(shell expr $(index) - 1),$(REVB_FOLDERS))))),$(word $(index),$(REVB_ROUNDS)),8.5,$(ROUND_SOURCES),$(if $(filter $(words $(REVB_ROUNDS)),$(index)),$(FILL_PASSES)))))
 $(foreach folder,$(REVB_EARLIER),$(eval $(call extraction,extract_$(notdir $(folder)),$(folder))))
 
 eco: $(REVISION_A)/final/6_final.gds
@@ -389,4 +393,4 @@ ci-floorplan: place
 	CHECK_DB=$(BUILD)/3_place.odb NETLIST=$(SYNTH_DIR)/1_synth.v openroad -threads $(THREADS) -exit tests/check_floorplan.tcl
 
 clean:
-	rm -rf $(BUILD) build/vendace_eco build/vendace_eco2 build/vendace_revb* build/handoff build/scan build/ci build/signoff build/fill_coupling
+	rm -rf $(BUILD) build/vendace_eco build/vendace_eco2 build/vendace_eco3 build/vendace_revb* build/handoff build/scan build/ci build/signoff build/fill_coupling

@@ -5,7 +5,7 @@ patience = 4
 
 # the build folder; a trial build is judged with -D build=build/NAME
 [vars]
-build = "build/vendace_eco2"
+build = "build/vendace_eco3"
 
 [files]
 synth = "$build/synth/1_synth.v"

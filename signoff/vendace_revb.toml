@@ -7,7 +7,7 @@ patience = 4
 [vars]
 round = "2"
 build = "build/vendace_revb$round"
-start = "build/vendace_eco2/final/6_final.odb"
+start = "build/vendace_eco3/final/6_final.odb"
 
 [files]
 synth = "$build/synth/1_synth.v"
