@@ -773,9 +773,11 @@ routes. The tree's nets and buffers are held, and a round stops if it changes th
 which only revision A may do.
 
 Nets that a round creates have no extraction until the round is routed, so a round cannot judge the slew of the nets
-that its own hold buffers drive. Revision A therefore takes two rounds: the first repairs slew and capacitance, setup
+that its own hold buffers drive. Revision A therefore takes three rounds: the first repairs slew and capacitance, setup
 with 0.25 ns of margin and hold with 0.1 ns, and the second repairs slew and capacitance from the first round's
-extraction and puts a tree buffer among any registers whose clock pin is over 0.15 ns at the slow corner. Revision B's
+extraction and puts a tree buffer among any registers whose clock pin is over 0.15 ns at the slow corner. The second
+round's route and antenna passes give nets that it did not edit new neighbours, whose coupling only the extraction of
+its result shows, so the third applies the second's rules again to that extraction. Revision B's
 rounds start from revision A's final database at 8.5 ns with the tree frozen, one script each, and together may touch
 at most 3% of its instances.
 

@@ -93,3 +93,100 @@ a project check and was not run on a bad input here. The ECO rounds, revision B 
 three finished layouts have not been counted.
 
 ``runs/583005f_final.png`` is the final stage of this run, drawn from its DEF by ``flow/util/draw_layout.py``.
+
+Revision A's rounds
+-------------------
+
+A clone at ``ba72ef4``, whose stages up to the final one are those of ``583005f``, ran ``make signoff
+SIGNOFF_FLAGS=--record THREADS=8`` in the build folder of the rebuild above; the stamps of every stage up to the final
+one matched, so the make began with sign-off's extraction of the final stage and revision A's first round. Figures
+from the round logs (the round's own extraction of its result) and from sign-off's extraction of each result, which
+the next round reads at its start; setup at the slow corner, hold at the fast corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - figures
+   * - start of the first round (sign-off's extraction of the final stage)
+     - +0.079 ns setup, -0.005 ns hold; 8 slew and 13 capacitance misses
+   * - first round (``build/vendace_eco``, 13:11 to 14:14)
+     - tree trim: pad buffers ``clkbuf_pad_169`` and ``clkbuf_pad_174`` removed, one gate buffer added; 6 diodes
+       at SRAM pins (the four nets of the global route stage's last repair among them); 71 instances added, 4 resized,
+       4 moved, 2 removed; antenna rounds of 3 and 0 nets; +0.275 ns setup, +0.099 ns hold, 7 slew and 13 capacitance
+       misses (the second round's)
+   * - sign-off's extraction of the first round
+     - +0.275 ns setup, +0.088 ns hold; 7 slew and 13 capacitance misses. The ``sp_ready`` paths into ``u_fmt`` that
+       missed by 0.088 ns in the layout before the diodes do not miss here.
+   * - second round (``build/vendace_eco2``, 14:23 to 16:14 with its fill passes)
+     - 7 SRAM inputs over the slew limit and 22 over three quarters of it buffered, 27 SRAM inputs given a hold
+       delay cell, 26 SRAM outputs and 28 other drivers near or over their capacitance limit buffered, one clock
+       buffer for 8 register clock pins, no weak driver on a path under 0.1 ns; 83 diodes at SRAM pins; 236 instances
+       added in all; antenna rounds of 9, 3 and 0 nets; +0.182 ns setup, +0.086 ns hold, 1 slew miss
+       (``u_geom/u_macro/A_ADDR[4]``, 0.67 ns). Fill passes: the first read -0.126 ns with the fill and gave room at
+       17 nets and widened 3; the second read +0.035 ns.
+   * - sign-off's extraction of the second round
+     - setup and hold met (sign-off's slack check, 42 of 42 items); 2 pins over a limit (below)
+
+Sign-off's reading of the second round
+--------------------------------------
+
+Revision A's sign-off (``signoff run signoff/vendace.toml --record`` on ``build/vendace_eco2``, from 16:16) failed its
+electrical check on two pins at the slow corner, each in both modes:
+
+- ``u_geom/u_macro/A_ADDR[4]``: 0.6725 ns slew against the SRAMs' 0.5952 ns. Its driver is ``u_geom/hold43053``, a
+  ``dlygate4sd3_1`` of the hold repair, 220 um from the pin. The net's route is as long after the round as before it
+  (281 and 283 um in the DEFs), but sign-off's extraction puts 64.5 fF on it against 29.2 fF in its extraction of the
+  first round, 48 fF of it coupling to nets that the round routed beside it: ``u_geom/net39058`` (the net of
+  ``A_ADDR[5]``'s old driver, which now feeds the round's buffer at that pin), ``u_geom/net40187`` and
+  ``eco_buf_57_net``. The round judged ``A_ADDR[4]`` at its start, under three quarters of the limit, and left it.
+- ``u_cl_p/flag_value[2][3]$_DFF_P_/Q``: 300.2 fF against 300 fF (215.98 fF in the extraction of the first round,
+  263.25 fF of wire in this one).
+
+Its slack check passed (42 of 42 items) and so did LVS (12 of 12 items); its other results are below.
+
+The project's own checks beside it on ``build/vendace_eco2``: the scan shift (16 chains) and the reset check
+passed, the fill coupling check passed (+0.035 ns setup and +0.083 ns hold with the fill), the TopMetal2 check
+passed, and the layout measurement failed one of its 31 targets (and the same one of the shift mode's 11): the gate
+``u_ped_p0/wire40395/A``, a wire buffer on ``u_ped_p0/u_macro/A_DOUT[32]``, has its nearest diode 42.1 um away,
+against the rule's 40 um. The global route stage's diode ``antenna_1715`` and the two that the rounds added for it
+(``eco_antenna_2`` and ``eco_antenna_43``, each put on the gate) were legalized to 42.1, 45.5 and 50.3 um from it,
+since the rows beside the gate are full and the rounds legalize with every unchanged cell locked. Every round
+therefore adds one more diode there and misses again. The tree spread register arrivals by 0.245 ns slow and
+0.126 ns fast over 14,013 registers (the plan's 0.45 and 0.20 ns).
+
+The stricter antenna count of the fault's report (the kit's deck changed to count a driver or diode only from the
+metal that joins it, run outside the project as before, 4 threads, 16:16 to 17:02) read 0 markers on this
+revision's GDS, ``u_ped_p0/u_macro/A_DOUT[32]`` and ``u_clu_p0/u_macro/A_BIST_DIN[5]`` among its nets.
+
+Third round
+-----------
+
+Commits ``793dc35`` and ``7122dcd`` add a third round to revision A (``flow/eco_edits/revision_a_round3.tcl``), which
+runs the second round's script on sign-off's extraction of the second round's result; revision A's final layout
+becomes ``build/vendace_eco3`` and revision B starts from it. Its first run stopped in the clock-pin section, since
+the second round's script names its clock buffers from ``clkbuf_eco_1`` without looking for a name already taken;
+the third round now maps those names to ``clkbuf_eco3_N``. Revision B's rounds, which had begun on the second round's
+result, were stopped.
+
+The round ran in the same build folder (clone at ``7122dcd``, ``make build/vendace_eco3/final/6_final.odb
+THREADS=8``, 16:54 to 18:02 with its fill passes; every earlier stamp matched). At its start it read 1 slew miss (``A_ADDR[4]``) and buffered
+it, 4 SRAM inputs over three quarters of the slew limit, 2 SRAM outputs and the 2 drivers over nine tenths of their
+capacitance limit (``flag_value[2][3]`` among them), and put a second clock buffer (``clkbuf_eco3_1``) behind
+``clkbuf_eco_1`` for the same 8 register clock pins, which still read over 0.15 ns at the slow corner; 8 diodes at
+SRAM pins; 19 instances added in all. Antenna rounds of 1 and 0 nets. Its own extraction of the result: +0.225 ns
+setup, +0.086 ns hold, no slew or capacitance miss.
+Fill passes: the first read -0.126 ns with the fill and gave room at 17 nets and widened 3; the second read +0.062 ns.
+
+Sign-off's timing checks on the result (``signoff run signoff/vendace.toml --only electrical,slack,clocks --out
+build/signoff/a3_quick``, with ``build/vendace_eco3``, 18:03 to 18:14): electrical 19 of 19 items, slack 42 of 42
+(setup +0.22463 ns at the slow corner, hold +0.097808 ns at the fast corner), clocks 16 of 16. The other checks of
+the sign-off did not run on it.
+
+The layout measurement (``make measure SIGNED=build/vendace_eco3 THREADS=4``) failed the same one of its 31 targets,
+``u_ped_p0/wire40395/A``: the third round's diode for that gate (``eco_antenna_91``) was legalized 52.5 um from it,
+so its net now holds four diodes, none within 40 um of the gate. The
+tree spread register arrivals by 0.339 ns slow and 0.162 ns fast over 14,013 registers, against 0.245 and 0.126 ns
+on the second round: the 8 registers behind ``clkbuf_eco3_1`` arrive later.
+
+``runs/7122dcd_revision_a.png`` is this round's layout, drawn from its DEF by ``flow/util/draw_layout.py``.

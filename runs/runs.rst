@@ -692,3 +692,34 @@ endpoints that miss setup against revision B's 8.5 ns clock are counted from the
      - 0 violations; antenna rounds of 23, 3 and 0 nets
      - 3,082 diodes at SRAM pins; 2,994,918 um2 (66%)
      - macro-diodes
+   * - revision A of the same, first round (clone at ``ba72ef4``, ``build/vendace_eco``)
+     - revision A's first round
+     - +0.275 ns (round's extraction and sign-off's)
+     - 0
+     - +0.099 ns (round's), +0.088 ns (sign-off's)
+     -
+     -
+     - antenna rounds of 3 and 0 nets; 7 slew and 13 capacitance misses left for the second round
+     - 71 added, 4 resized, 4 moved, 2 tree pad buffers removed; 6 diodes at SRAM pins
+     - macro-diodes
+   * - revision A of the same, second round (``build/vendace_eco2``)
+     - revision A's second round, its GDS and sign-off
+     - +0.182 ns (round's extraction); sign-off's slack check passed
+     - 0
+     - +0.086 ns (round's)
+     -
+     -
+     - sign-off's electrical check failed on 2 pins (``u_geom/u_macro/A_ADDR[4]`` 0.6725 ns slew,
+       ``u_cl_p/flag_value[2][3]$_DFF_P_/Q`` 300.2 fF); LVS passed; stricter antenna count 0 markers
+     - 236 added; 83 diodes at SRAM pins
+     - macro-diodes
+   * - revision A of the same, third round (clone at ``7122dcd``, ``build/vendace_eco3``)
+     - revision A's third round and its GDS (full sign-off not run)
+     - +0.225 ns (round's extraction and sign-off's slack check, 42 of 42 items)
+     - 0
+     - +0.086 ns (round's), +0.098 ns (sign-off's)
+     -
+     -
+     - antenna rounds of 1 and 0 nets; no slew or capacitance miss; sign-off's electrical (19 of 19) and clocks (16 of 16) checks passed
+     - 19 added; 8 diodes at SRAM pins
+     - macro-diodes

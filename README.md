@@ -25,32 +25,42 @@ commit `1233732` (a batch read begun in the cycle after a dropped read, and the 
 event slot; `runs/rtl-batch-and-stop-repairs.rst`). The testbench has a test for each, and all twelve runs pass on the
 current RTL (see Testing).
 
-**An antenna fault at a tied SRAM input is being repaired, and the layout of the current flow is built to its final
-stage only.** Counted on the GDS with the metal and gates inside the SRAMs, and with a driver or diode counted only
-from the metal that joins it, the three final layouts of the flow at `22b5223` (revision A's second round, revision
-B's two rounds) each had `u_clu_p0/u_macro/A_BIST_DIN[5]` at 220 against 200 on Metal3, which sign-off's antenna
-check passes. The global route stage had left the tied SRAM inputs without a diode, and the placer had moved their
-tie cells up to 1,226 um from their pins. Since commit `583005f` the stage puts those tie cells back on their pins and
-a diode beside every SRAM input and every gate that an SRAM output drives, and each ECO round gives the nets that it
-makes at SRAM pins their diodes (`runs/macro-diodes.rst`). A rebuild from synthesis at `583005f` reached the final stage: global route +0.138 ns setup and +0.062 ns hold
-with no overflow, detailed route 0 violations, final stage +0.079 ns setup and -0.005 ns hold by its own extraction and by sign-off's. The kit's antenna deck, changed to count a driver or diode only from
-the metal that joins it, read 0 markers on that final stage's GDS (a probe run outside the project;
-`runs/macro-diodes.rst`). The ECO rounds, revision B and the sign-offs have not run with the change, so the
-fault is not shown gone from the finished layouts, and the figures below are of the flow before it.
+**An antenna fault at a tied SRAM input is repaired in the flow, and revision A of the current RTL is laid out with
+the repair but not signed off.** Counted on the GDS with the metal and gates inside the SRAMs, and with a driver or
+diode counted only from the metal that joins it, the three final layouts of the flow at `22b5223` (revision A's
+second round, revision B's two rounds) each had `u_clu_p0/u_macro/A_BIST_DIN[5]` at 220 against 200 on Metal3, which
+sign-off's antenna check passes. The global route stage had left the tied SRAM inputs without a diode, and the placer
+had moved their tie cells up to 1,226 um from their pins. Since commit `583005f` the stage puts those tie cells back
+on their pins and a diode beside every SRAM input and every gate that an SRAM output drives, and each ECO round gives
+the nets that it makes at SRAM pins their diodes (`runs/macro-diodes.rst`).
 
-Before that change, the layout of `1233732`: `make signoff SIGNOFF_FLAGS=--record THREADS=8` on a clone at commit `ca570a6` rebuilt it
-from synthesis (`runs/rtl-batch-and-stop-repairs.rst`, section Layout). Placement ends at +0.104 ns setup (slow
-corner), the clock tree stage at +0.276 ns setup and +0.095 ns hold (fast corner), global route at +0.245 / +0.066 ns
-with no overflow, and detailed route with 0 violations and 0 antenna nets. Sign-off's extraction of the final stage
-reads -0.150 ns setup (one endpoint) and -0.014 ns hold, and the tree spreads register arrivals by 0.342 ns slow and
-0.197 ns fast there. Revision A's first round trims two pad buffers of the tree (predicted spread 0.312 ns slow and
-0.191 ns fast) and routes at +0.106 ns setup and +0.100 ns hold by its own extraction, with 4 slew and 12 capacitance
-misses left for the second round (`runs/1233732_round1.png` is its layout). Sign-off's extraction of that round reads
--0.088 ns setup at the slow corner on three paths from `sp_ready` into `u_fmt`, through a weak buffer of 1.018 ns slew.
-The second round now puts a `buf_8` after each driver with an edge over 0.8 ns on a path under 0.1 ns
-(`flow/eco_edits/slow_drivers.tcl`); at `d752683` it chose that buffer alone, and was stopped in its routing, so its
-effect on those paths is not measured. The second round, its GDS and revision B's rounds did not run to their end. Neither revision of this RTL has been signed off: the sign-offs
-of `vendace`, `vendace_revb_round-1` and `vendace_revb` have not run on it.
+The layout of the current RTL with that flow (`runs/macro-diodes.rst`, sections Rebuild to Third round): a rebuild
+from synthesis at `583005f` reached the final stage (global route +0.138 ns setup and +0.062 ns hold with no
+overflow, detailed route 0 violations, final stage +0.079 ns setup and -0.005 ns hold by sign-off's extraction), and
+revision A's rounds then ran on it in the same build folder, whose stamps matched, from clones at `ba72ef4` and
+`7122dcd`. Sign-off's extraction of the first round reads +0.275 ns setup and +0.088 ns hold; the `sp_ready` paths
+into `u_fmt` that missed before the diodes do not miss. Revision A's sign-off of the second round (`signoff run
+signoff/vendace.toml --record` on `build/vendace_eco2`) cannot pass: its slack check (42 items) and LVS passed, and its
+electrical check failed on two pins that the round had not edited: `u_geom/u_macro/A_ADDR[4]` at 0.6725 ns slew
+against 0.5952 ns, its wire's capacitance doubled by coupling to nets that the round routed beside it, and
+`u_cl_p/flag_value[2][3]$_DFF_P_/Q` at 300.2 fF against 300 fF. The stricter antenna count read 0 markers on that
+revision's GDS (a probe run outside the project). Commit `7122dcd` adds a third round to revision A, which applies the
+second round's rules to sign-off's extraction of the second's result; it buffered those two pins and 7 others, put a
+second clock buffer in front of 8 register clock pins, and its own extraction of the result reads +0.225 ns setup, +0.086 ns hold and no slew or capacitance miss.
+Sign-off's electrical, slack and clocks checks on it (`signoff run signoff/vendace.toml --only
+electrical,slack,clocks`) pass 19 of 19, 42 of 42 (+0.225 ns setup at the slow corner, +0.098 ns hold at the fast
+corner) and 16 of 16 items. The stricter antenna count on its GDS has not finished. The third round's layout, now revision A's, has not had a full sign-off, and revision B and the sign-offs of
+`vendace_revb_round-1` and `vendace_revb` have not run on this RTL with the current flow.
+
+The layout measurement failed one target on the second and third rounds: the gate `u_ped_p0/wire40395/A` on an SRAM output has
+its nearest diode 42.1 um away, against its 40 um rule. Each round puts another diode on that gate, and the
+legalizer, with every unchanged cell locked and the rows beside the gate full, puts it farther away, so the rule
+misses there until a round can place a diode among those rows. The tree spread register arrivals by 0.245 ns slow
+and 0.126 ns fast on the second round and by 0.339 and 0.162 ns on the third, whose second clock buffer delays 8
+registers (the plan's 0.45 and 0.20 ns).
+
+The layout of `1233732` before the diodes, with its sign-off extraction at -0.088 ns on the `sp_ready` paths after
+revision A's first round, is recorded in `runs/rtl-batch-and-stop-repairs.rst` (section Layout).
 
 **The last signed-off layout is revision A of commit `0d50065`,** whose RTL lacks the two repairs of `1233732`:
 `make route` at `0d50065`, then `make signoff SIGNOFF_FLAGS=--record THREADS=8` at `561a657`, gave SIGNOFF PASS
@@ -66,14 +76,15 @@ off under `signoff/vendace_revb_round.toml` (`vendace_revb_round-1`) on any RTL.
 The figures of the table below and of the release paragraphs are of the RTL of release 1.0 unless a row names another.
 
 Both revisions are built from the committed files by `make eco` and `make revb`. Revision A (8.8 ns) is the routed
-block on the designed `core_clk` tree, finished by two scripted ECO rounds (`build/vendace_eco2/final`): the first
+block on the designed `core_clk` tree, finished by three scripted ECO rounds (`build/vendace_eco3/final`): the first
 trims the tree's delay buffers from the routed block's extraction and repairs it; the second buffers the pins that
 the first round's extraction shows over a limit or over nine tenths of its capacitance limit, every SRAM input over
 three quarters of its slew limit, and each driver with an edge over 0.8 ns on a path under 0.1 ns of setup slack
-(`flow/eco_edits/slow_drivers.tcl`). Revision B (8.5 ns) is two ECO rounds on a copy of revision A's final layout with the
+(`flow/eco_edits/slow_drivers.tcl`); the third applies the second's rules to sign-off's extraction of the second's
+result, since the second's route and antenna passes put new neighbours beside nets that it did not edit. Revision B (8.5 ns) is two ECO rounds on a copy of revision A's final layout with the
 clock tree frozen (`build/vendace_revb2/final`): default repairs (setup repair without rebuffering), then a buffer
 after each weak driver of a long net on a path that still misses (on the RTL of `0d50065` there was none, and the
-round drew only the fill). Ahead of its own edits, revision A's second round and each round of revision B put a delay cell
+round drew only the fill). Ahead of its own edits, revision A's second and third rounds and each round of revision B put a delay cell
 in front of every SRAM input whose fast hold rests on the delay of its last stage, which the round's antenna passes
 route again (`flow/eco_edits/sram_hold_guard.tcl`). Since the SRAM abstracts carry no antenna figures, the global
 route stage puts each SRAM input's tie cell back on its pin and a diode beside every SRAM input, tied ones included,
@@ -126,6 +137,7 @@ Every figure below is from the release 1.0 run (`runs/release-1.0.rst`, commit `
 | hold, every corner and mode | +0.071 ns at the fast corner | +0.100 ns at the fast corner | sign-off's slack check |
 | slew, capacitance, fanout; clock-pin slew 150 ps at the typical corner | met (19 of 19 items); clock slew 85.7 ps | met; clock slew 85.7 ps | sign-off's electrical and clocks checks |
 | at most 3% of instances touched by revision B's rounds, with function, macros, pins, grid and tree frozen | | 44 cells counted by sign-off as added (15), resized (18) or moved (11): `eco_changed_pct` 0.040% of the 109,241 base (33 distinct instances in the rounds' `6_final_touched.txt`); frozen logic, ports, pins, pin order, outline, tree and TopMetal layers hold (10 of 10 items); Metal1, Metal5 and TopMetal1 supply shapes equal to revision A's | sign-off's frozen check and `eco_changed_pct` goal, `tests/check_supply_shapes.py` |
+| each ECO round of revision B signed off again (statement of work, Late change) | | not met: no first round of revision B (`vendace_revb_round-1`) has been signed off on any RTL, and revision B of the current RTL has not been laid out with the current flow | `signoff/pending` |
 | DRC, LVS | both pass: the kit's main deck (590 rules), 0 markers; the extra rules, left out by a release at this size, 0 markers in `runs/release-run-1.rst` and `runs/signoff-designed-tree.rst`; density not checked by sign-off, and a probe with the density rules fails the minimum densities (see the open items) | both pass: the main deck, 0 markers; the extra rules 0 markers in `runs/signoff-designed-tree.rst`; density not checked | sign-off |
 | IR drop 3% on each rail | 0.07% (0.80 mV) on the worse rail, static at the typical corner | 0.07% (0.83 mV) on the worse rail | sign-off's ir check |
 | final netlist against the RTL, equivalence, gate simulation, structure, crossings, antennas, routing | all pass (the RTL comparison with 73 of 40,832 points resting on 20,000 random cycles, not a proof) | all pass (the RTL comparison with 89 of 40,832 points resting on 20,000 random cycles) | sign-off |
@@ -159,9 +171,13 @@ The open items, each with its record in `runs/` or its row in `doc/design_review
   release 1.0, and 62 of 43,316 on revision A of `0d50065`, not a proof; equivalence is compared with `scan_en` = 0 only, and scan capture mode is not timed.
 - On release 1.0 the fast corner's skew keeps 0.016 ns of its 0.20 ns target, and the clock trim's prediction erred by +0.011 ns
   there on its trial: a rebuild that differs could miss (P-5). The base stages have so far rebuilt byte for byte.
-- The current RTL (`1233732`) is laid out to revision A's first round and signed off in neither revision: `make signoff SIGNOFF_FLAGS=--record`
-  (revision A's sign-off and density run, then revision B's first round under `signoff/vendace_revb_round.toml`, its
-  last round, and its density run) has not run to its end on it. A release run of the current commit follows those.
+- The current RTL (`1233732`) is laid out to revision A's third round and signed off in neither revision (rows
+  `unsigned:` of `signoff/pending`): the third round's sign-off and density run, revision B's rounds, the sign-off of
+  its first round under `signoff/vendace_revb_round.toml`, its last round's sign-off and density run have not run on
+  it. A release run of the current commit follows those.
+- The diode rule of the layout measurement misses at one gate on an SRAM output (`u_ped_p0/wire40395/A`, nearest
+  diode 42.1 um against 40 um) on revision A's second round, since the rounds legalize each new diode with the full
+  rows around that gate locked.
 - Density: revision A of `0d50065` failed Metal2 in the 800 um window at (800, 0) um (M2Fil.h, 24.41% against 25%),
   besides the two listed density items (AFil.g2, TM2.c). A refill without the room that the fill passes give left the
   window's fill unchanged, so the limit is the Metal2 that the dense rows east of the keep-out draw, and a change of
@@ -169,8 +185,9 @@ The open items, each with its record in `runs/` or its row in `doc/design_review
   The layout of `1233732` has not had a density run.
 - The `core_clk` tree: the plan's targets are 0.45 ns slow and 0.20 ns fast on the finished block. On `0d50065` the
   tree spread 0.602 and 0.412 ns on revision A (`tests/measure_layout.tcl` failed). On `1233732`, with a tap for each
-  channel, the routed block reads 0.342 and 0.197 ns before revision A's trim, whose prediction is 0.312 and 0.191 ns;
-  the finished block has not been measured, and the fast corner's predicted margin is 0.009 ns (P-5).
+  channel, the layout before the diodes read 0.342 and 0.197 ns before revision A's trim; with the diodes, revision
+  A's second round reads 0.245 and 0.126 ns. The third round puts a second clock buffer in front of 8 register clock
+  pins, and its spread has not been measured.
 - A burst of kept pairs that exceeds its stretch of issue cycles by more than 3 x `LANES` stalls issue until the
   result queue drains (R2-2); no storage for a larger burst is built.
 - The sector start and pairing end figures in the interface document's Throughput section are taken from the RTL's
@@ -200,7 +217,7 @@ test, and a record in `runs/`. There have been two such changes: the pairing rep
 | --- | --- |
 | `rtl/` | the SystemVerilog RTL, one module a file; `vendace_pkg.sv` holds `LANES` |
 | `tb/` | the reference model (`vendace_model_pkg.sv`) and the self-checking top-level testbench |
-| `flow/` | ORFS synthesis settings (`config.mk`, with `synth_memories.tcl`), constraints by mode (`constraints/`), the physical stages (`cts.tcl` builds the designed `core_clk` tree), the ECO round and the hand-off views (`scripts/`, with the fitted wire RC in `layer_rc.tcl`), revision A's two ECO rounds (`eco_edits/`), `util/clock_trim.py`, which chooses the first round's clock-tree moves, `util/scale_spef.py`, which scales an extraction's capacitance to a corner's max or min RC, and `util/draw_layout.py`, which draws the layout picture; the metal fill of the final stage and the ECO rounds (`metal_fill.tcl`, with its rules from `util/fill_rules.py`) and the Activ fill of every stream (`util/fill_front_end.py`) |
+| `flow/` | ORFS synthesis settings (`config.mk`, with `synth_memories.tcl`), constraints by mode (`constraints/`), the physical stages (`cts.tcl` builds the designed `core_clk` tree), the ECO round and the hand-off views (`scripts/`, with the fitted wire RC in `layer_rc.tcl`), revision A's three ECO rounds (`eco_edits/`), `util/clock_trim.py`, which chooses the first round's clock-tree moves, `util/scale_spef.py`, which scales an extraction's capacitance to a corner's max or min RC, and `util/draw_layout.py`, which draws the layout picture; the metal fill of the final stage and the ECO rounds (`metal_fill.tcl`, with its rules from `util/fill_rules.py`) and the Activ fill of every stream (`util/fill_front_end.py`) |
 | `eco/` | revision B's ECO rounds, one script each, run in order on a copy of revision A's final layout |
 | `signoff/` | the sign-off configurations of revision A (`vendace.toml`) and revision B (`vendace_revb.toml`), the configuration that signs off each earlier round of revision B (`vendace_revb_round.toml`), the configurations that add the kit's density rules to each (`vendace_density.toml`, `vendace_revb_density.toml`), the locked limits and the pending list |
 | `doc/` | the interface specification, the design plan, the review table and the integration notes |
@@ -219,7 +236,7 @@ the project's sign-off. `build/` may be a link to a cache folder; every result i
 | `make synth` | ORFS synthesis to `build/vendace/synth/1_synth.v` |
 | `make floorplan`, `make global_place`, `make place`, `make cts`, `make global_route`, `make route`, `make final` | the project's own stages, each writing a database under `build/vendace/` |
 | `make gds` | the GDS of the routed block by KLayout, with the Activ fill added by `flow/util/fill_front_end.py` (as in every stream) |
-| `make eco` | sign-off's extraction of the routed block and two timing ECO rounds (`flow/scripts/eco.tcl`): the first (`flow/eco_edits/revision_a_round1.tcl`, with `flow/util/clock_trim.py`) trims the clock tree's delay buffers from the extraction and repairs slew, capacitance, setup and hold, in `build/vendace_eco`; the second (`flow/eco_edits/revision_a_round2.tcl`) buffers the pins that the first round's extraction shows over a fanout, slew or capacitance limit, and every SRAM input over three quarters of its slew limit, in `build/vendace_eco2`, whose `final/` folder (database, netlist, extraction, GDS) is revision A's final layout |
+| `make eco` | sign-off's extraction of the routed block and three timing ECO rounds (`flow/scripts/eco.tcl`): the first (`flow/eco_edits/revision_a_round1.tcl`, with `flow/util/clock_trim.py`) trims the clock tree's delay buffers from the extraction and repairs slew, capacitance, setup and hold, in `build/vendace_eco`; the second (`flow/eco_edits/revision_a_round2.tcl`) buffers the pins that the first round's extraction shows over a fanout, slew or capacitance limit, and every SRAM input over three quarters of its slew limit, in `build/vendace_eco2`; the third (`flow/eco_edits/revision_a_round3.tcl`) applies the second's rules to sign-off's extraction of the second's result, in `build/vendace_eco3`, whose `final/` folder (database, netlist, extraction, GDS) is revision A's final layout |
 | `make revb` | revision B: the rounds of `eco/` in order at 8.5 ns, each from sign-off's extraction of the one before, the first on revision A's final layout; the last round's folder (`build/vendace_revb2`, two rounds) is revision B's final layout |
 | `make handoff` | for both revisions, under `build/handoff/revision_a` and `revision_b`: GDS, netlist, abstract LEF, a Liberty view and SPEF at the slow, typical and fast corners, and the SDC of each mode; then `tests/check_views.py` compares the three Liberty views of each revision (same arcs, every delay slow > typical > fast) |
 | `make density` | sign-off's DRC with the kit's density rules (`signoff run --only drc` on the density configurations) on both revisions, one after the other |
