@@ -190,3 +190,14 @@ tree spread register arrivals by 0.339 ns slow and 0.162 ns fast over 14,013 reg
 on the second round: the 8 registers behind ``clkbuf_eco3_1`` arrive later.
 
 ``runs/7122dcd_revision_a.png`` is this round's layout, drawn from its DEF by ``flow/util/draw_layout.py``.
+
+Sign-off of the third round without its DRC deck (``signoff run signoff/vendace.toml --only`` every check but
+``drc`` and ``record``, ``--out build/signoff/a3_nodrc``, 18:17 to 18:52): 27 checks passed and none failed (LVS 12
+of 12, IR 2 of 2, routing 6 of 6, equivalence 6 of 6 with 66 of 43,856 compare points on random cycles, bench 16 of
+16 with 256 cycles and 1,536 pair tests an event); lock, frozen, rebuilt, levels and faults not applicable. The DRC
+deck and the record did not run, so the layout is not signed off.
+
+The stricter antenna count on this round's GDS (6 threads, 18:03 to 18:51): 0 markers.
+
+Revision A's sign-off of the second round was still in its DRC deck when these figures were recorded; its verdict
+cannot be a pass, since its electrical check failed.

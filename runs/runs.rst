@@ -714,7 +714,7 @@ endpoints that miss setup against revision B's 8.5 ns clock are counted from the
      - 236 added; 83 diodes at SRAM pins
      - macro-diodes
    * - revision A of the same, third round (clone at ``7122dcd``, ``build/vendace_eco3``)
-     - revision A's third round and its GDS (full sign-off not run)
+     - revision A's third round and its GDS; sign-off without DRC and record: 27 checks passed, none failed
      - +0.225 ns (round's extraction and sign-off's slack check, 42 of 42 items)
      - 0
      - +0.086 ns (round's), +0.098 ns (sign-off's)

@@ -49,7 +49,9 @@ second round's rules to sign-off's extraction of the second's result; it buffere
 second clock buffer in front of 8 register clock pins, and its own extraction of the result reads +0.225 ns setup, +0.086 ns hold and no slew or capacitance miss.
 Sign-off's electrical, slack and clocks checks on it (`signoff run signoff/vendace.toml --only
 electrical,slack,clocks`) pass 19 of 19, 42 of 42 (+0.225 ns setup at the slow corner, +0.098 ns hold at the fast
-corner) and 16 of 16 items. The stricter antenna count on its GDS has not finished. The third round's layout, now revision A's, has not had a full sign-off, and revision B and the sign-offs of
+corner) and 16 of 16 items, and sign-off with every check but its DRC and record (`--only`, 18:17 to 18:52) passed
+27 checks and failed none. The stricter antenna count read 0 markers on its GDS. The third round's layout, now
+revision A's, has not had a full sign-off (its DRC, about two hours, did not run), and revision B and the sign-offs of
 `vendace_revb_round-1` and `vendace_revb` have not run on this RTL with the current flow.
 
 The layout measurement failed one target on the second and third rounds: the gate `u_ped_p0/wire40395/A` on an SRAM output has
